@@ -1,0 +1,63 @@
+# ============================================================================
+# xtc_top.toml : sign-off configuration of the top level
+# ============================================================================
+include        = "signoff/xtc_top.limits.toml"
+design         = "design.json"
+related_clocks = [["core_clk", "fabric_clk"]]
+patience       = 3
+
+[vars]
+results = "build/xtc_top/results/ihp-sg13g2/xtc_top/base"
+tile    = "build/xtc_tile/results/ihp-sg13g2/xtc_tile/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "xtc_tile"
+lef  = "$tile/xtc_tile.lef"
+gds  = "$tile/6_final.gds"
+lib  = { slow = "$tile/xtc_tile_slow.lib", typical = "$tile/xtc_tile_typ.lib", fast = "$tile/xtc_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/xtc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xtc_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Resets and scan
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset trees follow the pins through the scan_mode bypass"
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops and chains are stitched after placement"
