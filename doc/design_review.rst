@@ -1,0 +1,197 @@
+==========================================================
+Amiens-XTC Design Review
+==========================================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own
+hazards. Each finding below was shown by a failing case, and the plan was
+changed as stated. No requirement was eased. A second reading of the plan
+against the requirements gave the cases S1 to S4.
+
+The table names, for each finding, the bench run (``test=NAME`` of
+``tb/xtc_tb.sv``), the project script or the flow run that covers it.
+Severity is high where the block would compute or store a wrong result in
+normal use, medium where it would do so in a corner of use or miss a
+budget, and low where a stated figure was wrong.
+
+2 Findings
+==========
+
+The findings of the review are listed below with their fix and coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - high
+     - Tap gates followed only their own tap. A set whose only delayed slot
+       is tone 5 at delay 2 enabled T2 of tone 5 while T1 stayed gated at
+       0, so the slot multiplied 0 while the set was active.
+     - Tap ``d`` of tone ``k`` is enabled while any slot of the active or
+       pending set has source ``k`` and a delay of ``d`` or more. The fill
+       edges count from the second pending write.
+     - ``test=swap``: sets whose only delayed slot has delay 3, and delay
+       2, swapped in with every tap gated before.
+   * - O2
+     - medium
+     - A strobe one or two core cycles after a granted AXI read overwrote a
+       shared read register before the fabric sampled it, so the read
+       returned set-load data with OKAY.
+     - Separate AXI read register, loaded only in the cycle that returns
+       the AXI read and held until the fabric takes it.
+     - ``test=axi``: strobes one and two core cycles after a granted read,
+       in both phases of ``core_clk`` against ``fabric_clk``.
+   * - O3, B3
+     - medium
+     - The DAC budget of 1.9 ns in the tile and 0.4 ns in the top left
+       75 ps of the 2.375 ns, less than the 150 ps of port-register skew
+       that sign-off accepts.
+     - Tile 1.4 ns from the OUT registers' clock pins, top 0.45 ns, 0.3 ns
+       for OUT skew and 0.225 ns margin. OUT clock arrival within 150 ps
+       of the mean.
+     - Sign-off timing of both levels (port budgets and port skew), and the
+       flat timing script on the DAC ports at the slow corner.
+   * - L1
+     - high
+     - A core reset alone during an AXI write cleared both toggles, so the
+       slave saw request equal to acknowledge and returned OKAY for a write
+       that was never performed.
+     - Crossing registers take a synchronously asserted and released
+       reset. One side's reset copies the other side's toggle, both clear
+       together, and the acknowledge carries a performed bit.
+     - ``test=reset_core`` and ``test=reset_fabric``: each reset asserted
+       in each cycle of request, perform and acknowledge, for writes and
+       reads.
+   * - L2
+     - high
+     - In shift the reset distribution flops and each tile's re-timing
+       flop are chain flops, so a 0 shifted through them reset the tile's
+       chains and every chain read back zeros.
+     - ``scan_mode`` mux at the root of every reset tree, after the last
+       stage, in the top and in each tile.
+     - Scan shift simulation through every chain with patterns that hold
+       both values.
+   * - L3
+     - medium
+     - A core reset near a clock edge moved a gain SRAM's address and write
+       enable inside its setup and hold window, which could write another
+       set.
+     - SRAM port registers take a synchronously asserted reset. The access
+       in flight completes or does not start.
+     - ``test=reset_core``: core reset in each cycle of a gain write, then
+       every word of the line read back.
+   * - L4
+     - medium
+     - The top's core logic left reset before the tiles, so a strobe in the
+       first cycle after release was accepted while the tiles' set
+       registers were still in reset.
+     - The top's core logic takes its reset through the same stages as the
+       tiles, so all core logic leaves reset at one edge.
+     - ``test=swap``: strobe in the first cycle after core reset ends and in
+       the cycle before.
+   * - L5
+     - medium
+     - Answering SLVERR during core reset completes the AW, W or AR
+       handshake, so a transfer is accepted while the logic behind it is in
+       reset.
+     - READY held low for the stores (and, after S3, every write) while
+       the core is in reset. SLVERR only for an access accepted before the
+       reset.
+     - ``test=reset_core``: an access to each store in each cycle of a core
+       reset and in the first cycle after it.
+   * - L6
+     - low
+     - A read and a write meeting a set load on one SRAM wait three core
+       cycles, not the two that the plan stated.
+     - The specification states three.
+     - ``test=axi``: read and write together during a strobe, with the
+       response latency checked.
+   * - B1
+     - high
+     - 310 pins in a 145.5 um gap on one layer at two-track spacing give
+       151 slots.
+     - G2 and G3 flush with the outer edges of tiles 2 and 3, a 261 um
+       gap, pins on Metal2 and Metal4: 542 slots.
+     - Floorplan check of pin sides and spacing in CI, and the placed top.
+   * - B2
+     - high
+     - A capture SRAM 118.78 um tall in a 140 um strip under G1 left 21 um
+       for G1's port registers, tile 1's 400 pins and its own pins.
+     - Band of 210 um. C0 and C1 over channels 1/2 and 3/4, clear of the
+       clones and of each tile's fan-in.
+     - Placed and globally routed top, with its congestion map.
+   * - B4
+     - medium
+     - Capture SRAM read data travelling 2.3 mm to the AXI slave in one
+       core cycle needed about 8.0 ns against 7.5.
+     - Capture read data registered next to each capture SRAM, with one
+       more cycle of read latency.
+     - Sign-off timing of the top.
+   * - B5
+     - medium
+     - SRAM input hold is about 1 ns at slow, so each port register next
+       to a macro missed hold by about 0.65 ns, needing about 1,900 delay
+       cells.
+     - SRAM clock pins on an early branch, about 0.6 ns ahead of their port
+       registers. Remaining hold cells counted in the top's size.
+     - Hold at slow and fast in sign-off timing, and the top's cell count
+       after routing.
+
+3 Second Reading
+================
+
+The cases found in the second reading are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - An asynchronously cleared loader switched the arbiter to a waiting
+       AXI write just before an edge, so the port registers sampled write
+       enable 1 with a mixed address and corrupted another word.
+     - Only the synchronizer flops take the reset pin. Every other register
+       changes reset right after an edge of its clock, and the loader,
+       arbiters and AXI control state reset synchronously.
+     - ``test=reset_core``: core reset at each phase of a loader read with
+       a waiting AXI write, then every word of the line read back.
+   * - S2
+     - high
+     - A fabric reset on the same edge as a core acknowledge left the
+       toggles unequal, so the core performed an access that nobody issued
+       and the next real write was taken as acknowledged.
+     - The core starts no request while it sees the fabric in reset. The
+       minimum fabric reset covers the longest core access, its
+       acknowledge and the toggle's final update.
+     - ``test=reset_fabric``: fabric reset on each edge of an access,
+       then a write that must be performed.
+   * - S3
+     - medium
+     - A capture start written during core reset was accepted and lost.
+     - During core reset AWREADY and WREADY stay low for every write.
+       Register-file reads are still served.
+     - ``test=reset_core``: capture start written during core reset.
+   * - S4
+     - medium
+     - The tile's 1.4 ns DAC share counted from the tile clock pin, so it
+       also held the tile's clock tree (about 0.8 to 1.0 ns).
+     - The 1.4 ns counts from the OUT registers' clock pins. The tile's
+       output constraint counts from the mean clock arrival at its
+       registers.
+     - Tile sign-off timing of ``dac_data`` and the flat timing script.
