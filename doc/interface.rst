@@ -111,7 +111,23 @@ when AWVALID and WVALID are both high: AWREADY and WREADY are then
 asserted together for one cycle. The response follows on B. A read is
 accepted with ARREADY and answered on R. Address bits 1:0 are ignored.
 WSTRB selects the bytes written, both in the gain store and in
-CAPTURE_CTRL. No PROT signals are present.
+CAPTURE_CTRL. No PROT signals are present. READY is registered, so it
+rises one fabric cycle after VALID at the earliest.
+
+The response latency is counted in fabric cycles from the handshake edge
+(the fabric edge at which VALID and READY are both high) to the first
+fabric edge at which BVALID or RVALID is high. Its maximum for each target
+is listed below.
+
+==========================================  =======  =====================  ==================
+Target                                      Idle     Meeting a set load     Load and a write
+==========================================  =======  =====================  ==================
+Register read, DECERR, any SLVERR write      1        1                      1
+CAPTURE_CTRL write                           3        3                      3
+Gain store write                             3        4                      4
+Gain store read                              4        5                      6
+Capture store read                           4        4                      4
+==========================================  =======  =====================  ==================
 
 4.2 Address map
 ---------------
@@ -179,20 +195,30 @@ A write of CAPTURE_CTRL with START set arms a capture with the fields of
 the same write. The first captured word depends on the trigger, as below.
 Words 0 to 255 are then consecutive outputs of the line.
 
+Let ``f`` be the edge of the write handshake of CAPTURE_CTRL. The write
+is performed at core edge ``w = f + 2``, and STATUS.armed reads 1 from
+``w``. A trigger counts when it is presented at edge ``w + 3`` or later;
+one presented at ``w + 1`` or ``w + 2`` is ignored.
+
 =============  ======================================================================
 Trigger        Word 0
 =============  ======================================================================
-Software       A sample latched within 16 core edges after the write is performed
+Software       The DAC word latched at edge ``w + 3``
 Frame marker   The output that carries the first input sample presented with
-               ``seq_frame[stream]`` high after arming: the output latched at ``p + 6``
-``dac_align``  The DAC word latched at the first edge, after arming, at which
+               ``seq_frame[stream]`` high at edge ``p >= w + 3``: the output latched at
+               ``p + 6``
+``dac_align``  The DAC word latched at the first edge ``a >= w + 3`` at which
                ``dac_align`` is presented high
 =============  ======================================================================
 
 After word 255 is written, ``running`` falls and ``done`` rises. Reads
 of either capture store while ``armed`` or ``running`` is set return
 SLVERR with zero data; at other times they return the stored words
-(undefined before the first capture).
+(undefined before the first capture). The state is judged when the read
+reaches the capture store, so a read that meets a start write performed at
+the same edge returns SLVERR. A capture that cannot trigger (trigger 3, or
+stream 12 to 15) stays armed, with CAPTURE_CTRL writes refused, until the
+next core reset.
 
 4.5 Requests that meet
 ----------------------
@@ -243,12 +269,15 @@ While the core domain is in reset:
 - every line's datapath keeps running; after release every slot is off;
 - a capture is aborted; STATUS.armed, running and done clear;
 - STROBE_OVERRUN, ACTIVE_SET and CAPTURE_CTRL take their reset values;
-- AWREADY and WREADY stay low for every write, and ARREADY stays low for
-  reads of the gain and capture stores, so no such transfer is accepted;
+- AWREADY and WREADY stay low for every write (DECERR and SLVERR writes
+  included), and ARREADY stays low for reads of the gain and capture
+  stores, so no such transfer is accepted. READY falls up to two core
+  cycles before STATUS.core_reset reads 1;
 - reads of ID, STATUS, CAPTURE_CTRL, STROBE_OVERRUN and ACTIVE_SET are
   served, with STATUS.core_reset = 1;
 - an access accepted before the reset and not performed ends with SLVERR
-  and zero read data;
+  and zero read data. A write in flight may have been performed and still
+  end with SLVERR;
 - the gain SRAMs keep their contents, except that a word whose write was in
   flight when the reset was asserted holds either its old or its new value.
 
