@@ -316,7 +316,7 @@ line_id     in    3      Line number L; selects own tones 2L and 2L+1
 tone_i      in    144    Tone bus I, stream k in bits 12k+11:12k
 tone_q      in    144    Tone bus Q
 set_data    in    64     Gain SRAM word for the pending set
-set_write   in    2      Write pending slots of word 0 (slots 0, 1) or word 1 (slots 2, 3)
+set_write   in    2      Write pending slots of word 0 (slots 0, 1) or word 1 (slot 2)
 set_swap    in    1      Active set takes the pending set
 cap_enable  in    1      Capture register follows the output register
 cap_data    out   28     Capture register

@@ -97,9 +97,10 @@ product:
 
 where slot ``s`` has source ``k``, delay ``d`` and gain ``(g_i, g_q)``, and
 ``x[k](n-d)`` is the sample of tone ``k`` presented ``d`` samples before the
-current one. With SLOTS = 4, the largest magnitude is
-2 x 2^22 + 4 x 2 x 2^22 = 10 x 2^22, well inside the 28-bit range, so no
-bit is dropped anywhere before rounding. This follows the exact
+current one. With SLOTS = 3, the largest magnitude is
+2 x 2^22 + 3 x 2 x 2^22 = 8 x 2^22, and even four slots would give
+10 x 2^22, well inside the 28-bit range, so no bit is dropped anywhere
+before rounding. This follows the exact
 long-accumulator dot product of Kulisch, "Die fünfte Gleitkommaoperation
 für top-performance Computer", sections 6 and 9: the products are summed
 without intermediate rounding and the result is rounded once.
@@ -128,9 +129,10 @@ gain_q       11:0    Imaginary part of the gain, Q1.11
 
 Gain set ``s`` (0 to 127) occupies words ``2s`` and ``2s+1`` of its line's
 gain SRAM. Word ``2s`` holds slot 0 in bits 29:0 and slot 1 in bits 61:32.
-Word ``2s+1`` holds slots 2 and 3 in the same places. Bits 31:30 and 63:62
-are stored and read back but not used by the datapath. With SLOTS = 3 the
-upper half of word ``2s+1`` is stored but not used.
+Word ``2s+1`` holds slot 2 in bits 29:0. Bits 31:30 and 63:62 are stored
+and read back but not used by the datapath. With SLOTS = 3, the upper half
+of word ``2s+1`` (slot 3 of a four-slot layout) is stored and read back
+but not used, so the layout stays that of four slots.
 
 4 Pipeline and Latency
 ======================
@@ -203,7 +205,7 @@ Edge   Action
 3      Loader read registers take word 2s; SRAMs read word 2s+1
 4      Loader read registers take word 2s+1; transfer registers take word 2s
 5      Tile pending slots 0 and 1 written; transfer registers take word 2s+1
-6      Tile pending slots 2 and 3 written (second pending write)
+6      Tile pending slot 2 written (second pending write)
 7, 8   Taps of newly used tones fill
 9      Tile active set takes the pending set (third fill edge)
 =====  ===================================================================
@@ -413,6 +415,19 @@ the crossing registers. Both trees keep the kit's fanout limit of 8.
 10 Size
 =======
 
-The cell counts of the first synthesis of each level, without the buffers
-that ABC inserts, are recorded in the run records and summarized here once
-measured.
+``SLOTS`` was set from the first synthesis of the tile in the flow
+(ABC area script, flat, slow corner), counted without the buffers that ABC
+inserts. The counts are listed below.
+
+=======  ===========  ============  ==========  ================
+SLOTS    Cells        Flip-flops    Buffers     Cells less buffers
+=======  ===========  ============  ==========  ================
+4        24,770       2,582         2,273       22,497
+3        18,722       2,289         1,264       17,458
+=======  ===========  ============  ==========  ================
+
+Three slots bring the tile nearest the 17,000 cells of the requirements, so
+``SLOTS`` is 3. The throughput does not depend on it.
+
+The top's own logic, with the tiles and SRAMs as black boxes, synthesized
+to 5,962 cells with 2,991 flip-flops and four clock gates.

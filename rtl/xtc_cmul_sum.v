@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xtc_cmul_sum #(
-    parameter SLOTS     = 4,
+    parameter SLOTS     = 3,
     parameter SA_LEVELS = 2
 ) (
     input  wire                core_clk,

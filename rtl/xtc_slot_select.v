@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xtc_slot_select #(
-    parameter SLOTS = 4
+    parameter SLOTS = 3
 ) (
     input  wire [143:0]        T0_tone_i,
     input  wire [143:0]        T0_tone_q,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xtc_tile #(
-    parameter SLOTS = 4
+    parameter SLOTS = 3
 ) (
     input  wire         core_clk,
     input  wire         rst_n,
