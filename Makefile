@@ -24,7 +24,7 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 model:
-	$(PYTHON) model/xtc_model.py --self-test
+	$(PYTHON) model/xtc_model.py check
 
 # ----------------------------------------------------------------------------
 # Function checks on the RTL

@@ -122,8 +122,8 @@ is listed below.
 ==========================================  =======  =====================  ==================
 Target                                      Idle     Meeting a set load     Load and a write
 ==========================================  =======  =====================  ==================
-Register read, DECERR, any SLVERR write      1        1                      1
-CAPTURE_CTRL write                           3        3                      3
+Register read, DECERR, other SLVERR write    1        1                      1
+CAPTURE_CTRL write, OKAY or SLVERR           3        3                      3
 Gain store write                             3        4                      4
 Gain store read                              4        5                      6
 Capture store read                           4        4                      4
@@ -283,7 +283,12 @@ While the core domain is in reset:
 
 All core logic, in the top and in the six tiles, leaves reset at the same
 core edge. A strobe or an AXI access in the first cycle after that edge is
-served normally.
+served normally. Counting from the first core edge at which the
+synchronizer samples ``core_rst_n`` high as edge 1, a strobe is first
+accepted at edge 5 (one presented at edge 4 is ignored), and a store write
+that waits during the reset is first accepted at the first fabric edge at
+or after core edge 7. Core logic is in reset from the third core edge
+after the pin falls.
 
 5.3 Fabric reset alone
 ----------------------
@@ -292,7 +297,9 @@ While the fabric domain is in reset, all AXI READY and VALID outputs are
 low and an outstanding response is dropped. The core finishes an access in
 flight and starts no new one. The datapath, set loads and a running
 capture continue. The first AXI access after the release is served
-normally.
+normally. Counting from the first fabric edge at which the synchronizer
+samples ``fabric_rst_n`` high as edge 1, a transfer is first accepted at
+fabric edge 5.
 
 5.4 Both resets
 ---------------

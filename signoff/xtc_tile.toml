@@ -13,6 +13,15 @@ odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Macros of the top, which the bench simulates around the tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
