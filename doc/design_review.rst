@@ -40,8 +40,9 @@ The findings of the review are listed below with their fix and coverage.
      - Tap ``d`` of tone ``k`` is enabled while any slot of the active or
        pending set has source ``k`` and a delay of ``d`` or more. The fill
        edges count from the second pending write.
-     - ``test=swap``: sets whose only delayed slot has delay 3, and delay
-       2, swapped in with every tap gated before.
+     - ``test=review``: sets whose only delayed slot has delay 3, and delay
+       2, swapped in with every tap gated before, on every line, slot and
+       tone.
    * - O2
      - medium
      - A strobe one or two core cycles after a granted AXI read overwrote a
@@ -49,8 +50,9 @@ The findings of the review are listed below with their fix and coverage.
        returned set-load data with OKAY.
      - Separate AXI read register, loaded only in the cycle that returns
        the AXI read and held until the fabric takes it.
-     - ``test=axi``: strobes one and two core cycles after a granted read,
-       in both phases of ``core_clk`` against ``fabric_clk``.
+     - ``test=review``: strobes from four edges before to ten edges after
+       a read handshake, in both phases of ``core_clk`` against
+       ``fabric_clk``.
    * - O3, B3
      - medium
      - The DAC budget of 1.9 ns in the tile and 0.4 ns in the top left
@@ -69,9 +71,8 @@ The findings of the review are listed below with their fix and coverage.
      - Crossing registers take a synchronously asserted and released
        reset. One side's reset copies the other side's toggle, both clear
        together, and the acknowledge carries a performed bit.
-     - ``test=reset_core`` and ``test=reset_fabric``: each reset asserted
-       in each cycle of request, perform and acknowledge, for writes and
-       reads.
+     - ``test=access_reset``: each reset asserted in each cycle of
+       request, perform and acknowledge, for writes and reads.
    * - L2
      - high
      - In shift the reset distribution flops and each tile's re-timing
@@ -79,8 +80,10 @@ The findings of the review are listed below with their fix and coverage.
        chains and every chain read back zeros.
      - ``scan_mode`` mux at the root of every reset tree, after the last
        stage, in the top and in each tile.
-     - Scan shift simulation through every chain with patterns that hold
-       both values.
+     - ``test=reset_length``: resets follow the pins with ``scan_mode``
+       set. The scan shift simulation through every chain, with patterns
+       that hold both values, needs stitched chains at both levels and is
+       not yet written.
    * - L3
      - medium
      - A core reset near a clock edge moved a gain SRAM's address and write
@@ -88,8 +91,8 @@ The findings of the review are listed below with their fix and coverage.
        set.
      - SRAM port registers take a synchronously asserted reset. The access
        in flight completes or does not start.
-     - ``test=reset_core``: core reset in each cycle of a gain write, then
-       every word of the line read back.
+     - ``test=access_reset``: core reset in each cycle of a gain write,
+       then every word of the line read back.
    * - L4
      - medium
      - The top's core logic left reset before the tiles, so a strobe in the
@@ -107,14 +110,14 @@ The findings of the review are listed below with their fix and coverage.
      - READY held low for the stores (and, after S3, every write) while
        the core is in reset. SLVERR only for an access accepted before the
        reset.
-     - ``test=reset_core``: an access to each store in each cycle of a core
-       reset and in the first cycle after it.
+     - ``test=store_reset``: an access to each store in each cycle of a
+       core reset and in the first cycle after it.
    * - L6
      - low
      - A read and a write meeting a set load on one SRAM wait three core
        cycles, not the two that the plan stated.
      - The specification states three.
-     - ``test=axi``: read and write together during a strobe, with the
+     - ``test=review``: read and write together during a strobe, with the
        response latency checked.
    * - B1
      - high
@@ -169,8 +172,8 @@ The cases found in the second reading are listed below.
      - Only the synchronizer flops take the reset pin. Every other register
        changes reset right after an edge of its clock, and the loader,
        arbiters and AXI control state reset synchronously.
-     - ``test=reset_core``: core reset at each phase of a loader read with
-       a waiting AXI write, then every word of the line read back.
+     - ``test=access_reset``: core reset at each phase of a loader read
+       with a waiting AXI write, then every word of the line read back.
    * - S2
      - high
      - A fabric reset on the same edge as a core acknowledge left the
@@ -179,14 +182,14 @@ The cases found in the second reading are listed below.
      - The core starts no request while it sees the fabric in reset. The
        minimum fabric reset covers the longest core access, its
        acknowledge and the toggle's final update.
-     - ``test=reset_fabric``: fabric reset on each edge of an access,
+     - ``test=access_reset``: fabric reset on each edge of an access,
        then a write that must be performed.
    * - S3
      - medium
      - A capture start written during core reset was accepted and lost.
      - During core reset AWREADY and WREADY stay low for every write.
        Register-file reads are still served.
-     - ``test=reset_core``: capture start written during core reset.
+     - ``test=store_reset``: capture start written during core reset.
    * - S4
      - medium
      - The tile's 1.4 ns DAC share counted from the tile clock pin, so it
