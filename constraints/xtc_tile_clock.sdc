@@ -1,0 +1,18 @@
+# ============================================================================
+# xtc_tile_clock.sdc : tile core clock, uncertainty and derates
+# ============================================================================
+
+# core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -hold  0.050              [get_clocks core_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05

@@ -1,0 +1,95 @@
+# ============================================================================
+# pins.tcl : tile pin placement by interface
+# ============================================================================
+
+set block        [ord::get_db_block]
+set die          [$block getDieArea]
+set dbu          [$block getDbUnitsPerMicron]
+set die_left     [expr {[$die xMin] / double($dbu)}]
+set die_right    [expr {[$die xMax] / double($dbu)}]
+set die_bottom   [expr {[$die yMin] / double($dbu)}]
+set die_top      [expr {[$die yMax] / double($dbu)}]
+set centre       [expr {($die_left + $die_right) / 2.0}]
+
+# Pins stand on every second track (0.96 um) and alternate between Metal2
+# and Metal4, so neither layer carries pins closer than 1.92 um. This file is
+# sourced inside a procedure, so the procedures share these by '::'.
+set ::pin_pitch  0.96
+set ::pin_layers {Metal2 Metal4}
+set ::pin_size   {0.20 0.80}
+set pin_pitch    $::pin_pitch
+set pin_size     $::pin_size
+
+proc port_names {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc place_row {names first_x y} {
+    set x $first_x
+    set index 0
+    foreach name $names {
+        set layer [lindex $::pin_layers [expr {$index % [llength $::pin_layers]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] \
+            -pin_size $::pin_size -force_to_die_boundary
+        set x [expr {$x + $::pin_pitch}]
+        incr index
+    }
+}
+
+proc track_x {x} {
+    return [expr {round($x / 0.48) * 0.48}]
+}
+
+# north edge, west of the clock
+set north_west {}
+lappend north_west {*}[port_names {scan_in*}] scan_mode scan_en rst_n
+lappend north_west {*}[port_names {line_id*}]
+lappend north_west {*}[port_names {set_write*}] set_swap
+for {set bit 0} {$bit < 32} {incr bit} { lappend north_west "set_data\[$bit\]" }
+for {set stream 0} {$stream < 6} {incr stream} {
+    for {set bit 0} {$bit < 12} {incr bit} { lappend north_west "tone_i\[[expr {12 * $stream + $bit}]\]" }
+    for {set bit 0} {$bit < 12} {incr bit} { lappend north_west "tone_q\[[expr {12 * $stream + $bit}]\]" }
+}
+
+# north edge, east of the clock
+set north_east {}
+for {set stream 6} {$stream < 12} {incr stream} {
+    for {set bit 0} {$bit < 12} {incr bit} { lappend north_east "tone_i\[[expr {12 * $stream + $bit}]\]" }
+    for {set bit 0} {$bit < 12} {incr bit} { lappend north_east "tone_q\[[expr {12 * $stream + $bit}]\]" }
+}
+for {set bit 32} {$bit < 64} {incr bit} { lappend north_east "set_data\[$bit\]" }
+lappend north_east cap_enable
+lappend north_east {*}[port_names {cap_data*}]
+lappend north_east {*}[port_names {scan_out*}]
+
+# Pin centres sit half a pin length inside the die edge.
+set north_y [expr {$die_top - [lindex $pin_size 1] / 2.0}]
+set south_y [expr {$die_bottom + [lindex $pin_size 1] / 2.0}]
+
+# clock at the north centre
+set clock_x [track_x $centre]
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x $north_y] \
+    -pin_size $pin_size -force_to_die_boundary
+
+set west_start [expr {$clock_x - $pin_pitch * [llength $north_west]}]
+place_row $north_west $west_start $north_y
+place_row $north_east [expr {$clock_x + $pin_pitch}] $north_y
+
+# DAC outputs on the south edge, centred under the clock
+set dac_names [port_names {dac_data*}]
+set south_start [track_x [expr {$centre - $pin_pitch * [llength $dac_names] / 2.0}]]
+place_row $dac_names $south_start $south_y
+
+# every port placed once
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} {
+    utl::error FLW 901 "Ports without a pin: $unplaced"
+}
