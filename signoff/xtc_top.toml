@@ -9,6 +9,7 @@ patience       = 3
 [vars]
 results = "build/xtc_top/results/ihp-sg13g2/xtc_top/base"
 tile    = "build/xtc_tile/results/ihp-sg13g2/xtc_tile/base"
+views   = "build/xtc_top/tile_views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -26,9 +27,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "xtc_tile"
-lef  = "$tile/xtc_tile.lef"
+lef  = "$views/xtc_tile.lef"
 gds  = "$tile/6_final.gds"
-lib  = { slow = "$tile/xtc_tile_slow.lib", typical = "$tile/xtc_tile_typ.lib", fast = "$tile/xtc_tile_fast.lib" }
+lib  = { slow = "$views/xtc_tile_slow.lib", typical = "$views/xtc_tile_typ.lib", fast = "$views/xtc_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -61,3 +62,46 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Ports outside the locked budgets: scan, clocks, resets, shift mode
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 6.75]
+output_ns = [0.0, 6.75]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_2"
+load_ff = 20

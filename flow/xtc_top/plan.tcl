@@ -1,0 +1,113 @@
+# ============================================================================
+# plan.tcl : top floorplan dimensions from the tile outline
+# ============================================================================
+
+# Sourced by the flow's hooks and by make (tclsh) for the die size. Every
+# length is in um; the die runs south to north as DAC strip, tile row,
+# logic band, port band and gain SRAM row.
+namespace eval plan {
+
+    # bands and channels
+    variable site           0.48
+    variable row            3.78
+    variable margin         10.00
+    variable channel        30.00
+    variable dac_strip      12.00
+    variable logic_band     165.00
+    variable port_band      45.00
+    variable sram_row       125.00
+    variable lines          6
+
+    # macros
+    variable gain_master    RM_IHPSG13_1P_256x64_c2_bm_bist
+    variable capture_master RM_IHPSG13_1P_256x32_c2_bm_bist
+    variable tile_master    xtc_tile
+    variable gain_size      {784.48 118.78}
+    variable capture_size   {416.64 118.78}
+
+    # tile outline from its abstract LEF
+    set lef [open $::env(XTC_TILE_LEF)]
+    set text [read $lef]
+    close $lef
+    if {![regexp {MACRO\s+xtc_tile\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> tile_width tile_height]} {
+        error "plan.tcl: no SIZE for xtc_tile in $::env(XTC_TILE_LEF)"
+    }
+    variable tile_width
+    variable tile_height
+
+    proc snap {value grid} {
+        return [format %.3f [expr {round($value / $grid) * $grid}]]
+    }
+    proc snap_up {value grid} {
+        return [format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]]
+    }
+
+    # Tile pitch on the site grid keeps every tile's tracks aligned with the
+    # top's, so DAC pins can sit straight under the tile pins.
+    variable tile_left  [snap $margin $site]
+    variable tile_pitch [snap_up [expr {$tile_width + $channel}] $site]
+    variable tile_y     [snap $dac_strip $row]
+    variable tile_top   [format %.3f [expr {$tile_y + $tile_height}]]
+    variable tile_x {}
+    for {set line 0} {$line < $lines} {incr line} {
+        lappend tile_x [format %.3f [expr {$tile_left + $line * $tile_pitch}]]
+    }
+    variable channel_width [format %.3f [expr {$tile_pitch - $tile_width}]]
+
+    # The core keeps one row clear of the south and north edges, so that no
+    # rail reaches beyond the die. The gain SRAM row ends at the core's top.
+    lassign $gain_size gain_width gain_height
+    variable die_width  [expr {[lindex $tile_x end] + $tile_width + $tile_left}]
+    variable core_top   [snap_up [expr {$tile_top + $logic_band + $port_band + $sram_row}] $row]
+    variable die_height [format %.3f [expr {$core_top + $row}]]
+    variable gain_y     [format %.3f [expr {$core_top - $gain_height}]]
+
+    # Gain SRAM L stands over tile L. G2 and G3 are flush with the outer
+    # edges of tiles 2 and 3, which opens the centre gap for the tone bus.
+    variable gain_x {}
+    for {set line 0} {$line < $lines} {incr line} {
+        set left [lindex $tile_x $line]
+        if {$line == 2} {
+            set x $left
+        } elseif {$line == 3} {
+            set x [expr {$left + $tile_width - $gain_width}]
+        } else {
+            set x [expr {$left + ($tile_width - $gain_width) / 2.0}]
+        }
+        lappend gain_x [snap $x 0.005]
+    }
+
+    # Capture SRAMs over channels 1/2 and 3/4, at the top of the logic band.
+    lassign $capture_size capture_width capture_height
+    variable capture_y [format %.3f [expr {floor(($tile_top + $logic_band - $capture_height) / $row) * $row}]]
+    variable capture_x {}
+    foreach after {1 3} {
+        set middle [expr {[lindex $tile_x $after] + $tile_width + $channel_width / 2.0}]
+        lappend capture_x [snap [expr {$middle - $capture_width / 2.0}] 0.005]
+    }
+
+    # gaps between gain SRAMs: {west east} of each
+    proc gap {west_line} {
+        variable gain_x
+        variable gain_size
+        set west [expr {[lindex $gain_x $west_line] + [lindex $gain_size 0]}]
+        set east [lindex $gain_x [expr {$west_line + 1}]]
+        return [list $west $east]
+    }
+
+    proc channel_centre {west_line} {
+        variable tile_x
+        variable tile_width
+        variable channel_width
+        return [expr {[lindex $tile_x $west_line] + $tile_width + $channel_width / 2.0}]
+    }
+}
+
+# make asks for the die or the core area
+if {[info exists argv0] && [file tail $argv0] eq "plan.tcl"} {
+    if {[lindex $argv 0] eq "core"} {
+        puts [format "0 %.3f %.3f %.3f" $plan::row $plan::die_width $plan::core_top]
+    } else {
+        puts [format "0 0 %.3f %.3f" $plan::die_width $plan::die_height]
+    }
+}
