@@ -10,12 +10,11 @@ SIGNOFF    ?= signoff
 -include flow/tile.mk
 -include flow/top.mk
 
-.PHONY: help cases model bench-tile bench-top ci signoff clean
+.PHONY: help cases model bench-tile bench-top ci clean
 
 help:
 	@echo "make ci        tests that CI runs on every landing"
 	@echo "make cases     regenerate tests/cases from the reference model"
-	@echo "make signoff   rebuild both levels to GDS and run every sign-off check"
 
 # ----------------------------------------------------------------------------
 # Model and test inputs
@@ -36,9 +35,46 @@ bench-top:
 	$(SIGNOFF) run signoff/xtc_top.toml --only lock,design,bench --out build/ci/top_function
 
 # ----------------------------------------------------------------------------
+# Early sign-off and floorplan checks
+# ----------------------------------------------------------------------------
+.PHONY: tile-early top-early top-check-floorplan
+
+tile-early: tile-place
+	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES) --out build/ci/tile_early \
+	    --early $(TILE_RESULTS)/3_place.odb
+
+top-early: top-place
+	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) --out build/ci/top_early \
+	    --early $(TOP_RESULTS)/3_place.odb
+
+top-check-floorplan: top-place
+	@mkdir -p build/ci
+	CHECK_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit \
+	    scripts/check_floorplan_top.tcl > build/ci/top_floorplan.log 2>&1 \
+	    || { tail -20 build/ci/top_floorplan.log; exit 1; }
+	@tail -3 build/ci/top_floorplan.log
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model bench-top bench-tile
+.PHONY: cases-check function-checks layout-checks
+
+# The committed cases must equal what the model writes now.
+cases-check:
+	$(PYTHON) tests/gen_cases.py > /dev/null
+	git diff --exit-code -- tests/cases
+
+function-checks: model cases-check
+	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) --out build/ci/top_function \
+	    --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES) --out build/ci/tile_function \
+	    --only lock,design,bench,coverage,mutants
+
+layout-checks: tile-ci tile-early top-check-floorplan top-early
+
+# Function checks and the layout flow run side by side, six cores each.
+ci:
+	$(MAKE) -j 2 --output-sync=target function-checks layout-checks
 
 clean:
 	rm -rf build/ci

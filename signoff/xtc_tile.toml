@@ -40,3 +40,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets derived from the top's (specification, section 9.3)
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 5.875]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
