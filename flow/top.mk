@@ -54,7 +54,9 @@ TOP_VIEW_SESSION = VIEW_DIR=$(TOP_TILE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platform
                    openroad -threads $(NUM_CORES) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl
 
 .PHONY: top-tile-views top-synth top-floorplan top-place
-top-tile-views:
+
+# The views come from the tile's placed database, which tile.mk builds.
+top-tile-views: tile-place
 	$(call top_stage,tile_views,$(TOP_VIEW_INPUTS),,$(TOP_TILE_VIEWS)/xtc_tile.lef,\
 	    mkdir -p $(TOP_WORK)/logs && \
 	    for corner in slow typ fast; do \

@@ -1,0 +1,75 @@
+==========================================================
+Amiens-XTC Runs
+==========================================================
+
+1 Table of Runs
+===============
+
+Each run that decided something is listed below, with its record.
+Slack is at the slow corner (1.08 V, 125 C) in mode ``func`` with 5%
+derates and 3% setup uncertainty, from placement parasitics and ideal
+clocks unless stated. Hold is not judged before the clock tree. Area is
+standard-cell area without macros. A dash marks a figure that the run did
+not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 10 8 10 8 12 16
+
+   * - Run
+     - Stage
+     - WNS ns
+     - TNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - tile_place_1
+     - placed
+     - -4.203
+     - --
+     - --
+     - --
+     - --
+     - 366,893
+     - `tile_place`_
+   * - tile_place_6
+     - placed
+     - -0.077
+     - -0.17
+     - --
+     - --
+     - --
+     - 319,980
+     - `tile_place`_
+   * - top_place_1
+     - placed
+     - -15.4
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `top_place`_
+   * - top_place_3
+     - placed
+     - +0.196
+     - 0
+     - -0.76
+     - --
+     - --
+     - 285,607
+     - `top_place`_
+   * - top_grt_trial
+     - global route
+     - --
+     - --
+     - --
+     - 109,782
+     - --
+     - 285,607
+     - `top_place`_
+
+.. _tile_place: tile_place.rst
+.. _top_place: top_place.rst
