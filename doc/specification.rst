@@ -429,5 +429,6 @@ SLOTS    Cells        Flip-flops    Buffers     Cells less buffers
 Three slots bring the tile nearest the 17,000 cells of the requirements, so
 ``SLOTS`` is 3. The throughput does not depend on it.
 
-The top's own logic, with the tiles and SRAMs as black boxes, synthesized
-to 5,962 cells with 2,991 flip-flops and four clock gates.
+The top's own logic, with the tiles and SRAMs as macros, synthesized in
+the flow to 6,356 cells with 2,995 flip-flops and four clock gates. Placed
+with its tie cells, port buffers and repair buffers it holds 17,435 cells.

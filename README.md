@@ -16,7 +16,44 @@ and placed six times, and the top level `xtc_top`.
 
 ## Status
 
-STATUS_TABLE
+The block is **not signed off**: both levels stop at detailed placement,
+so no whole `signoff run` has been made. Every check that needs the routed
+layout stands open in `signoff/pending` (the only list of open items, since
+`signoff` accepts one list; the bench has no open item).
+
+The table below sets the targets against the measured figures. Function
+figures come from `signoff run --only lock,design,bench,coverage,mutants`;
+placement figures from the runs recorded in `runs/runs.rst`, made on the
+sources of commit 9203e8d (tile at SLOTS = 3).
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Throughput (bench_msps) | at least 800 MS/s | 800 | bench `test=workload` |
+| Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone | bench `test=latency` |
+| Bench runs | all pass | 10 of 10, 4.5 s together | bench |
+| Coverage, lines and branches | 90% each | 99.6%, 99.5% (top) | coverage |
+| Mutants caught, all and control | 85%, 70% | 93%, 95% (top) | mutants |
+| Tile cells at first synthesis, without ABC buffers | about 17,000 | 17,458 (SLOTS = 3) | tile synthesis |
+| Top cells at first synthesis (tiles and SRAMs apart) | about 13,000 placed | 6,356 synthesized, 17,435 placed | top_place_3 |
+| Tile utilization | 52% | 51.8% of 855.84 x 721.98 um | tile_place_6 |
+| Tile WNS at placement, slow | -0.375 ns or better | -0.077 ns (TNS -0.17) | tile_place_6 |
+| Top WNS at placement, slow | -0.375 ns or better | +0.196 ns | top_place_3 |
+| Tile stage balance | within 1.2 ns | 0.95 ns (estimate at placement) | tile_place_6 |
+| Tone-bus register fanout | at most two tiles | two | top_place_3 |
+| Channels between tiles | at most 40 um | 30.24 um | top_place_3 |
+| Sign-off | SIGNOFF PASS at both levels | not run: no routed layout | -- |
+
+Closed:
+- Specification, interface specification, review table and integration notes (`doc/`).
+- Bit-exact model, generated arithmetic cases, RTL of both levels at full size, and the self-checking bench.
+- Constraints of both levels in modes `func` and `shift`; both levels placed with scan chains in the tile; early sign-off passes on both placed databases.
+
+Open:
+- Clock trees, routing, GDS and a whole sign-off run at both levels.
+- Top global route overflowed (109,782) because the tile's abstract closes Metal4 and Metal5 over the tiles (`runs/top_place.rst`).
+- Tile timing: three RTL changes for stage 4 and the capture path (`runs/tile_place.rst`).
+- The top's scan chains are not stitched yet; the project's own scripts for scan shift, four-state reset, latency on the netlist, flat timing, stage balance after routing, skew and TopMetal2 are not written yet.
+- The mutants that survive (two of 30 and one of 20 at the top) have no better test yet.
 
 ## Layout of the repository
 
@@ -50,7 +87,8 @@ It runs the model's self-test and the regeneration check of the test
 cases, `signoff run --only lock,design,bench,coverage,mutants` at both
 levels, the tile flow through global placement with its constraint,
 supply and floorplan checks, and `signoff run --early` on the tile's
-placed database and the top's synthesized netlist.
+placed database and the top's placed database, and the floorplan checks of
+both levels.
 
 Other targets: `make tile-place` and `make top-place` carry each level
 through detailed placement; `make cases` regenerates `tests/cases`.
