@@ -11,6 +11,7 @@
     "rtl/xtc_csa_tree.v",
     "rtl/xtc_cmul_sum.v",
     "rtl/xtc_prefix_add.v",
+    "rtl/xtc_saturate.v",
     "rtl/xtc_round_sat.v",
     "rtl/xtc_tile.v"
   ],

@@ -13,13 +13,15 @@ module xtc_round_sat (
 );
 
     // ------------------------------------------------------------------------
-    // Add, round and saturate per component
+    // Add and round per component
     // ------------------------------------------------------------------------
 
     // The rows already hold 2^9, so the sum over 2^10 truncated is the value
     // rounded half up. A tie shows as ten zero bits below the cut, and then
     // clearing bit 0 gives the even neighbour.
-    wire [27:0] sample_next;
+    wire [27:0] rounded;
+    wire [1:0]  overflow;
+    wire [1:0]  sign;
 
     genvar part;
     generate
@@ -35,13 +37,37 @@ module xtc_round_sat (
                 .sum (total)
             );
 
-            wire        tie      = (total[9:0] == 10'd0);
-            wire [17:0] rounded  = {total[27:11], total[10] & ~tie};
-            wire        overflow = (rounded[17:13] != 5'b00000) & (rounded[17:13] != 5'b11111);
+            wire        tie         = (total[9:0] == 10'd0);
+            wire [17:0] rounded_sum = {total[27:11], total[10] & ~tie};
 
-            assign sample_next[14*part +: 14] = overflow ? {rounded[17], {13{~rounded[17]}}} : rounded[13:0];
+            assign rounded[14*part +: 14] = rounded_sum[13:0];
+            assign overflow[part]         = (rounded_sum[17:13] != 5'b00000) & (rounded_sum[17:13] != 5'b11111);
+            assign sign[part]             = rounded_sum[17];
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Saturation select, one copy per register bank
+    // ------------------------------------------------------------------------
+
+    // The OUT registers sit at the south edge and the capture registers at
+    // the north edge, so each bank has its own last mux level next to it.
+    wire [27:0] out_next;
+    wire [27:0] cap_next;
+
+    xtc_saturate u_saturate_out (
+        .rounded  (rounded),
+        .overflow (overflow),
+        .sign     (sign),
+        .sample   (out_next)
+    );
+
+    xtc_saturate u_saturate_cap (
+        .rounded  (rounded),
+        .overflow (overflow),
+        .sign     (sign),
+        .sample   (cap_next)
+    );
 
     // ------------------------------------------------------------------------
     // Output and capture registers
@@ -52,7 +78,7 @@ module xtc_round_sat (
     wire       cap_clk;
 
     always @(posedge core_clk)
-        OUT_sample <= sample_next;
+        OUT_sample <= out_next;
 
     xtc_clock_gate u_gate_cap (
         .clk         (core_clk),
@@ -62,7 +88,7 @@ module xtc_round_sat (
     );
 
     always @(posedge cap_clk)
-        cap_sample <= sample_next;
+        cap_sample <= cap_next;
 
     assign dac_data = OUT_sample;
     assign cap_data = cap_sample;

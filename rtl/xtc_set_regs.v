@@ -50,58 +50,12 @@ module xtc_set_regs #(
     );
 
     // ------------------------------------------------------------------------
-    // Pending and active slots
-    // ------------------------------------------------------------------------
-
-    wire [30*SLOTS-1:0] pending_fields;
-    wire [24*SLOTS-1:0] active_gains;
-
-    // Slot s comes from word s/2 of the set, half s%2. A pending slot is
-    // stored XOR SLOT_OFF, so that a cleared register reads as a slot that
-    // is off. The active slot keeps its source and delay as a one-hot select
-    // of tap d of tone k (bit 4*k + d), all zero for a slot that is off. One
-    // flip-flop per select keeps the fanout of each to the 24 bits of its tap.
-    genvar slot;
-    generate
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : field
-            reg  [29:0] pending_stored;
-            reg  [47:0] active_select;
-            reg  [23:0] active_gain;
-            wire [29:0] pending_slot   = pending_stored ^ SLOT_OFF;
-            wire [47:0] select_decoded = 48'd1 << {pending_slot[29:26], pending_slot[25:24]};
-
-            always @(posedge pending_clk[slot/2] or negedge rst_tree_n) begin
-                if (!rst_tree_n)
-                    pending_stored <= 30'd0;
-                else
-                    pending_stored <= set_data[32*(slot%2) +: 30] ^ SLOT_OFF;
-            end
-
-            always @(posedge active_clk or negedge rst_tree_n) begin
-                if (!rst_tree_n) begin
-                    active_select <= 48'd0;
-                    active_gain   <= 24'd0;
-                end else begin
-                    active_select <= select_decoded;
-                    active_gain   <= pending_slot[23:0];
-                end
-            end
-
-            assign pending_fields[30*slot +: 30] = pending_slot;
-            assign tap_select[48*slot +: 48]     = active_select;
-            assign active_gains[24*slot +: 24]   = active_gain;
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------------
-    // Booth recoding of the active gains
+    // Booth recoding
     // ------------------------------------------------------------------------
 
     // Digit j of a code is {negate, two, one} from gain bits 2j+1, 2j, 2j-1.
-    // A digit of zero never has negate set, so an off slot adds exactly zero.
     function [17:0] booth_code;
         input [11:0] gain;
-        input        slot_on;
         reg   [12:0] extended;
         reg          high;
         reg          middle;
@@ -114,32 +68,82 @@ module xtc_set_regs #(
                 middle = extended[2*digit + 1];
                 high   = extended[2*digit + 2];
 
-                booth_code[3*digit]     = slot_on & (middle ^ low);
-                booth_code[3*digit + 1] = slot_on & ((high & ~middle & ~low) | (~high & middle & low));
-                booth_code[3*digit + 2] = slot_on & high & ~(middle & low);
+                booth_code[3*digit]     = middle ^ low;
+                booth_code[3*digit + 1] = (high & ~middle & ~low) | (~high & middle & low);
+                booth_code[3*digit + 2] = high & ~(middle & low);
             end
         end
     endfunction
 
-    function [17:0] negated_code;
+    // Negate bits of the code of -gain, which shares one and two.
+    function [5:0] negated_digits;
         input [17:0] code;
         integer      digit;
         begin
-            for (digit = 0; digit < 6; digit = digit + 1) begin
-                negated_code[3*digit]     = code[3*digit];
-                negated_code[3*digit + 1] = code[3*digit + 1];
-                negated_code[3*digit + 2] = (code[3*digit] | code[3*digit + 1]) & ~code[3*digit + 2];
-            end
+            for (digit = 0; digit < 6; digit = digit + 1)
+                negated_digits[digit] = (code[3*digit] | code[3*digit + 1]) & ~code[3*digit + 2];
         end
     endfunction
 
-    generate
-        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : recode
-            wire slot_on = |tap_select[48*slot +: 48];
+    // ------------------------------------------------------------------------
+    // Pending and active slots
+    // ------------------------------------------------------------------------
 
-            assign gain_i_code[18*slot +: 18]         = booth_code(active_gains[24*slot + 12 +: 12], slot_on);
-            assign gain_q_code[18*slot +: 18]         = booth_code(active_gains[24*slot +: 12], slot_on);
-            assign gain_q_negated_code[18*slot +: 18] = negated_code(gain_q_code[18*slot +: 18]);
+    wire [30*SLOTS-1:0] pending_fields;
+
+    // Slot s comes from word s/2 of the set, half s%2. A pending slot is
+    // stored XOR SLOT_OFF, so that a cleared register reads as a slot that
+    // is off. The active slot keeps its source and delay as a one-hot select
+    // of tap d of tone k (bit 4*k + d), all zero for a slot that is off. One
+    // flip-flop per select keeps the fanout of each to the 24 bits of its tap.
+    // The gains are recoded from the pending set, so stage 4 starts from
+    // Booth digits held in the active registers. An off slot selects no
+    // tone, and the rows of a zero multiplicand add exactly zero whatever the
+    // digits (negated rows included), so its digits need no gating.
+    genvar slot;
+    genvar digit;
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : field
+            reg  [29:0] pending_stored;
+            reg  [47:0] active_select;
+            reg  [17:0] active_gain_i_code;
+            reg  [17:0] active_gain_q_code;
+            reg  [5:0]  active_gain_q_negate;
+            wire [29:0] pending_slot   = pending_stored ^ SLOT_OFF;
+            wire [47:0] select_decoded = 48'd1 << {pending_slot[29:26], pending_slot[25:24]};
+            wire [17:0] pending_i_code = booth_code(pending_slot[23:12]);
+            wire [17:0] pending_q_code = booth_code(pending_slot[11:0]);
+
+            always @(posedge pending_clk[slot/2] or negedge rst_tree_n) begin
+                if (!rst_tree_n)
+                    pending_stored <= 30'd0;
+                else
+                    pending_stored <= set_data[32*(slot%2) +: 30] ^ SLOT_OFF;
+            end
+
+            always @(posedge active_clk or negedge rst_tree_n) begin
+                if (!rst_tree_n) begin
+                    active_select        <= 48'd0;
+                    active_gain_i_code   <= 18'd0;
+                    active_gain_q_code   <= 18'd0;
+                    active_gain_q_negate <= 6'd0;
+                end else begin
+                    active_select        <= select_decoded;
+                    active_gain_i_code   <= pending_i_code;
+                    active_gain_q_code   <= pending_q_code;
+                    active_gain_q_negate <= negated_digits(pending_q_code);
+                end
+            end
+
+            assign pending_fields[30*slot +: 30] = pending_slot;
+            assign tap_select[48*slot +: 48]     = active_select;
+            assign gain_i_code[18*slot +: 18]    = active_gain_i_code;
+            assign gain_q_code[18*slot +: 18]    = active_gain_q_code;
+
+            for (digit = 0; digit < 6; digit = digit + 1) begin : negated
+                assign gain_q_negated_code[18*slot + 3*digit +: 2] = active_gain_q_code[3*digit +: 2];
+                assign gain_q_negated_code[18*slot + 3*digit + 2]  = active_gain_q_negate[digit];
+            end
         end
     endgenerate
 

@@ -5,6 +5,7 @@
 module xtc_slot_select #(
     parameter SLOTS = 3
 ) (
+    input  wire                core_clk,
     input  wire [143:0]        T0_tone_i,
     input  wire [143:0]        T0_tone_q,
     input  wire [143:0]        T1_tone_i,
@@ -59,11 +60,32 @@ module xtc_slot_select #(
     // Own tones
     // ------------------------------------------------------------------------
 
-    // Tap 0 of tones 2L and 2L+1; line_id 6 and 7 give zero.
-    wire [191:0] own_table_i = {48'd0, T0_tone_i};
-    wire [191:0] own_table_q = {48'd0, T0_tone_q};
+    // line_id is re-timed as a one-hot select, so stage 4 starts from a
+    // register. The register has no reset, because line_id is a strap that
+    // is stable long before reset ends, and a reset value would drop the own
+    // tones from the first sample after release. Lines 6 and 7 select none.
+    wire [5:0] line_decoded = 6'd1 << line_id;
+    reg  [5:0] T0_own_select;
 
-    assign own_i = own_table_i[24*line_id +: 24];
-    assign own_q = own_table_q[24*line_id +: 24];
+    always @(posedge core_clk)
+        T0_own_select <= line_decoded;
+
+    // Tap 0 of tones 2L and 2L+1
+    integer    line;
+    reg [23:0] own_tones_i;
+    reg [23:0] own_tones_q;
+
+    always @* begin
+        own_tones_i = 24'd0;
+        own_tones_q = 24'd0;
+
+        for (line = 0; line < 6; line = line + 1) begin
+            own_tones_i = own_tones_i | ({24{T0_own_select[line]}} & T0_tone_i[24*line +: 24]);
+            own_tones_q = own_tones_q | ({24{T0_own_select[line]}} & T0_tone_q[24*line +: 24]);
+        end
+    end
+
+    assign own_i = own_tones_i;
+    assign own_q = own_tones_q;
 
 endmodule

@@ -105,6 +105,7 @@ module xtc_tile #(
     xtc_slot_select #(
         .SLOTS (SLOTS)
     ) u_select (
+        .core_clk    (core_clk),
         .T0_tone_i   (T0_tone_i),
         .T0_tone_q   (T0_tone_q),
         .T1_tone_i   (T1_tone_i),
