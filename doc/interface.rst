@@ -319,7 +319,7 @@ Port        Dir   Width  Function
 ==========  ====  =====  =====================================================================
 core_clk    in    1      Core clock
 rst_n       in    1      Synchronous active-low reset from the top's distribution stages
-line_id     in    3      Line number L; selects own tones 2L and 2L+1
+line_id     in    3      Line number L, static; selects own tones 2L and 2L+1
 tone_i      in    144    Tone bus I, stream k in bits 12k+11:12k
 tone_q      in    144    Tone bus Q
 set_data    in    64     Gain SRAM word for the pending set

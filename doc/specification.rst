@@ -52,10 +52,11 @@ xtc_reset_dist         top    Reset distribution stages and shift-mode bypass
 xtc_clock_gate         both   Wrapper of the scan clock gate sg13g2_slgcp_1
 xtc_tile_reset         tile   Reset re-timing flop and shift-mode bypass
 xtc_tone_taps          tile   Tap 0 register and gated taps 1 to 3 of all 12 tones
-xtc_set_regs           tile   Pending and active sets, selects, recoded gains, tap enables
-xtc_slot_select        tile   48-to-1 (tone, tap) select per slot and own-tone select
+xtc_set_regs           tile   Pending and active sets, one-hot selects, Booth digits, tap enables
+xtc_slot_select        tile   48-to-1 (tone, tap) select per slot, own-tone select register
 xtc_cmul_sum           tile   Partial products and one carry-save tree, stages SA and SB
-xtc_round_sat          tile   Carry-propagate add, rounding, saturation, OUT and capture
+xtc_round_sat          tile   Carry-propagate add, rounding, OUT and capture registers
+xtc_saturate           tile   Saturation select, one copy each for OUT and capture
 =====================  =====  ==========================================================
 
 The sizing parameter ``SLOTS`` is the number of correction slots per line.
@@ -415,6 +416,13 @@ the crossing registers. Both trees keep the kit's fanout limit of 8.
 10 Size
 =======
 
+The active set holds, for each slot, a one-hot (tone, tap) select and the
+Booth radix-4 digits of its gains, recoded when the pending set is
+written, so stage 4 starts from registers. An off slot has an all-zero
+select and adds exactly zero whatever its digits. ``line_id`` is decoded
+into a one-hot own-tone register that is loaded every cycle with the
+tones, so ``line_id`` must be static in use.
+
 ``SLOTS`` was set from the first synthesis of the tile in the flow
 (ABC area script, flat, slow corner), counted without the buffers that ABC
 inserts. The counts are listed below.
@@ -427,7 +435,10 @@ SLOTS    Cells        Flip-flops    Buffers     Cells less buffers
 =======  ===========  ============  ==========  ================
 
 Three slots bring the tile nearest the 17,000 cells of the requirements, so
-``SLOTS`` is 3. The throughput does not depend on it.
+``SLOTS`` is 3. The throughput does not depend on it. After stage 4 was made
+to start from registers (Booth digits and the own-tone select), the tile
+synthesizes to 17,180 cells without ABC buffers, with 2,349 flip-flops and
+40 clock gates.
 
 The top's own logic, with the tiles and SRAMs as macros, synthesized in
 the flow to 6,356 cells with 2,995 flip-flops and four clock gates. Placed
