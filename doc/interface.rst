@@ -288,7 +288,10 @@ synchronizer samples ``core_rst_n`` high as edge 1, a strobe is first
 accepted at edge 5 (one presented at edge 4 is ignored), and a store write
 that waits during the reset is first accepted at the first fabric edge at
 or after core edge 7. Core logic is in reset from the third core edge
-after the pin falls.
+after the pin falls. The sample presented at the first core edge at which
+the pin is low therefore already carries the own tones alone, and the
+sample presented one edge earlier still uses the active set. The timing of
+the datapath in mode ``shift`` is not specified.
 
 5.3 Fabric reset alone
 ----------------------

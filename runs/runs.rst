@@ -43,6 +43,24 @@ not reach.
      - --
      - 319,980
      - `tile_place`_
+   * - tile_place_7
+     - placed
+     - +0.001
+     - 0
+     - --
+     - --
+     - --
+     - 323,070
+     - `tile_place`_
+   * - tile_grt_trial
+     - global route
+     - --
+     - --
+     - --
+     - see record
+     - --
+     - 319,980
+     - `tile_place`_
    * - top_place_1
      - placed
      - -15.4

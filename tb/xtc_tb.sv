@@ -1648,6 +1648,30 @@ module xtc_tb;
     end
     note("O1: delay 3 in every slot on every tone, swapped in from and out to other sets");
 
+    // Slots of one line on the same tone, the longest delay in an earlier
+    // slot, so the shorter delay of a later slot must not stop the taps
+    // that the earlier slot reads.
+    for (int k = 0; k < TONES; k++)
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        for (int line = 0; line < LINES; line++)
+          for (int s = 0; s < SLOTS; s++) begin
+            int delay;
+            delay = pattern == 0 ? (s == 0 ? 3 : 0) : (s == 0 ? 1 : s == 1 ? 3 : 0);
+            set_fields[line][s] = delay == 3 ? make_slot(k, 3, 2047, -2048)
+                                             : make_slot(k, delay, random_range(-2048, 2047), random_range(-2048, 2047));
+          end
+        write_set(62 + 2 * k + pattern);
+      end
+    for (int k = 0; k < TONES; k++) begin
+      strobe_next(62 + 2 * k);
+      wait_edges(SWAP_K + 12);
+      strobe_next(62 + 2 * k + 1);
+      wait_edges(SWAP_K + 12);
+      strobe_next(99);
+      wait_edges(SWAP_K + random_range(0, 3));
+    end
+    note("O1: slots sharing a tone at delays 3, 0, 0 and 1, 3, 0 on every tone");
+
     // O2: strobe one and two core cycles after a granted AXI read
     random_set(1'b1);
     write_set(60);
@@ -1853,6 +1877,37 @@ module xtc_tb;
       settle();
     end
     note($sformatf("L1: reads met a core reset: %0d OKAY, %0d SLVERR", outcomes[0], outcomes[1]));
+    outcomes = '{0, 0};
+
+    // L1: CAPTURE_CTRL write refused while armed, core reset in each cycle.
+    // Accepted before core_rst_n rises it ends with SLVERR whether the core
+    // refused it or the reset ended it; accepted after, it is performed.
+    for (int offset = -2; offset <= write_edges + 6; offset++) begin
+      logic [31:0] control;
+      bit          after;
+      control = capture_control(3, 4, TRIGGER_NEVER, 13, 1'b0);
+      arm_capture(0, 1, TRIGGER_NEVER, 0);
+      wait_status(32'h6, 32'h2, 8, "armed");
+      start = future_fabric_edge();
+      fork
+        begin
+          until_edge(start);
+          axi_write(ADDR_CAPTURE, control, 4'hF, response, outcome);
+        end
+        core_reset_at(start + offset, ASSERT_EDGES);
+      join
+      after = write_accept_edge >= core_high_since;
+      if (outcome != DONE) fail($sformatf("L1: CAPTURE_CTRL write with core reset at %0d got no response", offset));
+      else if (response != (after ? OKAY : SLVERR))
+        fail($sformatf("L1: CAPTURE_CTRL write while armed, accepted at edge %0d with core_rst_n low from %0d to %0d: response %0d",
+                       write_accept_edge, core_low_since, core_high_since, response));
+      if (outcome == DONE) outcomes[after ? 0 : 1]++;
+      settle();
+      check_register(ADDR_CAPTURE, after ? control : 32'h0, "CAPTURE_CTRL after a write that met a core reset");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after a write that met a core reset");
+    end
+    note($sformatf("L1: CAPTURE_CTRL writes refused while armed met a core reset: %0d accepted after it, %0d SLVERR",
+                   outcomes[0], outcomes[1]));
 
     // second review 1: core reset just before an edge while a load read and an AXI write wait
     for (int offset = 0; offset <= 8; offset++) begin
@@ -2286,6 +2341,48 @@ module xtc_tb;
       check_swap_registers();
     end
     note("minimum-length resets alone and together from random states");
+
+    // Core logic is in reset from the third edge after core_rst_n falls,
+    // so the tile sets are off for the input sample presented at the first
+    // edge at which the pin is low, and in use for the one before it.
+    begin
+      int told_before [LINES];
+      int told_after  [LINES];
+      for (int line = 0; line < LINES; line++) begin
+        told_before[line] = 0;
+        told_after[line]  = 0;
+      end
+      for (int round = 0; round < 6; round++) begin
+        int image;
+        strobe_next(80);
+        wait_edges(2 * SWAP_K + 10);
+        image = cur_image;
+        start = now_edge() + 2;
+        if (round % 2 == 0) core_reset_at(start, ASSERT_EDGES);
+        else core_reset_late_at(start, ASSERT_EDGES);
+
+        // checked now, while the tone history still reaches the delay 3 taps of start - 2
+        wait_edges(2);
+        for (int sample = start - 2; sample <= start + 3; sample++)
+          for (int line = 0; line < LINES; line++) begin
+            logic [27:0] expected;
+            expected = expect_word(line, sample < start ? image : 0, sample);
+            if (expect_word(line, image, sample) != expect_word(line, 0, sample)) begin
+              if (sample == start - 1) told_before[line]++;
+              if (sample == start) told_after[line]++;
+            end
+            if (dac_at(sample + LATENCY, line) != expected)
+              fail($sformatf("reset entry: dac_data%0d for input sample %0d with core_rst_n low from edge %0d: I %0d Q %0d, expected %s I %0d Q %0d",
+                             line, sample, start, word_i(dac_at(sample + LATENCY, line)), word_q(dac_at(sample + LATENCY, line)),
+                             sample < start ? "set in use" : "own tones", word_i(expected), word_q(expected)));
+          end
+        settle();
+      end
+      for (int line = 0; line < LINES; line++)
+        if (told_before[line] == 0 || told_after[line] == 0)
+          fail($sformatf("bench: reset entry on line %0d never told the set from own tones", line));
+    end
+    note("reset entry: own tones from the input sample presented as core_rst_n falls");
 
     // first accepted transfer after each reset ends
     for (int round = 0; round < 4; round++) begin
