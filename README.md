@@ -23,22 +23,23 @@ layout stands open in `signoff/pending` (the only list of open items, since
 
 The table below sets the targets against the measured figures. Function
 figures come from `signoff run --only lock,design,bench,coverage,mutants`;
-placement figures from the runs recorded in `runs/runs.rst`, made on the
-sources of commit 9203e8d (tile at SLOTS = 3).
+placement figures from the runs recorded in `runs/runs.rst`: the tile's
+from tile_place_7 on the RTL of commit d5fda24, the top's from top_place_3
+on the sources of commit 9203e8d (the top placed against tile_place_6).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_msps) | at least 800 MS/s | 800 | bench `test=workload` |
 | Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone | bench `test=latency` |
-| Bench runs | all pass | 10 of 10, 4.5 s together | bench |
+| Bench runs | all pass | 10 of 10, 3.3 s together | bench |
 | Coverage, lines and branches | 90% each | 99.6%, 99.5% (top) | coverage |
-| Mutants caught, all and control | 85%, 70% | 93%, 95% (top) | mutants |
-| Tile cells at first synthesis, without ABC buffers | about 17,000 | 17,458 (SLOTS = 3) | tile synthesis |
+| Mutants caught, all and control | 85%, 70% | top 30 of 30 and 19 of 20; tile 30 of 30 and 12 of 13 | mutants |
+| Tile cells at synthesis, without ABC buffers | about 17,000 | 17,458 at first synthesis (SLOTS = 3), 17,180 now | tile synthesis |
 | Top cells at first synthesis (tiles and SRAMs apart) | about 13,000 placed | 6,356 synthesized, 17,435 placed | top_place_3 |
-| Tile utilization | 52% | 51.8% of 855.84 x 721.98 um | tile_place_6 |
-| Tile WNS at placement, slow | -0.375 ns or better | -0.077 ns (TNS -0.17) | tile_place_6 |
+| Tile utilization | 52% | 52.3% of 855.84 x 721.98 um | tile_place_7 |
+| Tile WNS at placement, slow | -0.375 ns or better | +0.001 ns (TNS 0) | tile_place_7 |
 | Top WNS at placement, slow | -0.375 ns or better | +0.196 ns | top_place_3 |
-| Tile stage balance | within 1.2 ns | 0.95 ns (estimate at placement) | tile_place_6 |
+| Tile stage balance | within 1.2 ns | 2.03 ns at placement (stage 5 fast); judged after routing | tile_place_7 |
 | Tone-bus register fanout | at most two tiles | two | top_place_3 |
 | Channels between tiles | at most 40 um | 30.24 um | top_place_3 |
 | Sign-off | SIGNOFF PASS at both levels | not run: no routed layout | -- |
@@ -51,9 +52,9 @@ Closed:
 Open:
 - Clock trees, routing, GDS and a whole sign-off run at both levels.
 - Top global route overflowed (109,782) because the tile's abstract closes Metal4 and Metal5 over the tiles (`runs/top_place.rst`).
-- Tile timing: three RTL changes for stage 4 and the capture path (`runs/tile_place.rst`).
+- Tile routing: global route of the placed tile on Metal2 to Metal4 did not converge (about 12,000 congested gcells), and stage 5 sits 2.03 ns below stage 4 at placement (`runs/tile_place.rst`).
 - The top's scan chains are not stitched yet; the project's own scripts for scan shift, four-state reset, latency on the netlist, flat timing, stage balance after routing, skew and TopMetal2 are not written yet.
-- The mutants that survive (two of 30 and one of 20 at the top) have no better test yet.
+- One control mutant survives at each level; neither changes port behaviour that the specification defines (the tile's scan-mode reset bypass waits for the scan shift simulation).
 
 ## Layout of the repository
 
