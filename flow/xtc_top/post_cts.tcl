@@ -116,7 +116,7 @@ foreach sram [[ord::get_db_block] getInsts] {
     $buffer setPlacementStatus PLACED
 
     # The buffer's wire back to the tree varies, so each candidate is tried
-    # until the lead is within 0.1 ns of the aim.
+    # until the SRAM clock is early by the aim, within 0.1 ns.
     foreach source $candidates {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $source
