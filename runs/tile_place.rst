@@ -106,9 +106,12 @@ the capture registers at the north edge.
 tile_place_6 was taken through the clock tree (172 hold buffers) and into
 global route in a scratch folder, with Metal2 to Metal4 and adjustments of
 0.65, 0.15 and 0.15. The router derated Metal2 to 55,511 of 166,830
-resources and was still in its extra iterations against overflow after 30
-minutes, with about 12,000 congested gcells in its reports at iterations 5
-to 25. Metal1 has no routing resources outside the cells. At 52%
+resources and was still in its extra iterations against overflow after 60
+minutes (490 rounds), with about 12,000 congested gcells in its reports at
+iterations 5 to 25. Two probes on the same database, with the Metal2
+adjustment at 0.3 and at 0.65 and ten congestion iterations, had not ended
+after 25 minutes either. None of the three runs was allowed to finish, so
+no final overflow figure exists. Metal1 has no routing resources outside the cells. At 52%
 utilization on three routing layers the tile's select and carry-save wiring
 does not yet fit; the Metal2 adjustment and the width of the select
 network are the first causes to examine. Detailed routing was not started.
