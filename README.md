@@ -52,7 +52,7 @@ Closed:
 Open:
 - Clock trees, routing, GDS and a whole sign-off run at both levels.
 - Top global route overflowed (109,782) because the tile's abstract closes Metal4 and Metal5 over the tiles (`runs/top_place.rst`).
-- Tile routing: global route of the placed tile on Metal2 to Metal4 did not converge (about 12,000 congested gcells), and stage 5 sits 2.03 ns below stage 4 at placement (`runs/tile_place.rst`).
+- Tile routing: global route of the placed tile on Metal2 to Metal4 had not converged after 60 minutes (about 12,000 congested gcells), and stage 5 sits 2.03 ns below stage 4 at placement (`runs/tile_place.rst`).
 - The top's scan chains are not stitched yet; the project's own scripts for scan shift, four-state reset, latency on the netlist, flat timing, stage balance after routing, skew and TopMetal2 are not written yet.
 - One control mutant survives at each level; neither changes port behaviour that the specification defines (the tile's scan-mode reset bypass waits for the scan shift simulation).
 
