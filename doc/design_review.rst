@@ -125,14 +125,16 @@ The findings of the review are listed below with their fix and coverage.
        151 slots.
      - G2 and G3 flush with the outer edges of tiles 2 and 3, a 261 um
        gap, pins on Metal2 and Metal4: 542 slots.
-     - Floorplan check of pin sides and spacing in CI, and the placed top.
+     - Top floorplan check in CI (every pin on its side and in its gap;
+       pin spacing is set by the pin script, not checked), and top_place_3.
    * - B2
      - high
      - A capture SRAM 118.78 um tall in a 140 um strip under G1 left 21 um
        for G1's port registers, tile 1's 400 pins and its own pins.
      - Band of 210 um. C0 and C1 over channels 1/2 and 3/4, clear of the
        clones and of each tile's fan-in.
-     - Placed and globally routed top, with its congestion map.
+     - top_place_3 and its global route trial, which overflowed over the
+       tiles (runs, top placement record); not yet closed.
    * - B4
      - medium
      - Capture SRAM read data travelling 2.3 mm to the AXI slave in one
