@@ -9,6 +9,8 @@ SIGNOFF    ?= signoff
 
 -include flow/tile.mk
 -include flow/top.mk
+-include scripts/checks.mk
+-include tb/sims.mk
 
 .PHONY: help cases model bench-tile bench-top ci clean
 
@@ -75,6 +77,29 @@ layout-checks: tile-ci tile-early top-check-floorplan top-early
 # Function checks and the layout flow run side by side, six cores each.
 ci:
 	$(MAKE) -j 2 --output-sync=target function-checks layout-checks
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Rebuilds both levels to GDS, runs the sign-off command on each (the tile
+# first, since the top's levels check reads its run) and the project's own
+# scripts. Every part runs, and the target fails if any part failed.
+.PHONY: signoff signoff-tile signoff-top
+
+signoff-tile: tile-final
+	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES)
+
+# The top is built against the routed tile's views.
+signoff-top: tile-final
+	$(MAKE) --no-print-directory top-final TOP_TILE_SOURCE=6_final
+	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES)
+
+signoff:
+	@status=0; \
+	for target in signoff-tile signoff-top layout-scripts sim-scripts; do \
+	    $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/ci

@@ -150,7 +150,7 @@ Stage  Register    Logic in front of it
 1      R1          Input buffers from the tone bus pins
 2      R2          Broadcast wire to the three clones, each near a pair of tiles
 3      T0          Feed wire from a clone into its two tiles (tile input register)
-4      SA          48-to-1 select, Booth partial products, first compressor levels
+4      SA          48-to-1 select, Booth partial products, first compressor level
 5      SB          Remaining compressor levels over all slots and own tones
 6      OUT         28-bit carry-propagate add, rounding and saturation
 =====  ==========  =====================================================================

@@ -23,6 +23,10 @@ TILE_FLOORPLAN_INPUTS    = $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TI
                            $(TILE_FLOW)/tracks.tcl $(TILE_FLOW)/fastroute.tcl
 TILE_GLOBAL_PLACE_INPUTS = $(TILE_FLOW)/global_place.tcl $(XTC_ROOT)/flow/scripts/scan_stitch.tcl
 TILE_PLACE_INPUTS        = $(TILE_FLOW)/resize.tcl $(TILE_FLOW)/supply.tcl
+TILE_CTS_INPUTS          = $(TILE_FLOW)/backend.mk $(TILE_FLOW)/cts.tcl
+TILE_GRT_INPUTS          = $(TILE_FLOW)/fastroute.tcl
+TILE_ROUTE_INPUTS        = $(TILE_FLOW)/backend.mk
+TILE_FINAL_INPUTS        = $(TILE_FLOW)/backend.mk
 
 # Each stage reruns only when the hash of its inputs' content, the tools'
 # versions and the stage before it differ from its stamp; file dates are
@@ -44,7 +48,7 @@ endef
 # ----------------------------------------------------------------------------
 # flow stages
 # ----------------------------------------------------------------------------
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-grt tile-route tile-final
 
 tile-synth:
 	$(call tile_stage,synth,$(TILE_SYNTH_INPUTS),,$(TILE_RESULTS)/1_synth.odb,\
@@ -63,6 +67,23 @@ tile-place: tile-global-place
 	$(call tile_stage,place,$(TILE_PLACE_INPUTS),$(TILE_STAMPS)/global_place.sha,\
 	    $(TILE_RESULTS)/3_place.odb,\
 	    $(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+tile-cts: tile-place
+	$(call tile_stage,cts,$(TILE_CTS_INPUTS),$(TILE_STAMPS)/place.sha,\
+	    $(TILE_RESULTS)/4_cts.odb,$(TILE_ORFS) do-cts)
+
+tile-grt: tile-cts
+	$(call tile_stage,grt,$(TILE_GRT_INPUTS),$(TILE_STAMPS)/cts.sha,\
+	    $(TILE_RESULTS)/5_1_grt.odb,$(TILE_ORFS) do-5_1_grt)
+
+tile-route: tile-grt
+	$(call tile_stage,route,$(TILE_ROUTE_INPUTS),$(TILE_STAMPS)/grt.sha,\
+	    $(TILE_RESULTS)/5_route.odb,\
+	    $(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+tile-final: tile-route
+	$(call tile_stage,final,$(TILE_FINAL_INPUTS),$(TILE_STAMPS)/route.sha,\
+	    $(TILE_RESULTS)/6_final.gds,$(TILE_ORFS) do-finish && $(TILE_ORFS) do-gds)
 
 # ----------------------------------------------------------------------------
 # checks and reports

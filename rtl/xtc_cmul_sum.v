@@ -4,7 +4,7 @@
 
 module xtc_cmul_sum #(
     parameter SLOTS     = 3,
-    parameter SA_LEVELS = 2
+    parameter SA_LEVELS = 1
 ) (
     input  wire                core_clk,
     input  wire [12*SLOTS-1:0] slot_tone_i,
@@ -127,7 +127,7 @@ module xtc_cmul_sum #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Stage 4: first compressor levels
+    // Stage 4: first compressor level
     // ------------------------------------------------------------------------
 
     wire [28*SA_ROWS-1:0] level_a_i;

@@ -34,12 +34,13 @@ export SYNTH_HIERARCHICAL     = 0
 # ----------------------------------------------------------------------------
 # The placed cells (scan flops, tie cells, port and repair buffers
 # included) fill 52% of the die. The height is the tile row of the top,
-# 191 rows of 3.78 um. With three slots, a placement 1032.96 um wide held
-# 321,234 um2 of cells after setup repair, so the width is
-# 321,234 / 0.52 / 721.98 = 855.6 um, rounded up to 1,783 sites of 0.48 um.
-# The core keeps 10 sites and one row clear of the die edge for the pins.
-export DIE_AREA          = 0 0 855.84 721.98
-export CORE_AREA         = 4.80 3.78 851.04 718.20
+# 191 rows of 3.78 um. With one compressor level in stage 4, a placement
+# 855.84 um wide held 333,244 um2 of cells after setup repair, so the width
+# is 333,244 / 0.52 / 721.98 = 887.6 um, rounded up to 1,850 sites of
+# 0.48 um. The core keeps 10 sites and one row clear of the die edge for
+# the pins.
+export DIE_AREA          = 0 0 888.00 721.98
+export CORE_AREA         = 4.80 3.78 883.20 718.20
 export MAKE_TRACKS       = $(XTC_FLOW)/tracks.tcl
 export FASTROUTE_TCL     = $(XTC_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -71,14 +72,7 @@ export XTC_SCAN_CHAINS       = 4
 export XTC_SCAN_CHAIN_LIMIT  = 1000
 
 # ----------------------------------------------------------------------------
-# clock tree
+# clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-# IHP's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-
-# Repair waits for the SDC to be read on the built tree, in the hook.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(XTC_FLOW)/cts.tcl
-export XTC_TILE_SDC           = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 0.05
+# Kept apart so that a change there reruns only the stages from the tree on.
+include $(XTC_FLOW)/backend.mk

@@ -1,0 +1,32 @@
+# ============================================================================
+# backend.mk : tile clock tree, routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# clock tree
+# ----------------------------------------------------------------------------
+# IHP's fanout limit of 8 binds the tree too. The tree gets no non-default
+# rule: global route spent its overflow rounds dropping the wide clock
+# wires one net at a time, and converged once none had them. Left to
+# itself the tree builder took sg13g2_buf_16 for all 804 buffers (36,469
+# um2); with buf_8 at most below the root the skew is the same.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -distance_between_buffers 100 \
+                                -apply_ndr none -root_buf sg13g2_buf_16 \
+                                -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Repair waits for the SDC to be read on the built tree, in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(XTC_FLOW)/cts.tcl
+export XTC_TILE_SDC           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05
+
+# Setup reads worse at global route than after the tree, and stages 4 and 6
+# sit well above stage 5, so repair after the tree keeps some margin.
+export SETUP_SLACK_MARGIN     = 0.20
+
+# ----------------------------------------------------------------------------
+# finishing
+# ----------------------------------------------------------------------------
+# Fill only, no decap cells.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

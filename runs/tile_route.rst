@@ -1,0 +1,78 @@
+==========================================================
+Tile Clock Tree and Routing
+==========================================================
+
+1 Global Route Convergence
+==========================
+
+The earlier trial (tile_grt_trial, ``runs/tile_place.rst`` section 5) was
+still in its overflow rounds after an hour. Its log shows why it took so
+long: after every ten rounds the router dropped the non-default rule of one
+clock net and started again.
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 9/10
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_taps.tone\[6\].T1_clk
+
+The clock tree builder gives its nets a wider rule by default, and the
+tile has 775 clock nets behind its 40 clock gates. Its congestion map had
+most of the overflow in the horizontal direction, where Metal3 is the only
+routing layer, spread over the middle six eighths of the tile rather than
+in one spot.
+
+Three probes ran global route on the same database after the tree with
+every non-default rule removed, ten congestion rounds each, at three sets of
+layer adjustments. The table below gives the final congestion report of
+each.
+
+=========================  ==========  ==========  ==========
+Adjustment Metal2/3/4      0.65/0.15/  0.45/0.10/  0.30/0.00/
+                           0.15        0.10        0.00
+=========================  ==========  ==========  ==========
+Metal2 usage               80.8%       70.9%       57.8%
+Metal3 usage               80.0%       72.7%       60.5%
+Metal4 usage               58.0%       45.9%       27.7%
+Overflow                   4,170       324         0
+Wirelength um              2,358,388   2,343,513   2,105,215
+=========================  ==========  ==========  ==========
+
+The flow now builds the tree with ``-apply_ndr none`` and routes with
+adjustments of 0.30, 0.00 and 0.00. Metal3 keeps its full capacity because
+it carries every horizontal wire.
+
+2 Stage Balance and Outline
+===========================
+
+With the present tree and adjustments, the placed tile on the RTL with two
+compressor levels in stage 4 (tile_route_1) reached global route with no
+overflow in 3 min 52 s. Its stage report at placement showed stage 5 1.94
+ns below stage 4, outside the 1.2 ns rule:
+
+.. code-block:: text
+
+   stage                   slack  arrival  fails  worst endpoint
+   set regs to SA         -0.098    6.914      4  u_sum.SA_rows_i[404]$_DFF_P_/D
+   SA to SB                1.913    4.977      0  u_sum.SB_rows_q[13]$_DFF_P_/D
+   SB to OUT               0.495    6.341      0  u_round.OUT_sample[14]$_DFF_P_/D
+
+One compressor level therefore moved from stage 4 to stage 5
+(``SA_LEVELS`` = 1 in ``xtc_cmul_sum``). Synthesis gave 270,262 um2
+against 265,631 um2 (+1.7%), since constant bits of the wider SA rows are
+removed. The placed cells then filled 333,244 um2, so the outline was set
+to 888.00 x 721.98 um for 52% (``flow/xtc_tile/config.mk``).
+
+The worst stage-4 path runs from an ``active_select`` register through
+``sg13g2_buf_1`` fanout trees of the select and of the selected tone bit,
+which carry about 2 ns of the 6.9 ns. The setup repair after the tree
+therefore keeps a margin of 0.2 ns (``SETUP_SLACK_MARGIN``).
+
+3 Clock Buffers
+===============
+
+Left to itself, the tree builder used ``sg13g2_buf_16`` for every buffer:
+804 of them with 36,469 um2, which took the design area from 333,302 to
+371,707 um2. With ``sg13g2_buf_16`` at the root and buffers up to
+``sg13g2_buf_8`` below it, the area after the tree was 356,421 um2 with the
+same timing (setup skew 1.04 against 1.05 ns, placement parasitics, slow).
