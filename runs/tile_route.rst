@@ -76,3 +76,53 @@ Left to itself, the tree builder used ``sg13g2_buf_16`` for every buffer:
 371,707 um2. With ``sg13g2_buf_16`` at the root and buffers up to
 ``sg13g2_buf_8`` below it, the area after the tree was 356,421 um2 with the
 same timing (setup skew 1.04 against 1.05 ns, placement parasitics, slow).
+
+4 Detailed Route
+================
+
+tile_route_4 is the present flow on the RTL of section 2: no overflow at
+global route (Metal2 68.3%, Metal3 66.5%, Metal4 20.3%), WNS +0.159 ns
+after repair there, 290 antenna diodes and 363,755 um2 of cells. Detailed
+routing on eight threads fell slowly. The table below gives the violation
+count after each of its first iterations.
+
+=========  ==========  ========
+Iteration  Violations  Minutes
+=========  ==========  ========
+0          33,703      10.7
+1          25,724      9.9
+2          24,356      8.2
+3          13,875      13.7
+4          11,231      --
+5          9,817       --
+6          8,837       --
+=========  ==========  ========
+
+The report after iteration 5 holds 4,295 shorts on Metal2, 2,816 on Metal3
+and 857 on Metal4, and 1,616 spacing violations on Metal2. They lie in the
+upper half of the tile, most in the band 450 to 630 um from the south edge,
+and in the north-west corner near the set registers. The nets named most
+often are ``T0_tone_*``, ``T2_tone_*``, ``select_decoded`` and the tap clock
+nets, which are the wires of the 48-to-1 select. A cell density map of the
+same database in 111 x 90 um bins shows the cause. The routability mode of
+the placer inflated the cells of the middle band and raised its own target
+density to 0.90, so the tap registers were packed at 78 to 90% along the
+north edge and the CSA rows at 70 to 98% in the south, while the band that
+all select wires cross held 25 to 60%.
+
+Three placements were tried against it, each taken through the tree and
+then global route with the stricter adjustments 0.65, 0.15 and 0.15 as a
+measure of margin. The table below gives the results.
+
+=======================================  ========  ==========  ==============
+Placement                                Overflow  HPWL um     Density range
+=======================================  ========  ==========  ==============
+tile_route_4 (routability mode)          549       996,177     24 to 98%
+Routability mode, max density 0.70       2,879     --          5 to 70%
+No routability mode, density 0.55        1,755     --          35 to 62%
+Tone pins ordered bit by bit             2,476     971,276     --
+=======================================  ========  ==========  ==============
+
+None improved on the present placement at global route, so the present
+placement stays. Padding every cell by one site in global placement
+(density 0.70) gave 32,836 violations after iteration 0 against 33,703.

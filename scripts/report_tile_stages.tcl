@@ -4,24 +4,31 @@
 #
 # openroad -no_init -exit scripts/report_tile_stages.tcl, from the project
 # root, with XTC_ODB (a placed or later tile database), XTC_SDC (default the
-# functional constraints) and XTC_REPORT (a file for the full paths). Set
-# XTC_CLOCK_TREE_BUILT=1 on a database with its clock tree.
+# functional constraints) and XTC_REPORT (a file for the full paths, none
+# if empty). Set XTC_CLOCK_TREE_BUILT=1 on a database with its clock tree,
+# and XTC_SPEF to time a routed database with its extracted parasitics in
+# place of the placement estimate.
 
 set odb_file    $::env(XTC_ODB)
 set sdc_file    [expr {[info exists ::env(XTC_SDC)] ? $::env(XTC_SDC) : "constraints/xtc_tile_func.sdc"}]
-set report_file $::env(XTC_REPORT)
+set report_file [expr {[info exists ::env(XTC_REPORT)] ? $::env(XTC_REPORT) : ""}]
+set spef_file   [expr {[info exists ::env(XTC_SPEF)] ? $::env(XTC_SPEF) : ""}]
 set platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Only the slow corner is loaded, since only it is reported.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $odb_file
 if {[info exists ::env(XTC_CLOCK_TREE_BUILT)] && $::env(XTC_CLOCK_TREE_BUILT)} {
     set ::clock_tree_built 1
 }
+if {$spef_file ne ""} {
+    read_spef $spef_file
+}
 read_sdc $sdc_file
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$spef_file eq ""} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Stage register groups by instance name
 proc registers {patterns} {
@@ -60,7 +67,7 @@ set stages [list \
     "cap to cap_data"       $cap                      [get_ports cap_data*] \
 ]
 
-set report [open $report_file w]
+set report [open [expr {$report_file eq "" ? "/dev/null" : $report_file}] w]
 puts [format "%-20s %8s %8s %6s  %s" stage slack arrival fails "worst endpoint"]
 foreach {label from to} $stages {
     if {![llength $to]} {
@@ -69,7 +76,7 @@ foreach {label from to} $stages {
     }
     set start {}
     if {[llength $from]} { set start [list -from $from] }
-    set paths [find_timing_paths {*}$start -to $to -path_delay max -scenes slow \
+    set paths [find_timing_paths {*}$start -to $to -path_delay max \
         -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
         puts [format "%-20s %8s" $label "no path"]
@@ -81,11 +88,12 @@ foreach {label from to} $stages {
     puts [format "%-20s %8.3f %8.3f %6d  %s" $label [expr {[$worst slack] * 1e9}] \
         [expr {[$worst data_arrival_time] * 1e9}] $fails [get_full_name [$worst pin]]]
 
+    if {$report_file eq ""} continue
     puts $report "\n# ============================================================================"
     puts $report "# $label"
     puts $report "# ============================================================================"
     close $report
-    report_checks {*}$start -to $to -path_delay max -scenes slow \
+    report_checks {*}$start -to $to -path_delay max \
         -fields {slew cap fanout} -digits 3 >> $report_file
     set report [open $report_file a]
 }
