@@ -278,6 +278,24 @@ test enable of every clock gate and the scan enable of every flop.
 ``scan_mode`` selects the reset pin at the root of every reset tree, so
 during shift no chain flop can reset another (review finding L2).
 
+7.1 Scan chains
+---------------
+
+Every flip-flop is a scan flip-flop on one of the chains listed below,
+stitched by placed location within one clock domain. Tile L's chain c is
+the top's chain 4L + c, so the top's ``scan_in`` and ``scan_out`` bits 0 to
+23 run through the six tiles. No chain ends on the first stage of a
+synchronizer.
+
+==============  ======  ==========  ====================================
+Chains          Count   Flops each  Domain
+==============  ======  ==========  ====================================
+Tile 0 to 3     4       621         ``core_clk`` (per tile)
+Top 24 to 26    3       721         ``core_clk``
+Top 27          1       719         ``core_clk``
+Top 28          1       109         ``fabric_clk``
+==============  ======  ==========  ====================================
+
 8 Resets and the Clock Crossing
 ===============================
 
@@ -349,8 +367,9 @@ Tile row           720         Tiles 0 to 5 in line order, about 900 um wide, R0
 South strip        12          DAC port buffers and the ``dac_align`` register
 =================  ==========  ============================================================
 
-Six tiles of 900 um with five 30 um channels give a row of 5,550 um, and the
-die is about 5,570 um wide and 1,080 um tall. Gain SRAM L sits over tile L.
+The tile is 888.00 x 721.98 um (section 11). Six tiles with five channels
+of 30.24 um give a row of 5,479.2 um, and the die is 5,499.36 um wide and
+1,145.34 um tall. Gain SRAM L sits over tile L.
 G2 and G3 are flush with the outer edges of tiles 2 and 3, which opens a
 centre gap of 261 um between them.
 
@@ -436,9 +455,10 @@ SLOTS    Cells        Flip-flops    Buffers     Cells less buffers
 
 Three slots bring the tile nearest the 17,000 cells of the requirements, so
 ``SLOTS`` is 3. The throughput does not depend on it. After stage 4 was made
-to start from registers (Booth digits and the own-tone select), the tile
-synthesizes to 17,180 cells without ABC buffers, with 2,349 flip-flops and
-40 clock gates.
+to start from registers (Booth digits and the own-tone select) and one
+compressor level moved from stage 4 to stage 5 for stage balance, the tile
+synthesizes to 18,365 cells, or 17,061 without ABC buffers, with 2,484
+flip-flops and 40 clock gates.
 
 The top's own logic, with the tiles and SRAMs as macros, synthesized in
 the flow to 6,356 cells with 2,995 flip-flops and four clock gates. Placed

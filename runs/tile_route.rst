@@ -126,3 +126,28 @@ Tone pins ordered bit by bit             2,476     971,276     --
 None improved on the present placement at global route, so the present
 placement stays. Padding every cell by one site in global placement
 (density 0.70) gave 32,836 violations after iteration 0 against 33,703.
+tile_route_4 was stopped after iteration 7 at 8,434 violations.
+
+5 Global Route Layer Balance
+============================
+
+At 0.30, 0.00 and 0.00 global route put 78,888 of its demand on Metal2 and
+only 35,006 on Metal4, while Metal2 also carries every pin access. A probe
+on the same tree with 0.65, 0.10 and 0.00 moved the vertical demand to
+Metal4 (Metal2 43,942, Metal4 78,533) with no overflow. The placer keeps
+the adjustments of ``fastroute.tcl``, and global route now takes its own
+in ``global_route.tcl`` (``PRE_GLOBAL_ROUTE_TCL``).
+
+Two runs stopped in global route with GRT-0232. In the first, the
+incremental round after timing repair found 18 overflowed gcells near the
+north-west corner, because each incremental call clears the router's
+overflow flag; the hook now passes ``-allow_congestion`` to every call. In
+the second, antenna repair at global route placed 165 diodes into the same
+corner and stopped on overflow. Antennas are now repaired after detailed
+routing only, and the adjustments are 0.55, 0.05 and 0.00.
+
+tile_route_5 used these settings with a setup margin of 0.6 ns in the
+repairs after the tree and at global route. Global route had no overflow
+(Metal2 74.1%, Metal3 70.6%, Metal4 37.7%) and WNS +0.571 ns at its own
+estimate. Detailed routing then started from 18,448 violations after
+iteration 0, about half of tile_route_4's.

@@ -21,9 +21,19 @@ export POST_CTS_TCL           = $(XTC_FLOW)/cts.tcl
 export XTC_TILE_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.05
 
-# Setup reads worse at global route than after the tree, and stages 4 and 6
-# sit well above stage 5, so repair after the tree keeps some margin.
-export SETUP_SLACK_MARGIN     = 0.20
+# Stage 4 sits well above stage 5, so repair after the tree keeps a margin
+# that shortens stage 4 towards the 1.2 ns balance rule.
+export SETUP_SLACK_MARGIN     = 0.60
+
+# ----------------------------------------------------------------------------
+# routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(XTC_FLOW)/global_route.tcl
+
+# Antennas are repaired after detailed routing only. The repair at global
+# route moved diodes into the crowded north-west corner and stopped there
+# on overflow (GRT-0232), which the router's own flag does not cover.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # ----------------------------------------------------------------------------
 # finishing
