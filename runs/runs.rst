@@ -8,7 +8,8 @@ Amiens-XTC Runs
 Each run that decided something is listed below, with its record.
 Slack is at the slow corner (1.08 V, 125 C) in mode ``func`` with 5%
 derates and 3% setup uncertainty, from placement parasitics and ideal
-clocks unless stated. Hold is not judged before the clock tree. Area is
+clocks unless stated; tile_route_6 is from its whole sign-off run.
+Hold is not judged before the clock tree. Area is
 standard-cell area without macros. A dash marks a figure that the run did
 not reach.
 
@@ -61,6 +62,33 @@ not reach.
      - --
      - 319,980
      - `tile_place`_
+   * - tile_route_4
+     - detailed route, stopped
+     - +0.159 (global route)
+     - --
+     - --
+     - 0
+     - 8,434 (iteration 7)
+     - 363,755
+     - `tile_route`_
+   * - tile_route_5
+     - detailed route, stopped
+     - +0.571 (global route)
+     - --
+     - --
+     - 0
+     - 139 (iteration 24)
+     - 363,726
+     - `tile_route`_
+   * - tile_route_6
+     - GDS, capped route
+     - -0.600
+     - -20.8
+     - +0.043
+     - 0
+     - 1,056 (router); sign-off 366 shorts, DRC 184
+     - 363,726
+     - `tile_route`_
    * - top_place_1
      - placed
      - -15.4
@@ -91,3 +119,4 @@ not reach.
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
+.. _tile_route: tile_route.rst

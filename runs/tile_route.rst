@@ -151,3 +151,88 @@ repairs after the tree and at global route. Global route had no overflow
 (Metal2 74.1%, Metal3 70.6%, Metal4 37.7%) and WNS +0.571 ns at its own
 estimate. Detailed routing then started from 18,448 violations after
 iteration 0, about half of tile_route_4's.
+
+The violation count after each iteration of tile_route_5 is listed below.
+
+=========  ==========  =========  ==========
+Iteration  Violations  Iteration  Violations
+=========  ==========  =========  ==========
+0          18,448      13         377
+1          10,190      14         351
+2          10,123      15         335
+3          4,571       16         328
+4          2,818       17         723
+5          1,888       18         286
+6          1,274       19         160
+7          1,111       20         153
+8          1,056       21         152
+9          815         22         143
+10         557         23         143
+11         521         24         139
+12         392         --         --
+=========  ==========  =========  ==========
+
+The report after iteration 5 placed 511 of the remaining violations in the
+north-west corner, 111 x 90 um, which holds 184 fanout buffers of the
+``active_select`` registers beside the registers themselves. Each of these
+one-hot select bits drives 24 select gates across the tap area, so every
+buffer tree leaves the corner at once. The run was stopped after iteration
+24, since at about 3.5 minutes an iteration it would not have ended in this
+revision.
+
+6 Capped Detailed Route
+=======================
+
+tile_route_6 repeats tile_route_5 from the same tree and global route,
+which it reproduced exactly (18,448 and 10,190 violations after the first
+two iterations), with detailed routing capped at eight iterations
+(``DETAILED_ROUTE_END_ITERATION = 8``) and no antenna repair after it
+(``MAX_REPAIR_ANTENNAS_ITER_DRT`` empty), both on the command line, so that
+the tile reached GDS in this revision. Its violations are left in the
+layout and fail sign-off's routing and DRC checks.
+
+The capped run ended after nine iterations with 1,056 violations in the
+router's count. The whole sign-off run on it (``signoff run
+signoff/xtc_tile.toml``, twelve cores, 11 minutes) ended in SIGNOFF FAIL,
+partly because rows of the open-item list written before routing had
+nothing left under them; those rows are removed. The items that failed on
+the layout are listed below and stand in ``signoff/pending``; every other check passed, among them
+bench, coverage, mutants, gate-level simulation on both netlists,
+equivalence, crossings, power, IR drop, corners and parasitics.
+
+=====================  ===========================================================
+Check                  Result on tile_route_6
+=====================  ===========================================================
+routing                366 shorts; 213, 37 and 12 spacing violations on Metal2 to 4
+antenna                128 nets over the ratio of 200, up to 288
+drc                    M2.a 11, M2.b 140, M3.b 22, M4.b 10, V3.a 1
+lvs                    33 shorts, some to VDD and VSS
+slack                  setup -0.600 ns in func at slow, 133 of 5,008 endpoints
+clocks                 clock slew 182.53 ps at typical on 11 of 2,484 clock pins
+electrical             ``scan_out[0]`` to ``[3]`` without a port buffer
+structure              ``set_data[30]``, ``[31]``, ``[62]``, ``[63]`` unread
+record                 no row in ``runs/signoff.csv``
+=====================  ===========================================================
+
+The project's own checks on the same database gave the figures below.
+
+.. code-block:: text
+
+   check_tile_stages stage 4 T0, taps, set to SA  path  6.879 ns  slack -0.116 ns
+   check_tile_stages stage 5 SA to SB             path  5.467 ns  slack  1.331 ns  below the slowest 1.411 ns
+   check_tile_stages stage 6 SB to OUT            path  5.775 ns  slack  0.997 ns  below the slowest 1.103 ns
+   check_utilization tile placed utilization 51.99%  die 888.00 x 721.98 um  target 52.0 +- 2.0
+   check_utilization tile final utilization 56.73%  (363,726 um2 of cells)
+   check_topmetal2 xtc_tile: TopMetal1 shapes 0, TopMetal2 shapes 0, TopVia2 shapes 0
+   scan-shift tile: 4 chains, 2484 flops, 2552 shift cycles, 0 of 4 chains failed: PASS
+
+Stage balance misses by 0.21 ns, because stage 4 is still long. The stage
+figures use the flow's single extraction, not sign-off's corner SPEF. The
+next change is to copy the ``active_select`` registers by bit group and
+place each copy with its select gates, which removes the corner's buffer
+trees that both the congestion and the stage-4 paths run through.
+
+.. image:: img/tile_route.png
+
+The picture shows the placement of tile_route_6 with the same colours as
+``runs/img/tile_place.png``: the set registers sit in the north-west corner.

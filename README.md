@@ -16,45 +16,45 @@ and placed six times, and the top level `xtc_top`.
 
 ## Status
 
-The block is **not signed off**: both levels stop at detailed placement,
-so no whole `signoff run` has been made. Every check that needs the routed
-layout stands open in `signoff/pending` (the only list of open items, since
-`signoff` accepts one list; the bench has no open item).
+The block is **not signed off**. The tile has been taken to GDS with a
+capped detailed route that leaves DRC violations (tile_route_6); the top
+stops at detailed placement. Every check that fails or cannot run stands
+open in `signoff/pending` (the only list of open items, since `signoff`
+accepts one list; the bench has no open item).
 
 The table below sets the targets against the measured figures. Function
-figures come from `signoff run --only lock,design,bench,coverage,mutants`;
-placement figures from the runs recorded in `runs/runs.rst`: the tile's
-from tile_place_7 on the RTL of commit d5fda24, the top's from top_place_3
-on the sources of commit 9203e8d (the top placed against tile_place_6).
+figures come from `signoff run --only lock,design,bench,coverage,mutants`
+on commit 7574856; tile layout figures from tile_route_6 and the top's from
+top_place_3, all recorded in `runs/runs.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_msps) | at least 800 MS/s | 800 | bench `test=workload` |
 | Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone | bench `test=latency` |
-| Bench runs | all pass | 10 of 10, 3.3 s together | bench |
-| Coverage, lines and branches | 90% each | 99.6%, 99.5% (top) | coverage |
+| Bench runs | all pass | 14 of 14 items | bench |
+| Coverage, lines and branches | 90% each | pass at both levels | coverage |
 | Mutants caught, all and control | 85%, 70% | top 30 of 30 and 19 of 20; tile 30 of 30 and 12 of 13 | mutants |
-| Tile cells at synthesis, without ABC buffers | about 17,000 | 17,458 at first synthesis (SLOTS = 3), 17,180 now | tile synthesis |
-| Top cells at first synthesis (tiles and SRAMs apart) | about 13,000 placed | 6,356 synthesized, 17,435 placed | top_place_3 |
-| Tile utilization | 52% | 52.3% of 855.84 x 721.98 um | tile_place_7 |
-| Tile WNS at placement, slow | -0.375 ns or better | +0.001 ns (TNS 0) | tile_place_7 |
-| Top WNS at placement, slow | -0.375 ns or better | +0.196 ns | top_place_3 |
-| Tile stage balance | within 1.2 ns | 2.03 ns at placement (stage 5 fast); judged after routing | tile_place_7 |
-| Tone-bus register fanout | at most two tiles | two | top_place_3 |
+| Tile cells at synthesis, without ABC buffers | about 17,000 | 17,061 (18,365 with them) | tile synthesis |
+| Tile utilization (placed cells over the outline) | 52% | 52.0% of 888.00 x 721.98 um; 56.7% after the tree and repairs | tile_route_6 |
+| Tile global route | no overflow | 0 | tile_route_6 |
+| Tile detailed route | no violation | 366 shorts, 262 spacing violations, 184 DRC results after a capped route | tile_route_6 |
+| Tile stage balance | within 1.2 ns | stage 5 is 1.411 ns below stage 4 (own check, flow extraction) | tile_route_6 |
+| Tile setup and hold, worst over modes and corners | not negative | setup -0.600 ns (func, slow), hold +0.043 ns | tile_route_6 |
+| Tile scan shift, TopMetal2 | chains flush, no TopMetal2 | 4 chains of 621 pass; no TopMetal1 or TopMetal2 shape | tile_route_6 |
 | Channels between tiles | at most 40 um | 30.24 um | top_place_3 |
-| Sign-off | SIGNOFF PASS at both levels | not run: no routed layout | -- |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL (whole run, `runs/tile_route.rst` section 6); top not run | tile_route_6 |
 
 Closed:
 - Specification, interface specification, review table and integration notes (`doc/`).
 - Bit-exact model, generated arithmetic cases, RTL of both levels at full size, and the self-checking bench.
-- Constraints of both levels in modes `func` and `shift`; both levels placed with scan chains in the tile; early sign-off passes on both placed databases.
+- Constraints of both levels in modes `func` and `shift`; both levels placed with scan chains; early sign-off passes on both placed databases.
+- The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`).
 
 Open:
-- Clock trees, routing, GDS and a whole sign-off run at both levels.
-- Top global route overflowed (109,782) because the tile's abstract closes Metal4 and Metal5 over the tiles (`runs/top_place.rst`).
-- Tile routing: global route of the placed tile on Metal2 to Metal4 had not converged after 60 minutes (about 12,000 congested gcells), and stage 5 sits 2.03 ns below stage 4 at placement (`runs/tile_place.rst`).
-- The top's scan chains are not stitched yet; the project's own scripts for scan shift, four-state reset, latency on the netlist, flat timing, stage balance after routing, skew and TopMetal2 are not written yet.
-- One control mutant survives at each level; neither changes port behaviour that the specification defines (the tile's scan-mode reset bypass waits for the scan shift simulation).
+- Tile detailed routing does not converge: the uncapped run (tile_route_5) stalled near 140 violations after 24 iterations, caused by the `active_select` fanout trees in the north-west corner (`runs/tile_route.rst`). The GDS of tile_route_6 carries the violations of a capped route and has no antenna repair.
+- The top has no clock tree, routing or GDS yet; its global route still overflowed in trials (`runs/top_place.rst`). No whole sign-off run of the top exists.
+- RTL freeze is not declared, because the routing of the select network may still need an RTL change (register copies of `active_select` near their loads).
+- One control mutant survives at each level; neither changes port behaviour that the specification defines.
 
 ## Layout of the repository
 
@@ -66,7 +66,7 @@ Open:
 | `tb/`, `tests/` | Self-checking top-level testbench, generated arithmetic cases |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks of both levels |
-| `scripts/` | The project's own checks (floorplan, constraints, stage timing) |
+| `scripts/` | The project's own checks: floorplan, constraints, stage balance, flat timing, skew, utilization, TopMetal2, fanout, latency |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -91,5 +91,10 @@ supply and floorplan checks, and `signoff run --early` on the tile's
 placed database and the top's placed database, and the floorplan checks of
 both levels.
 
-Other targets: `make tile-place` and `make top-place` carry each level
-through detailed placement; `make cases` regenerates `tests/cases`.
+Other targets: `make tile-final` carries the tile to GDS (`tile-cts`,
+`tile-grt` and `tile-route` stop earlier), `make top-place` carries the top
+through detailed placement, and `make cases` regenerates `tests/cases`.
+`make signoff` rebuilds the tile to GDS, runs `signoff run` on each level
+and then the project's own scripts (`layout-scripts`, `sim-scripts`), and
+fails if any part failed. It runs outside CI and today fails at the top,
+which has no routed layout.
