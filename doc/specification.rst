@@ -369,7 +369,7 @@ South strip        12          DAC port buffers and the ``dac_align`` register
 
 The tile is 888.00 x 721.98 um (section 11). Six tiles with five channels
 of 30.24 um give a row of 5,479.2 um, and the die is 5,499.36 um wide and
-1,145.34 um tall. Gain SRAM L sits over tile L.
+1,073.52 um tall. Gain SRAM L sits over tile L.
 G2 and G3 are flush with the outer edges of tiles 2 and 3, which opens a
 centre gap of 261 um between them.
 

@@ -96,5 +96,8 @@ Other targets: `make tile-final` carries the tile to GDS (`tile-cts`,
 through detailed placement, and `make cases` regenerates `tests/cases`.
 `make signoff` rebuilds the tile to GDS, runs `signoff run` on each level
 and then the project's own scripts (`layout-scripts`, `sim-scripts`), and
-fails if any part failed. It runs outside CI and today fails at the top,
-which has no routed layout.
+fails if any part failed. It runs outside CI. Today the tile's detailed
+route does not converge, so `tile-final` runs for hours (tile_route_6 was
+made with `DETAILED_ROUTE_END_ITERATION=8` and an empty
+`MAX_REPAIR_ANTENNAS_ITER_DRT` on the command line), and the target fails
+at the top, which has no routed layout.
