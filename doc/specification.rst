@@ -281,20 +281,20 @@ during shift no chain flop can reset another (review finding L2).
 7.1 Scan chains
 ---------------
 
-Every flip-flop is a scan flip-flop on one of the chains listed below,
-stitched by placed location within one clock domain. Tile L's chain c is
-the top's chain 4L + c, so the top's ``scan_in`` and ``scan_out`` bits 0 to
-23 run through the six tiles. No chain ends on the first stage of a
-synchronizer.
+Every flip-flop is a scan flip-flop on a chain, stitched by placed location
+within one clock domain and ending on no first stage of a synchronizer.
+Tile L's chain c is the top's chain 4L + c, so the top's ``scan_in`` and
+``scan_out`` bits 0 to 23 run through the six tiles. Bits 24 to 27 are the
+top's own ``core_clk`` chains and bit 28 its ``fabric_clk`` chain. The
+chains stitched so far are listed below.
 
 ==============  ======  ==========  ====================================
 Chains          Count   Flops each  Domain
 ==============  ======  ==========  ====================================
 Tile 0 to 3     4       621         ``core_clk`` (per tile)
-Top 24 to 26    3       721         ``core_clk``
-Top 27          1       719         ``core_clk``
-Top 28          1       109         ``fabric_clk``
 ==============  ======  ==========  ====================================
+
+The top's own chains are not stitched in this revision.
 
 8 Resets and the Clock Crossing
 ===============================

@@ -116,8 +116,9 @@ Interface Specification, section 5.1.
 
 The netlists available now are the placed tile of tile_place_7 and the
 top in global placement with chains 24 to 28 stitched, from a top flow
-run in progress. The results are listed below. The final netlists have not
-been simulated.
+run in progress whose scripts are not part of this revision. The results
+are listed below. Of the final netlists only the tile's (tile_route_6) has
+been simulated since, and passed (``runs/tile_route.rst`` section 6).
 
 .. list-table::
    :header-rows: 1

@@ -66,7 +66,8 @@ to 888.00 x 721.98 um for 52% (``flow/xtc_tile/config.mk``).
 The worst stage-4 path runs from an ``active_select`` register through
 ``sg13g2_buf_1`` fanout trees of the select and of the selected tone bit,
 which carry about 2 ns of the 6.9 ns. The setup repair after the tree
-therefore keeps a margin of 0.2 ns (``SETUP_SLACK_MARGIN``).
+therefore kept a margin of 0.2 ns (``SETUP_SLACK_MARGIN``) in tile_route_4,
+and 0.6 ns from tile_route_5 on (section 5).
 
 3 Clock Buffers
 ===============

@@ -47,12 +47,12 @@ top_place_3, all recorded in `runs/runs.rst`.
 Closed:
 - Specification, interface specification, review table and integration notes (`doc/`).
 - Bit-exact model, generated arithmetic cases, RTL of both levels at full size, and the self-checking bench.
-- Constraints of both levels in modes `func` and `shift`; both levels placed with scan chains; early sign-off passes on both placed databases.
+- Constraints of both levels in modes `func` and `shift`; both levels placed, the tile with its four scan chains; early sign-off passes on both placed databases.
 - The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`).
 
 Open:
 - Tile detailed routing does not converge: the uncapped run (tile_route_5) stalled near 140 violations after 24 iterations, caused by the `active_select` fanout trees in the north-west corner (`runs/tile_route.rst`). The GDS of tile_route_6 carries the violations of a capped route and has no antenna repair.
-- The top has no clock tree, routing or GDS yet; its global route still overflowed in trials (`runs/top_place.rst`). No whole sign-off run of the top exists.
+- The top's own scan chains (bits 24 to 28) are not stitched, and the top has no clock tree, routing or GDS yet; its global route overflowed in trials (`runs/top_place.rst`). No whole sign-off run of the top exists.
 - RTL freeze is not declared, because the routing of the select network may still need an RTL change (register copies of `active_select` near their loads).
 - One control mutant survives at each level; neither changes port behaviour that the specification defines.
 
