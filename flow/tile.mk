@@ -24,7 +24,8 @@ TILE_FLOORPLAN_INPUTS    = $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TI
 TILE_GLOBAL_PLACE_INPUTS = $(TILE_FLOW)/global_place.tcl $(XTC_ROOT)/flow/scripts/scan_stitch.tcl
 TILE_PLACE_INPUTS        = $(TILE_FLOW)/resize.tcl $(TILE_FLOW)/supply.tcl
 TILE_CTS_INPUTS          = $(TILE_FLOW)/backend.mk $(TILE_FLOW)/cts.tcl
-TILE_GRT_INPUTS          = $(TILE_FLOW)/fastroute.tcl $(TILE_FLOW)/global_route.tcl
+TILE_GRT_INPUTS          = $(TILE_FLOW)/fastroute.tcl $(TILE_FLOW)/global_route.tcl \
+                           $(TILE_FLOW)/post_global_route.tcl
 TILE_ROUTE_INPUTS        = $(TILE_FLOW)/backend.mk
 TILE_FINAL_INPUTS        = $(TILE_FLOW)/backend.mk
 

@@ -42,6 +42,14 @@ stage  = "layout"
 reason = "scan flops replace plain flops and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Inputs that the datapath does not read
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["set_data[30]", "set_data[31]", "set_data[62]", "set_data[63]"]
+reason = "bits 31:30 and 63:62 of a set word lie outside the 30-bit slot fields and are not used by the datapath (specification, section 3.3)"
+
+# ----------------------------------------------------------------------------
 # Port budgets derived from the top's (specification, section 9.3)
 # ----------------------------------------------------------------------------
 [[timing.port]]

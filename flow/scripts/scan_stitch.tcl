@@ -84,6 +84,10 @@ if {$chain_length > $chain_limit} {
     utl::error FLW 911 "$flop_total scan flops need chains of $chain_length, over the limit of $chain_limit."
 }
 
+# port buffer of the scan outputs
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set core        [$block getCoreArea]
+
 # scan enable
 set enable_net [net_after_buffers [port_net $block scan_en]]
 
@@ -130,9 +134,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     foreach port [$output_net getBTerms] {
         $port disconnect
-        $port connect $previous
     }
     odb::dbNet_destroy $output_net
+
+    # The chain end drives logic too, so a port without a buffer gets one of
+    # its own, as buffer_ports gives every other output.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {[$port getNet] eq "NULL"} {
+        set net    [odb::dbNet_create $block "scan_out_port_$chain"]
+        set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+        $port connect $net
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $net
+        set pin [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - 10000))}] \
+                            [expr {max([$core yMin], min([$pin yMin], [$core yMax] - 10000))}]
+        $buffer setPlacementStatus PLACED
+    }
 
     utl::info FLW 912 "Scan chain $chain: [llength $order] flops."
 }

@@ -29,6 +29,7 @@ export SETUP_SLACK_MARGIN     = 0.60
 # routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(XTC_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(XTC_FLOW)/post_global_route.tcl
 
 # Antennas are repaired after detailed routing only. The repair at global
 # route moved diodes into the crowded north-west corner and stopped there

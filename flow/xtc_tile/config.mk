@@ -51,6 +51,11 @@ export IO_PLACER_V       = Metal2
 # ABC's buffers go before placement; the resizer buffers by load instead.
 export REMOVE_ABC_BUFFERS = 1
 
+# The platform lets repair swap a cell only for one of the same outline, so
+# no buffer or gate could grow: the worst stage-4 path kept an
+# sg13g2_buf_1 driving 0.29 pF at a slew of 1.86 ns.
+export MATCH_CELL_FOOTPRINT = 0
+
 # Flops become scan flops before the power grid, because scan_replace fails
 # on IHP once the grid exists. The same hook places the pins and fences.
 export POST_FLOORPLAN_TCL = $(XTC_FLOW)/floorplan.tcl
