@@ -72,7 +72,9 @@ The findings of the review are listed below with their fix and coverage.
        reset. One side's reset copies the other side's toggle, both clear
        together, and the acknowledge carries a performed bit.
      - ``test=access_reset``: each reset asserted in each cycle of
-       request, perform and acknowledge, for writes and reads.
+       request, perform and acknowledge, for writes and reads, also for
+       accesses that wait for a set load and so complete in the other
+       phase of ``fabric_clk``.
    * - L2
      - high
      - In shift the reset distribution flops and each tile's re-timing
@@ -80,10 +82,11 @@ The findings of the review are listed below with their fix and coverage.
        chains and every chain read back zeros.
      - ``scan_mode`` mux at the root of every reset tree, after the last
        stage, in the top and in each tile.
-     - ``test=reset_length``: resets follow the pins with ``scan_mode``
-       set. The scan shift simulation through every chain, with patterns
-       that hold both values, needs stitched chains at both levels and is
-       not yet written.
+     - ``test=reset_length``: with ``scan_mode`` set and ``scan_en``
+       low, the sets are off three samples earlier than in func, since the
+       reset trees follow the pin. The scan shift simulation
+       (``make scan-tile``, ``make scan-top``) flushes every chain with
+       patterns that hold both values.
    * - L3
      - medium
      - A core reset near a clock edge moved a gain SRAM's address and write

@@ -290,8 +290,12 @@ that waits during the reset is first accepted at the first fabric edge at
 or after core edge 7. Core logic is in reset from the third core edge
 after the pin falls. The sample presented at the first core edge at which
 the pin is low therefore already carries the own tones alone, and the
-sample presented one edge earlier still uses the active set. The timing of
-the datapath in mode ``shift`` is not specified.
+sample presented one edge earlier still uses the active set. With
+``scan_mode`` high and ``scan_en`` low, the reset trees take ``core_rst_n``
+directly, without the three registered stages: when the pin falls just
+after core edge n-1, the sample presented at edge n-3 already carries the
+own tones alone and the one presented at edge n-4 still uses the active
+set. The timing of the datapath in mode ``shift`` is not specified.
 
 5.3 Fabric reset alone
 ----------------------

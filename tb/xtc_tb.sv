@@ -339,6 +339,18 @@ module xtc_tb;
     core_high_since = edge_number + edges;
   endtask
 
+  // asserted just after the edge before, so the pin is low for the whole cycle
+  task automatic core_reset_soon_at(input int edge_number, input int edges);
+    until_edge(edge_number - 1);
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n     = 1'b0;
+    core_low_since = edge_number;
+    repeat (edges + 1) @(negedge core_clk);
+    core_rst_n      = 1'b1;
+    core_high_since = edge_number + edges;
+  endtask
+
   task automatic fabric_reset_at(input int edge_number, input int fabric_cycles);
     until_edge(edge_number);
     fabric_rst_n     = 1'b0;
@@ -1935,6 +1947,51 @@ module xtc_tb;
       shadow_forget(2, word, half, 4'hF);
       settle();
     end
+
+    // L1: core reset in each cycle of a read and a write that wait for a set
+    // load. The wait moves their completion to the other phase of fabric_clk,
+    // which the idle accesses above never reach.
+    outcomes = '{0, 0};
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -2; offset <= read_edges + 8; offset++) begin
+        int read_word;
+        logic [31:0] expected;
+        logic [1:0] write_response;
+        int write_outcome;
+        word      = targets;
+        half      = offset & 1;
+        read_word = 128 + random_range(0, 100);
+        value     = random32();
+        old_value = shadow_half(2, word, half);
+        expected  = shadow_half(2, read_word, half);
+        start     = future_fabric_edge();
+        flight[2][word]++;
+        fork
+          begin
+            until_edge(start);
+            axi_write(gain_address(2, word, half), value, 4'hF, write_response, write_outcome);
+          end
+          begin
+            until_edge(start);
+            axi_read(gain_address(2, read_word, half), data, response, outcome);
+          end
+          strobe_at(start + 2 * phase, 120 + offset % 4);
+          core_reset_at(start + offset, ASSERT_EDGES);
+        join
+        flight[2][word]--;
+        if (write_outcome != DONE || (write_response != OKAY && write_response != SLVERR))
+          fail($sformatf("L1: write meeting a load with core reset at %0d: outcome %0d response %0d",
+                         offset, write_outcome, write_response));
+        add_target(word, half, old_value, value, write_response == OKAY && write_outcome == DONE);
+        shadow_forget(2, word, half, 4'hF);
+        if (outcome != DONE) fail($sformatf("L1: read meeting a load with core reset at %0d got no response", offset));
+        else if (!(response == OKAY && data == expected) && !(response == SLVERR && data == 0))
+          fail($sformatf("L1: read of word %0d meeting a load with core reset at %0d: response %0d data 0x%08h, expected 0x%08h",
+                         read_word, offset, response, data, expected));
+        if (outcome == DONE) outcomes[response == OKAY ? 0 : 1]++;
+        settle();
+      end
+    note($sformatf("L1: reads meeting a set load met a core reset: %0d OKAY, %0d SLVERR", outcomes[0], outcomes[1]));
     check_line(2, original);
     note($sformatf("L1, L3 and review case 1: %0d writes met a core reset, line 2 read back in full", targets));
 
@@ -2280,6 +2337,40 @@ module xtc_tb;
   // ==========================================================================
   // Test: resets at their minimum length
   // ==========================================================================
+  int entry_told_set [LINES];
+  int entry_told_own [LINES];
+
+  function automatic void clear_entry_told();
+    for (int line = 0; line < LINES; line++) begin
+      entry_told_set[line] = 0;
+      entry_told_own[line] = 0;
+    end
+  endfunction
+
+  // samples first to last: the set in use before first_own, own tones from it
+  function automatic void check_reset_entry(int first, int last, int first_own, int image, int low_edge);
+    for (int sample = first; sample <= last; sample++)
+      for (int line = 0; line < LINES; line++) begin
+        logic [27:0] expected;
+        expected = expect_word(line, sample < first_own ? image : 0, sample);
+        if (expect_word(line, image, sample) != expect_word(line, 0, sample)) begin
+          if (sample == first_own - 1) entry_told_set[line]++;
+          if (sample == first_own) entry_told_own[line]++;
+        end
+        if (dac_at(sample + LATENCY, line) != expected)
+          fail($sformatf("reset entry%0s: dac_data%0d for input sample %0d with core_rst_n low from edge %0d: I %0d Q %0d, expected %0s I %0d Q %0d",
+                         scan_mode ? " in scan mode" : "", line, sample, low_edge,
+                         word_i(dac_at(sample + LATENCY, line)), word_q(dac_at(sample + LATENCY, line)),
+                         sample < first_own ? "set in use" : "own tones", word_i(expected), word_q(expected)));
+      end
+  endfunction
+
+  function automatic void check_entry_told();
+    for (int line = 0; line < LINES; line++)
+      if (entry_told_set[line] == 0 || entry_told_own[line] == 0)
+        fail($sformatf("bench: reset entry on line %0d never told the set from own tones", line));
+  endfunction
+
   task automatic test_reset_length();
     logic [63:0] original [256];
     int start;
@@ -2345,43 +2436,25 @@ module xtc_tb;
     // Core logic is in reset from the third edge after core_rst_n falls,
     // so the tile sets are off for the input sample presented at the first
     // edge at which the pin is low, and in use for the one before it.
-    begin
-      int told_before [LINES];
-      int told_after  [LINES];
-      for (int line = 0; line < LINES; line++) begin
-        told_before[line] = 0;
-        told_after[line]  = 0;
-      end
-      for (int round = 0; round < 6; round++) begin
-        int image;
-        strobe_next(80);
-        wait_edges(2 * SWAP_K + 10);
-        image = cur_image;
-        start = now_edge() + 2;
-        if (round % 2 == 0) core_reset_at(start, ASSERT_EDGES);
-        else core_reset_late_at(start, ASSERT_EDGES);
+    clear_entry_told();
+    for (int round = 0; round < 6; round++) begin
+      int image;
+      strobe_next(80);
+      wait_edges(2 * SWAP_K + 10);
+      image = cur_image;
+      start = now_edge() + 2;
+      case (round % 3)
+        0:       core_reset_at(start, ASSERT_EDGES);
+        1:       core_reset_late_at(start, ASSERT_EDGES);
+        default: core_reset_soon_at(start, ASSERT_EDGES);
+      endcase
 
-        // checked now, while the tone history still reaches the delay 3 taps of start - 2
-        wait_edges(2);
-        for (int sample = start - 2; sample <= start + 3; sample++)
-          for (int line = 0; line < LINES; line++) begin
-            logic [27:0] expected;
-            expected = expect_word(line, sample < start ? image : 0, sample);
-            if (expect_word(line, image, sample) != expect_word(line, 0, sample)) begin
-              if (sample == start - 1) told_before[line]++;
-              if (sample == start) told_after[line]++;
-            end
-            if (dac_at(sample + LATENCY, line) != expected)
-              fail($sformatf("reset entry: dac_data%0d for input sample %0d with core_rst_n low from edge %0d: I %0d Q %0d, expected %s I %0d Q %0d",
-                             line, sample, start, word_i(dac_at(sample + LATENCY, line)), word_q(dac_at(sample + LATENCY, line)),
-                             sample < start ? "set in use" : "own tones", word_i(expected), word_q(expected)));
-          end
-        settle();
-      end
-      for (int line = 0; line < LINES; line++)
-        if (told_before[line] == 0 || told_after[line] == 0)
-          fail($sformatf("bench: reset entry on line %0d never told the set from own tones", line));
+      // checked now, while the tone history still reaches the delay 3 taps of start - 2
+      wait_edges(2);
+      check_reset_entry(start - 2, start + 3, start, image, start);
+      settle();
     end
+    check_entry_told();
     note("reset entry: own tones from the input sample presented as core_rst_n falls");
 
     // first accepted transfer after each reset ends
@@ -2427,10 +2500,32 @@ module xtc_tb;
       gain_check(4, 246, round);
       check_swap_registers();
     end
+    note("scan_mode with scan_en low: resets through the bypass, then normal operation");
+
+    // With scan_mode high the trees take core_rst_n without the three
+    // registered stages, so the sets are off three samples earlier than in
+    // func. The pin falls just after an edge, as the last stage's output does.
+    clear_entry_told();
+    for (int round = 0; round < 4; round++) begin
+      int image;
+      strobe_next(80);
+      wait_edges(2 * SWAP_K + 10);
+      image = cur_image;
+      start = now_edge() + 2;
+      fork
+        core_reset_soon_at(start, ASSERT_EDGES);
+        begin
+          until_edge(start + 7);
+          check_reset_entry(start - 4, start, start - 3, image, start);
+        end
+      join
+      settle();
+    end
+    check_entry_told();
     @(negedge core_clk);
     scan_mode = 1'b0;
     settle();
-    note("scan_mode with scan_en low: resets through the bypass, then normal operation");
+    note("scan_mode reset entry: own tones from the input sample presented three edges before core_rst_n is sampled low");
 
     // both resets in each cycle of a write and a read
     learn_line(4, original);
