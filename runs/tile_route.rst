@@ -237,3 +237,98 @@ trees that both the congestion and the stage-4 paths run through.
 
 The picture shows the placement of tile_route_6 with the same colours as
 ``runs/img/tile_place.png``: the set registers sit in the north-west corner.
+
+7 Set Registers at Their Loads
+==============================
+
+A measurement of the global placement of tile_route_6 showed that the copies
+would not have been local: the 24 loads of one ``active_select`` bit lie
+across the whole tap area (x 40 to 820 um, y 300 to 620 um), because the
+tap registers of one tone are spread over the tile by bit, not grouped by
+tone. The centroids of the registers' loads are given below.
+
+==========================  =========  ==========  ====================
+Registers                   Count      Loads       Centroid of loads um
+==========================  =========  ==========  ====================
+``active_select``           144        3,224       (432, 479)
+``active_gain_*``           126        2,509       (410, 137)
+``pending_stored``          90         465         (281, 369)
+==========================  =========  ==========  ====================
+
+All 363 set registers had been placed in the north-west corner, 450 to 600
+um from these points. Disconnecting the gated clock nets of the set
+registers in a trial global placement left them there, so the clock gates
+do not pull them together; their loads span the tile and give the placer
+no position of their own.
+
+The worst setup path at sign-off (tile_route_6, -0.600 ns) runs from an
+``active_select`` register through an ``sg13g2_buf_2`` driving 0.28 pF
+(0.70 ns) and an ``sg13g2_buf_4`` (0.70 ns), the select gates, and a tree of
+three buffers down to ``sg13g2_buf_1`` for the selected tone bit (1.7 ns).
+The flow never grew those buffers: the platform sets
+``MATCH_CELL_FOOTPRINT = 1``, which lets repair swap a cell only for one of
+the same outline.
+
+The runs below went from global placement through global route, each on
+the tile_route_6 netlist and outline. Density is the cell area over the
+worst 55 x 45 um bin after the tree; the bins around the set registers
+held 30 to 60%.
+
+===========  ===========================================  ========  ======  =======  ===========
+Run          Change                                       Overflow  Usage   Setup    Worst bins
+                                                                            ns
+===========  ===========================================  ========  ======  =======  ===========
+tile_route_6 reference, set registers in the corner       0         58.1%   +0.24    --
+tile_route_7 exclusive boxes at the load centroids,       15        60.3%   -0.23    --
+             60% fill
+tile_route_8 as 7, ``MATCH_CELL_FOOTPRINT = 0``           11        60.1%   -0.20    --
+tile_route_9 as 8, boxes lifted after global placement,   0         56.6%   +0.59    86 to 96%
+             second repair on the final routes
+tile_route_10 as 9, select box at 30% fill                0         55.6%   +0.37    79 to 98%
+tile_route_11 as 10, one site of padding in the select    0         55.4%   +0.59    83 to 93%
+             box at every legalisation
+tile_route_12 as 9, select registers on a 12 x 12 grid    0         56.2%   +0.53    84 to 95%
+             of seats over 40% of the core
+tile_route_13 as 12, pending registers and tap clock      0         56.6%   -0.52    81 to 92%
+             gates on seats too
+===========  ===========================================  ========  ======  =======  ===========
+
+In tile_route_7 and 8 the boxes kept other cells out until the end, and the
+placement picture showed legalised repair buffers piled in columns along
+their west edges, where the overflow lay (x 338 to 375 um). Their worst
+path kept an ``sg13g2_buf_1`` driving 0.21 to 0.29 pF: the repair at global
+route reached +0.30 ns, and the reroute after its own changes took the path
+back to -0.20 ns. tile_route_9 lifts the boxes once global placement has
+seated the registers, and a hook after global route
+(``flow/xtc_tile/post_global_route.tcl``) repairs again on the final routes.
+A probe of tile_route_8's tree with the global-route adjustments of 0.65,
+0.15 and 0.15 gave 2,273 overflow, so the adjustments stay at 0.55, 0.05
+and 0.00.
+
+tile_route_9 went on to detailed routing and stalled: 20,175, 10,478 and
+10,838 violations after the first three iterations, then 5,376, 3,900,
+3,299, 3,023 and 2,805 at about 8 minutes an iteration, when it was
+stopped. The report after iteration 5 put 1,667 of 3,299 violations (most
+of them Metal2 shorts at pins) in one 111 x 90 um bin at the select box,
+where the cell density after the tree was 86 to 96%. A breakdown of the
+hottest bins of tile_route_10 and 12 by cell name gave the set registers
+and their fanout buffers, the roots of the 36 gated tap trees, which the
+tree builder puts at the centroid of their sinks (the whole tap area), tap
+registers and the select decoders. Spreading the select registers
+(tile_route_12) moved them out of the hot bins for 0.06 ns of setup slack;
+the tap tree roots stay, since no placement of the gates moves them, and
+seating the gates too (tile_route_13) cost 1 ns of setup. A global padding
+of one site at every legalisation (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT =
+1``) stopped in detailed placement on a fenced output register (DPL-0011).
+tile_route_12 is taken on to detailed routing.
+
+The port buffers of ``scan_out`` and the unread ``set_data`` bits are dealt
+with in the same revision: the stitching script gives each scan output a
+buffer, and the tile's sign-off configuration lists bits 31:30 and 63:62 as
+unread inputs (specification, section 3.3).
+
+.. image:: img/tile_route_9_place.png
+
+The picture shows the placement of tile_route_9 with the colours of
+``runs/img/tile_place.png``; the set registers (dark green) sit at the two
+load centroids.

@@ -2,11 +2,6 @@
 # scan_stitch.tcl : scan chains stitched by placed location
 # ============================================================================
 
-set block        [ord::get_db_block]
-set chain_count  $::env(XTC_SCAN_CHAINS)
-set chain_limit  $::env(XTC_SCAN_CHAIN_LIMIT)
-set row_height   [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
-
 # Hook scripts run inside a procedure, so the procedures below take all
 # they need as arguments.
 proc is_buffer {inst} {
@@ -69,6 +64,16 @@ proc serpentine {flops band downward} {
     }
     return $order
 }
+
+# The top's chains source this file for its procedures alone.
+if {![info exists ::env(XTC_SCAN_CHAINS)]} {
+    return
+}
+
+set block        [ord::get_db_block]
+set chain_count  $::env(XTC_SCAN_CHAINS)
+set chain_limit  $::env(XTC_SCAN_CHAIN_LIMIT)
+set row_height   [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
 
 # scan flops
 set flops {}

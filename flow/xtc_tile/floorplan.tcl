@@ -70,8 +70,8 @@ port_fence $block CAP_FENCE [port_registers $block {cap_data*}] [port_centre $bl
     north $row_height $site_width $core
 
 # An exclusive box for a group of set registers, centred at a point given as
-# fractions of the core and sized for 60% fill.
-proc centre_fence {block name pattern x_fraction y_fraction row_height site_width core} {
+# fractions of the core and sized for the fill given.
+proc centre_fence {block name pattern x_fraction y_fraction fill row_height site_width core} {
     set registers {}
     set area 0
     foreach inst [$block getInsts] {
@@ -80,8 +80,8 @@ proc centre_fence {block name pattern x_fraction y_fraction row_height site_widt
         set master [$inst getMaster]
         incr area [expr {[$master getWidth] * [$master getHeight]}]
     }
-    set rows   [expr {int(ceil(sqrt($area / 0.60) / $row_height))}]
-    set width  [expr {int(ceil($area / 0.60 / ($rows * $row_height) / $site_width)) * $site_width}]
+    set rows   [expr {int(ceil(sqrt($area / $fill) / $row_height))}]
+    set width  [expr {int(ceil($area / $fill / ($rows * $row_height) / $site_width)) * $site_width}]
     set x      [expr {[$core xMin] + $x_fraction * [$core dx]}]
     set y      [expr {[$core yMin] + $y_fraction * [$core dy]}]
     set left   [expr {[$core xMin] + int(($x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
@@ -91,16 +91,54 @@ proc centre_fence {block name pattern x_fraction y_fraction row_height site_widt
     odb::dbBox_create $region $left $bottom [expr {$left + $width}] [expr {$bottom + $rows * $row_height}]
     set group [odb::dbGroup_create $region $name]
     foreach inst $registers { $group addInst $inst }
+    odb::dbStringProperty_create $block $name \
+        "$left $bottom [expr {$left + $width}] [expr {$bottom + $rows * $row_height}]"
     utl::info FLW 921 "Fence $name: [llength $registers] registers, [expr {$width / 1000.0}] x\
         [expr {$rows * $row_height / 1000.0}] um at ([expr {$left / 1000.0}], [expr {$bottom / 1000.0}])."
 }
 
-# set register fences
+# A grid of fixed seats for a group of cells over a box centred at a
+# point given as fractions of the core, one cell to a seat. The seats
+# hold for global placement only.
+proc seat_grid {block name pattern x_fraction y_fraction width_fraction height_fraction core} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend registers $inst }
+    }
+    set rows    [$block getRows]
+    set site    [[lindex $rows 0] getSite]
+    set columns [expr {int(ceil(sqrt([llength $registers])))}]
+    set lines   [expr {int(ceil([llength $registers] / double($columns)))}]
+    set x0      [expr {[$core xMin] + ($x_fraction - $width_fraction / 2) * [$core dx]}]
+    set y0      [expr {[$core yMin] + ($y_fraction - $height_fraction / 2) * [$core dy]}]
+    set x_pitch [expr {$width_fraction * [$core dx] / $columns}]
+    set y_pitch [expr {$height_fraction * [$core dy] / $lines}]
+    set index 0
+    foreach inst $registers {
+        set x [expr {$x0 + ($index % $columns + 0.5) * $x_pitch}]
+        set y [expr {$y0 + ($index / $columns + 0.5) * $y_pitch}]
+        set row_index [expr {int(($y - [$core yMin]) / [$site getHeight])}]
+        set row [lindex $rows $row_index]
+        set x [expr {[$core xMin] + int(($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus LOCKED
+        incr index
+    }
+    odb::dbStringProperty_create $block $name [join [lmap inst $registers { $inst getName }] "\n"]
+    utl::info FLW 922 "Seats $name: [llength $registers] cells on $columns x $lines seats,\
+        [format %.1f [expr {$x_pitch / 1000.0}]] x [format %.1f [expr {$y_pitch / 1000.0}]] um apart."
+}
+
+# set register placement
 # Unfenced, the placer put all set registers in the north-west corner,
 # although their loads lie elsewhere, and routing stalled on the fanout
-# trees leaving that corner. Each box sits at the centroid of its registers'
-# loads, measured on a global placement: the active selects at (0.49, 0.67)
-# of the core among the select gates, the active gain codes at (0.46, 0.19)
-# among the partial product rows.
-centre_fence $block SELECT_FENCE {u_sets.field*active_select*} 0.49 0.67 $row_height $site_width $core
-centre_fence $block GAIN_FENCE   {u_sets.field*active_gain*}   0.46 0.19 $row_height $site_width $core
+# trees leaving that corner. The loads of the active selects spread over
+# the tap area around (0.49, 0.67) of the core, so where a select register
+# sits inside that area hardly changes its wire: the registers take a grid
+# of seats over 40% of the core in each direction. Packed into a box at the
+# same point, they and their fanout buffers filled it to 86-98%, and the
+# router stalled there. The active gain codes sit in a box at the centroid
+# of their loads, (0.46, 0.19), among the partial product rows.
+seat_grid $block SELECT_SEATS {u_sets.field*active_select*} 0.49 0.67 0.40 0.40 $core
+centre_fence $block GAIN_FENCE {u_sets.field*active_gain*} 0.46 0.19 0.60 $row_height $site_width $core

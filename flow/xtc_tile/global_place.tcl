@@ -2,15 +2,18 @@
 # global_place.tcl : set fences lifted, scan stitching and supplies
 # ============================================================================
 
-# The set register fences only seat global placement. Kept to the end, they
-# shut out the repair buffers of their own registers, which legalisation
-# then piled in columns along their west edges.
+# The gain fence and the seats hold for global placement only. Kept to
+# the end, a fence shuts out the repair buffers of its own registers, which
+# legalisation then piled in columns along its west edge.
 set block [ord::get_db_block]
-foreach name {SELECT_FENCE GAIN_FENCE} {
-    set group [$block findGroup $name]
-    foreach inst [$group getInsts] { $group removeInst $inst }
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy [$block findRegion $name]
+set group [$block findGroup GAIN_FENCE]
+foreach inst [$group getInsts] { $group removeInst $inst }
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy [$block findRegion GAIN_FENCE]
+foreach seats {SELECT_SEATS} {
+    foreach name [split [[odb::dbStringProperty_find $block $seats] getValue] "\n"] {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
 }
 
 source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]
