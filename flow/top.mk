@@ -5,55 +5,71 @@
 XTC_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(XTC_ROOT)/flow/xtc_top/sources.mk
 
-TOP_WORK   ?= $(XTC_ROOT)/build/xtc_top
-NUM_CORES  ?= 6
-TOP_FLOW    = $(XTC_ROOT)/flow/xtc_top
-TOP_STAMPS  = $(TOP_WORK)/stamps
-TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/xtc_top/base
-TOP_ORFS    = $(MAKE) --no-print-directory -C $(XTC_ROOT) -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
-              NUM_CORES=$(NUM_CORES) XTC_TOP_RTL="$(XTC_TOP_RTL)" \
-              XTC_TILE_VIEWS=$(TOP_TILE_VIEWS)
+TOP_WORK    ?= $(XTC_ROOT)/build/xtc_top
+TOP_THREADS ?= 6
+TOP_FLOW     = $(XTC_ROOT)/flow/xtc_top
+TOP_STAMPS   = $(TOP_WORK)/stamps
+TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/xtc_top/base
+TOP_ORFS     = $(MAKE) --no-print-directory -C $(XTC_ROOT) -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
+               NUM_CORES=$(TOP_THREADS) XTC_TOP_RTL="$(XTC_TOP_RTL)" \
+               XTC_TILE_VIEWS=$(TOP_TILE_VIEWS) XTC_TILE_GDS=$(TOP_TILE_GDS)
 
-# The tile is read from its own flow's database, never written here.
+# The tile is read from its own flow's database, never written here. Its
+# views come from TOP_TILE_SOURCE (with its SPEF once that is 6_final); its
+# layout always comes from the routed tile.
 TOP_TILE_WORK    ?= $(XTC_ROOT)/build/xtc_tile
 TOP_TILE_SOURCE  ?= 3_place
 TOP_TILE_RESULTS  = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/base
+TOP_TILE_SPEF     = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).spef
+TOP_TILE_GDS      = $(TOP_TILE_RESULTS)/6_final.gds
 TOP_TILE_VIEWS    = $(TOP_WORK)/tile_views
 
 # stage inputs
 TOP_VIEW_INPUTS      = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
-                       $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc $(TOP_FLOW)/tile_views.tcl
+                       $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc $(TOP_FLOW)/tile_views.tcl \
+                       $(wildcard $(TOP_TILE_SPEF))
 TOP_SYNTH_INPUTS     = $(XTC_TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.mk \
                        $(TOP_FLOW)/synth_keep.tcl $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pins.tcl \
                        $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/tracks.tcl \
-                       $(TOP_FLOW)/fastroute.tcl
-TOP_PLACE_INPUTS     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/place_repair.tcl
+                       $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/scan_replace.tcl
+TOP_PLACE_INPUTS     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/global_place.tcl \
+                       $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/channels.tcl \
+                       $(XTC_ROOT)/flow/scripts/scan_stitch.tcl
+TOP_CTS_INPUTS       = $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl
+TOP_GRT_INPUTS       = $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antenna_cells.tcl
+TOP_ROUTE_INPUTS     = $(TOP_FLOW)/detail_route.tcl
+TOP_FINAL_INPUTS     = $(TOP_TILE_GDS)
 
-# Each stage reruns only when the hash of its inputs' content, the tools'
-# versions and the stage before it differ from its stamp; file dates are
-# ignored.
+# Back-end settings count for a stage only through their own section of
+# backend.mk, so a later stage's setting reruns no earlier stage.
+top_settings = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(TOP_FLOW)/backend.mk
+
+# Each stage reruns only when the hash of its inputs' content, its settings,
+# the tools' versions and the stage before it differ from its stamp; file
+# dates are ignored. A lock keeps two runs from sharing the work folder.
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
-	@hash=$$( { sha256sum $(sort $(2)); cat $(3) /dev/null; \
-	            yosys -V; openroad -version; } 2>&1 | sha256sum | cut -c1-64 ); \
+	@( flock 9; \
+	hash=$$( { sha256sum $(sort $(2)); cat $(3) /dev/null; $(or $(6),true); \
+	           yosys -V; openroad -version; } 2>&1 | sha256sum | cut -c1-64 ); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	    echo "top-$(1): inputs unchanged, $(notdir $(4)) kept"; \
 	else \
 	    rm -f $(TOP_STAMPS)/$(1).sha; \
 	    $(5) && echo $$hash > $(TOP_STAMPS)/$(1).sha; \
-	fi
+	fi ) 9> $(TOP_WORK)/flow.lock
 endef
 
 # One openroad session per corner: with several corners loaded, every view
 # would get the slow clock-to-output.
 TOP_VIEW_SESSION = VIEW_DIR=$(TOP_TILE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
                    TILE_ODB=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
-                   TILE_SDC=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc \
-                   openroad -threads $(NUM_CORES) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl
+                   TILE_SDC=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc TILE_SPEF=$(TOP_TILE_SPEF) \
+                   openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl
 
-.PHONY: top-tile-views top-synth top-floorplan top-place
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 # The views come from the tile's placed database, which tile.mk builds.
 top-tile-views: tile-place
@@ -74,3 +90,23 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call top_stage,place,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan.sha,$(TOP_RESULTS)/3_place.odb,\
 	    $(TOP_ORFS) do-place)
+
+top-cts: top-place
+	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place.sha,$(TOP_RESULTS)/4_cts.odb,\
+	    $(TOP_ORFS) do-cts,$(call top_settings,clock tree,global route))
+
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_STAMPS)/cts.sha,$(TOP_RESULTS)/5_1_grt.odb,\
+	    $(TOP_ORFS) do-5_1_grt,$(call top_settings,global route,detailed route))
+
+top-route: top-grt
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/grt.sha,$(TOP_RESULTS)/5_route.odb,\
+	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
+	    $(call top_settings,detailed route,finishing))
+
+# The merge reads the routed tile's GDS, so the top cannot finish before it.
+top-final: top-route
+	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_STAMPS)/route.sha,$(TOP_RESULTS)/6_final.gds,\
+	    { test -s $(TOP_TILE_GDS) || { echo "top-final: no tile layout $(TOP_TILE_GDS)" >&2; false; }; } && \
+	    $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds,\
+	    $(call top_settings,finishing,end))

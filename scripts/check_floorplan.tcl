@@ -50,6 +50,11 @@ proc setting {text name} {
     return ""
 }
 
+# The top's check sources this file for its procedures alone.
+if {[info exists ::check_floorplan_procedures_only]} {
+    return
+}
+
 if {[catch {
     read_db $::env(XTC_ODB)
     set block  [ord::get_db_block]

@@ -6,29 +6,19 @@
 # root, with CHECK_ODB naming the database. Exits 1 on any violation.
 set flow_dir  [expr {[info exists ::env(CHECK_FLOW)] ? $::env(CHECK_FLOW) : "flow/xtc_top"}]
 set odb_file  $::env(CHECK_ODB)
+
+# fail, pass, microns, is_repeater, repeater_output and setting
+set ::check_floorplan_procedures_only 1
+source [file join [file dirname [info script]] check_floorplan.tcl]
 set ::failures 0
-
-proc fail {message} {
-    puts "FAIL  $message"
-    incr ::failures
-}
-
-proc pass {message} {
-    puts "ok    $message"
-}
-
-proc um {value} {
-    return [expr {$value / double($::dbu)}]
-}
 
 read_db $odb_file
 set block [ord::get_db_block]
-set ::dbu [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set die_left   [um [$die xMin]]
-set die_right  [um [$die xMax]]
-set die_bottom [um [$die yMin]]
-set die_top    [um [$die yMax]]
+set die_left   [microns $block [$die xMin]]
+set die_right  [microns $block [$die xMax]]
+set die_bottom [microns $block [$die yMin]]
+set die_top    [microns $block [$die yMax]]
 set tolerance  0.01
 
 # ============================================================================
@@ -55,7 +45,7 @@ foreach inst [$block getInsts] {
     }
     regexp {([0-9]+)} [$inst getName] -> number
     set box [$inst getBBox]
-    dict set boxes $kind [scan $number %d] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    dict set boxes $kind [scan $number %d] [list [microns $block [$box xMin]] [microns $block [$box yMin]] [microns $block [$box xMax]] [microns $block [$box yMax]]]
 
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         fail "[$inst getName] is [$inst getPlacementStatus], not fixed"
@@ -138,7 +128,7 @@ foreach line [lsort -integer [dict keys $tiles]] {
     }
     set previous_right $right
 }
-if {[lindex [dict get $tiles 0] 1] - $die_bottom > 20.0} {
+if {[lindex [dict get $tiles 0] 1] - $die_bottom > 30.0} {
     fail "the tile row stands [format %.2f [expr {[lindex [dict get $tiles 0] 1] - $die_bottom}]] um above the south edge"
 }
 if {$failures == $before} { pass "tiles in one row in line order, widest channel [format %.2f $widest_channel] um" }
@@ -198,10 +188,10 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set box [lindex [[lindex $bpins 0] getBoxes] 0]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {[um [$box yMax]] >= $die_top - $tolerance} {
+    set x [microns $block [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[microns $block [$box yMax]] >= $die_top - $tolerance} {
         set side north
-    } elseif {[um [$box yMin]] <= $die_bottom + $tolerance} {
+    } elseif {[microns $block [$box yMin]] <= $die_bottom + $tolerance} {
         set side south
     } else {
         set side other
@@ -277,22 +267,162 @@ foreach net [$block getNets] {
 if {$above} { fail "$above signal nets or pins above Metal5" } else { pass "no signal net or pin above Metal5" }
 
 # flow settings: top routing layer and the grid's layers
-proc setting {file pattern} {
+proc file_text {file} {
     set handle [open $file]
-    set found {}
-    foreach line [split [read $handle] "\n"] {
-        set line [regsub {#.*$} $line ""]
-        if {[regexp $pattern $line -> value]} { lappend found [string trim $value] }
-    }
+    set text [regsub -all -line {#.*$} [read $handle] ""]
     close $handle
-    return $found
+    return $text
 }
-set max_layer [setting $flow_dir/config.mk {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)}]
+set max_layer [setting [file_text $flow_dir/config.mk] MAX_ROUTING_LAYER]
 if {$max_layer ne "Metal5"} { fail "MAX_ROUTING_LAYER is '$max_layer', not Metal5" } else { pass "MAX_ROUTING_LAYER Metal5" }
-set signal_layers [setting $flow_dir/fastroute.tcl {set_routing_layers.*-signal\s+\S+-(\S+)}]
+set signal_layers ""
+regexp -line {set_routing_layers.*-signal\s+\S+-(\S+)} [file_text $flow_dir/fastroute.tcl] -> signal_layers
 if {$signal_layers ne "Metal5"} { fail "fastroute.tcl routes signals up to '$signal_layers'" }
-set grid_tm2 [setting $flow_dir/pdn.tcl {(TopMetal2)}]
-if {[llength $grid_tm2]} { fail "the grid settings use TopMetal2" } else { pass "no TopMetal2 in the grid settings" }
+if {[string match *TopMetal2* [file_text $flow_dir/pdn.tcl]]} { fail "the grid settings use TopMetal2" } else { pass "no TopMetal2 in the grid settings" }
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Chains 24 to 27 hold core_clk flops and chain 28 the fabric_clk flops, at
+# most 1,000 each. A reset synchronizer's first stage may feed only its own
+# second stage, so it never ends a chain.
+set chain_clocks [dict create 24 core_clk 25 core_clk 26 core_clk 27 core_clk 28 fabric_clk]
+set chain_limit  1000
+
+proc repeater_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_repeater $inst]} {
+            set net [repeater_input $inst]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+proc driven_by_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} { return 0 }
+        set net [repeater_input [$driver getInst]]
+    }
+    return 0
+}
+
+set scan_flops {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL"} {
+        lappend scan_flops $inst
+    } elseif {[regexp {^sg13g2_df} [$master getName]]} {
+        incr plain_flops
+    }
+}
+if {$plain_flops} { fail "$plain_flops flops without scan" }
+
+# first stages: constant D, asynchronous clear from a reset port
+set first_stages [dict create]
+foreach flop $scan_flops {
+    set clear [$flop findITerm RESET_B]
+    set data  [[$flop findITerm D] getNet]
+    if {$clear eq "NULL" || $data eq "NULL" || ![driven_by_port [$clear getNet]]} continue
+    set driver [$data getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        dict set first_stages [$flop getName] 1
+    }
+}
+if {[dict size $first_stages] != 2} {
+    fail "[dict size $first_stages] reset synchronizer first stages found, expected 2"
+}
+
+set visited [dict create]
+set before  $failures
+dict for {chain clock} $chain_clocks {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] is missing or unconnected"
+        continue
+    }
+    set net      [$port getNet]
+    set length   0
+    set foreign  0
+    set previous ""
+    while {1} {
+        # the one scan input or scan output behind repeaters
+        set frontier [list $net]
+        set next {}
+        set outputs {}
+        while {[llength $frontier]} {
+            set current  [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend next $inst
+                } elseif {[is_repeater $inst]} {
+                    lappend frontier [repeater_output $inst]
+                }
+            }
+            foreach bterm [$current getBTerms] {
+                if {[string match {scan_out*} [$bterm getName]]} { lappend outputs [$bterm getName] }
+            }
+        }
+        if {[llength $outputs]} {
+            if {$outputs ne [list "scan_out\[$chain\]"]} { fail "chain $chain ends at $outputs" }
+            if {$previous ne "" && [dict exists $first_stages [$previous getName]]} {
+                fail "chain $chain ends on the synchronizer first stage [$previous getName]"
+            }
+            break
+        }
+        if {[llength $next] != 1} {
+            fail "chain $chain forks or stops after $length flops ([llength $next] scan inputs)"
+            break
+        }
+        set flop [lindex $next 0]
+        if {[dict exists $visited [$flop getName]]} {
+            fail "chain $chain loops at [$flop getName]"
+            break
+        }
+        if {$previous ne "" && [dict exists $first_stages [$previous getName]] &&
+            [[$flop findITerm D] getNet] ne [[$previous findITerm Q] getNet]} {
+            fail "chain $chain: first stage [$previous getName] feeds [$flop getName], not its second stage"
+        }
+        dict set visited [$flop getName] $chain
+        if {[clock_port [$flop findITerm CLK]] ne $clock} { incr foreign }
+        incr length
+        set previous $flop
+        set net [[$flop findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            fail "chain $chain stops at [$flop getName], whose Q is open"
+            break
+        }
+    }
+    if {$foreign} { fail "chain $chain holds $foreign flops not clocked by $clock" }
+    if {$length > $chain_limit} { fail "chain $chain holds $length flops, over $chain_limit" }
+    puts [format "      chain %d (%s): %d flops" $chain $clock $length]
+}
+set missed [expr {[llength $scan_flops] - [dict size $visited]}]
+if {$missed} { fail "$missed of [llength $scan_flops] scan flops on no chain" }
+if {$failures == $before} {
+    pass "[llength $scan_flops] scan flops on chains 24 to 28, one clock each, none over $chain_limit"
+}
 
 if {$failures} {
     puts "check_floorplan_top: $failures violations"

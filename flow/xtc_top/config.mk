@@ -70,6 +70,10 @@ export FASTROUTE_TCL        = $(XTC_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 
+# Flops become scan flops before the power grid, because scan_replace fails
+# on IHP once the grid exists.
+export POST_FLOORPLAN_TCL   = $(XTC_FLOW)/scan_replace.tcl
+
 export MACRO_PLACEMENT_TCL  = $(XTC_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(XTC_FLOW)/pins.tcl
 export TAPCELL_TCL          = $(XTC_FLOW)/rows.tcl
@@ -78,20 +82,27 @@ export PDN_TCL              = $(XTC_FLOW)/pdn.tcl
 # ----------------------------------------------------------------------------
 # placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          = 0.45
+# With the channels closed to cells, 0.45 made global placement diverge
+# (GPL-0307); 0.40 spreads the band's cells a little more.
+export PLACE_DENSITY          = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN      = 1
+
+# Timing-driven placement stalls in its repair_design pass once the flops
+# are scan flops, so setup is repaired after placement instead.
+export GPL_TIMING_DRIVEN      = 0
 export POST_RESIZE_TCL        = $(XTC_FLOW)/place_repair.tcl
 
+# Scan chains are stitched by location once cells are placed, and the
+# channels between tiles are then closed. Chains 24 to 27 take the core_clk
+# flops and chain 28 the fabric_clk flops.
+export POST_GLOBAL_PLACE_TCL  = $(XTC_FLOW)/global_place.tcl
+export XTC_SCAN_CORE_CHAINS   = 24 25 26 27
+export XTC_SCAN_FABRIC_CHAINS = 28
+export XTC_SCAN_CHAIN_LIMIT   = 1000
+export XTC_SCAN_SYNC_FIRST    = *reset_sync.first_n*
+
 # ----------------------------------------------------------------------------
-# clock tree
+# clock tree, routing and finishing
 # ----------------------------------------------------------------------------
-# IHP's fanout limit of 8 binds the tree too. The tile clock pins are sinks
-# whose own insertion delay comes from the tile's Liberty view. The SRAM
-# clock branch and the fabric balance follow the tree (post_cts.tcl).
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(XTC_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+# Kept apart so that a change there reruns only the stages from the tree on.
+include $(XTC_FLOW)/backend.mk

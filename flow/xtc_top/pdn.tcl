@@ -19,14 +19,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps. TopMetal2 itself is not used here.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1
 
-# The Metal1 rails run parallel to Metal5, so they drop straight from the
-# TopMetal1 straps. The grid repairs the channels between tiles, which no
-# strap of the regular pitch may cross.
-add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 \
-    -extend_to_boundary
+# Metal4 and TopMetal1 pairs repeat twelve times per tile pitch, placed so
+# that one pair runs down the middle of every channel between tiles. Rows in
+# a channel are then fed like any others, and the TopMetal1 straps cross
+# every tile at the same places. Metal5 is kept light, because it also
+# carries the long horizontal buses.
+source $::env(XTC_TOP_FLOW)/plan.tcl
+set strap_pitch  [expr {$plan::tile_pitch / 12.0}]
+set strap_offset [expr {fmod([plan::channel_centre 0] - 3.10, $strap_pitch)}]
 
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid top -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid top -layer Metal4    -width 1.20 -spacing 5.00 -pitch $strap_pitch \
+    -offset $strap_offset
+add_pdn_stripe -grid top -layer Metal5    -width 1.80 -pitch 75.60 -offset 20.00
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.20 -spacing 4.00 -pitch $strap_pitch \
+    -offset $strap_offset -extend_to_boundary
+
+add_pdn_connect -grid top -layers {Metal1 Metal4}
+add_pdn_connect -grid top -layers {Metal4 Metal5}
+add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 
 # ============================================================================
 # SRAMs

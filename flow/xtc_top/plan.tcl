@@ -7,16 +7,30 @@
 # logic band, port band and gain SRAM row.
 namespace eval plan {
 
-    # bands and channels
+    # Bands and channels. The DAC strip holds three rows below the tiles'
+    # 4 um halo, for the DAC port buffers, their hold cells and the
+    # dac_align register, which otherwise spill into the channels and
+    # cross the tile row twice. The logic band carries the tone bus feeds
+    # and every clone's fan-out to its tiles side by side. At 165 um global
+    # route kept 21,700 overflow, most of it horizontal beside the capture
+    # SRAMs or spilled over the tiles, where no vertical track is free. At
+    # 225 um up to 1,270 nets crossed one vertical cut north of the tiles
+    # (x 2,900 um, beside the centre gap) against about 1,340 horizontal
+    # tracks on Metal3 and Metal5, so 55 um more (260 tracks) brings that
+    # cut to 80%.
     variable site           0.48
     variable row            3.78
     variable margin         10.00
     variable channel        30.00
-    variable dac_strip      12.00
-    variable logic_band     165.00
+    variable dac_strip      22.68
+    variable logic_band     280.00
     variable port_band      45.00
     variable sram_row       125.00
     variable lines          6
+
+    # Strip kept free of cells along the tile pins and the gain SRAM pins
+    # (rows.tcl halo included), so every pin escapes on its own track.
+    variable pin_strip      12.00
 
     # macros
     variable gain_master    RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -26,7 +26,10 @@ rename ::tile_views_set_driving_cell ::set_driving_cell
 # parasitics and clock
 source $::env(PLATFORM_DIR)/setRC.tcl
 regexp {^([0-9])_} [file tail $::env(TILE_ODB)] -> stage
-if {$stage >= 6 && [info exists ::env(TILE_SPEF)] && [file exists $::env(TILE_SPEF)]} {
+if {$stage >= 6} {
+    if {![info exists ::env(TILE_SPEF)] || ![file exists $::env(TILE_SPEF)]} {
+        utl::error FLW 941 "The routed tile's views need its SPEF, which is missing."
+    }
     read_spef $::env(TILE_SPEF)
 } else {
     estimate_parasitics -placement

@@ -1,0 +1,52 @@
+# ============================================================================
+# backend.mk : top clock tree, routing and finishing settings
+# ============================================================================
+# top.mk hashes each section below into its own stage only.
+
+# ----------------------------------------------------------------------------
+# clock tree
+# ----------------------------------------------------------------------------
+# IHP's fanout limit of 8 binds the tree too. The tile clock pins are sinks
+# whose own insertion delay comes from the tile's Liberty view. The tree gets
+# no non-default rule, since the tile's global route did not converge with
+# one, and buffers up to buf_8 below the root, as in the tile. The tile and
+# SRAM clock branches and the fabric balance follow the tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+                                -distance_between_buffers 100 -apply_ndr none \
+                                -root_buf sg13g2_buf_16 \
+                                -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(XTC_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(XTC_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ----------------------------------------------------------------------------
+# global route
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL   = $(XTC_FLOW)/global_route.tcl
+
+# After 30 rounds 209 overflow was left, falling slowly in gcells with no
+# track at the tile and SRAM edges; 60 rounds give the cost time to rise.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
+# ----------------------------------------------------------------------------
+# detailed route
+# ----------------------------------------------------------------------------
+export PRE_DETAIL_ROUTE_TCL   = $(XTC_FLOW)/detail_route.tcl
+
+# Bounds on the router and on the antenna repair after it, which reruns
+# the router, so the GDS comes in a known time. The first route took 41
+# minutes to 30 violations in 24 rounds.
+export DETAILED_ROUTE_END_ITERATION = 24
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# Fill only, no decap cells.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+
+# ----------------------------------------------------------------------------
+# finishing
+# ----------------------------------------------------------------------------
+# The tile's layout is merged from its routed database.
+XTC_TILE_GDS                 ?= $(XTC_ROOT)/build/xtc_tile/results/ihp-sg13g2/xtc_tile/base/6_final.gds
+export ADDITIONAL_GDS        += $(XTC_TILE_GDS)

@@ -1,0 +1,275 @@
+==========================================================
+Top Clock Tree and Routing
+==========================================================
+
+1 Runs
+======
+
+The top ``xtc_top`` was built from synthesis to a merged GDS with
+``make top-final`` on six threads, against the routed tile of tile_route_6
+(888.00 x 721.98 um, 6_final with its SPEF). The tile's views were written
+from that database in one session per corner, with its SDC read without
+``set_driving_cell``. The runs below decided the present flow. Slack is
+the flow's own figure at the slow corner, with both corners loaded, after
+the named stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 10 10 10 22
+
+   * - Run
+     - Stage reached
+     - WNS ns
+     - Hold ns
+     - Overflow
+     - DRC
+     - Minutes
+   * - rework placement
+     - detailed placement, failed
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - rework global route
+     - global route, stopped
+     - --
+     - --
+     - 161 (round 45)
+     - --
+     - --
+   * - top_route_1
+     - detailed route, stopped in antenna repair
+     - +0.012 (global route)
+     - +0.050
+     - 0
+     - 30
+     - 9 + 2 + 2 + 41
+   * - top_route_2
+     - GDS
+     - +0.012 (global route)
+     - +0.050
+     - 0
+     - 66
+     - 9 + 2 + 2 + 70 + 2
+
+The two rework rows are the last placement and global route of the top
+flow as it stood before these runs. The figures under minutes are
+placement (tile views and synthesis included), clock tree, global route,
+detailed route with its antenna repair, and finishing.
+
+2 Detailed Placement
+====================
+
+The rework placement stopped in the flow's detailed placement:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  u_set_loader.g_tile\[1\].swap$_DFF_P__13425
+   [ERROR DPL-0036] Detailed placement failed.
+
+The failing instance is the tie cell that ``repair_tie_fanout`` made for
+the reset pin of the tile 1 swap register. The register stood at the north
+end of channel 2/3, and the tie cell was put 274 um further south, inside
+the closed channel. The nearest free row lay beyond the legalizer's reach
+of 100 rows, because the clone 1 fence covers the band above the channel.
+Each tie cell is now moved onto its load (or just outside the macro edge
+that holds the load pin) before legalization, in ``place_repair.tcl``.
+Placement then passed, and ``scripts/check_floorplan_top.tcl`` is clean
+on it. ``make top-place`` took 9 minutes on six threads from an empty build
+folder, of which ``repair_design`` took 5.3.
+
+3 Logic Band and Global Route
+=============================
+
+With a logic band of 225 um, the rework global route left 161 overflow after 45 rounds:
+39 horizontal, in the band beside the centre gap and the capture SRAMs, and
+122 vertical, in the gcells of the tile pins (tiles 2 and 3) and of the
+gain SRAM pins above them. The horizontal demand was counted on the placed
+database as the nets that cross a vertical cut north of the tile row. The
+busiest cut, at x = 2,900 um beside the centre gap, was crossed by 1,273
+nets, where Metal3 and Metal5 offer about 1,340 horizontal tracks between
+the tile row and the north edge (Metal5 closed 25 um beside the macro edges
+and under its supply stripes). The band was therefore raised by 55 um, or
+about 260 tracks, which brings that cut to 80% (1,302 to 1,323 nets after
+placement again). The die grows from 5,499.36 x 1,145.34 um to
+5,499.36 x 1,202.04 um, 5.0% more area.
+
+The vertical overflow lay where band cells stood against the macro pins
+and took the tracks that the pin wires need to turn. A strip of 12 um
+(the 4 um row halo included) along every tile north edge and every gain
+SRAM south edge is now closed to cells after global placement
+(``channels.tcl``), and the clone fences start above it.
+
+Global route of top_route_1 then ended in 14 seconds with no overflow. Its
+final report is below.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          344037         94767           27.55%             0 /  0 /  0
+   Metal3          678637        290456           42.80%             0 /  0 /  0
+   Metal4          489727         40071            8.18%             0 /  0 /  0
+   Metal5         1026059        181867           17.72%             0 /  0 /  0
+
+4 Clock Tree
+============
+
+The tree is built with ``-apply_ndr none``, clusters of 8 and 100 um
+between buffers, with the tile and SRAM clock pins held out of it. Each
+tile then gets its own branch from the port, balanced at the tile pins, and
+the top's registers are delayed at the root until they meet the tile's
+registers (tile pin plus the tile's internal latency from its slow view,
+1.612 ns). Each SRAM clock pin is fed from the tree net that puts it about
+0.6 ns ahead of its port registers, and the fabric tree is delayed to the
+core crossing registers. The arrivals after the tree (slow, placement
+parasitics) are listed below.
+
+=============================  ==========  ==========
+Pins                           Arrival ns  Lead ns
+=============================  ==========  ==========
+Tile clock pins                1.853 to 1.880  --
+Tile registers (pin + view)    3.480       --
+Top core registers (mean)      3.466       --
+SRAM clock pins                2.854 to 3.104  0.418 to 0.595
+Fabric registers (mean)        3.502       --
+Core crossing registers        3.442       --
+=============================  ==========  ==========
+
+Repair after the tree ended at WNS +0.011 ns with 509 hold buffers, and
+repair at global route at +0.012 ns with 23 more.
+
+5 Detailed Route
+================
+
+top_route_1 fell from 21,644 violations after the first round to 30 after
+24 rounds (41 minutes). All 30 were shorts on Metal4 at the top edges of
+the two capture SRAMs, between signal wires and the SRAMs' upright supply
+pins:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:scan_in[15] net:VSS
+       bbox = (3616.2200, 1019.1950) - (3616.4200, 1022.2000) on Layer Metal4
+
+The antenna repair after it added 250 diodes and restarted the router from
+8,076 violations. That run was stopped, and top_route_2 started from the
+same tree with a Metal4 obstruction over each capture SRAM and a 30% ratio
+margin on the antenna repair at global route. Neither helped. The margin
+found no violation, and top_route_2 ended with 49 shorts of the same kind
+after 24 rounds, then 241 diodes, a second pass of 24 rounds, and 66 shorts
+and 14 antenna violations in the GDS.
+
+The guides show the cause. The capture SRAMs' top edges lie 0.2 um below a
+gcell edge, and the gcell row under it is almost wholly SRAM, yet the
+router finds Metal4 capacity there in the gaps of the SRAM's obstruction.
+Horizontal wires on Metal5 crossing the SRAM were given that row, and their
+vias down to Metal4 landed on the supply pins. ``global_route.tcl`` now
+closes Metal4 and Metal5 in that row. On the tree of top_route_2, global
+route then kept no Metal4 guide in those rows (56 before) and no overflow.
+This change has not been through detailed routing. The margin and the
+obstruction were removed again.
+
+Finishing merged the tile GDS and both SRAM GDS with no orphan cell
+(``6_final.gds``, 84 MB).
+
+6 Netlist Names
+===============
+
+The first sign-off run on top_route_2 stopped in every netlist check:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\core_clk_delay_0' because a signal with the same
+   name was already created
+
+The clock balance (``post_cts.tcl``) and the scan enable tree
+(``scan_chains.tcl``) gave each new net the name of the buffer that drives
+it, which a Verilog netlist cannot hold. 487 such nets were renamed with a
+``_net`` suffix in the final database, its DEF, netlist and SPEF, and the
+GDS was streamed again. Both scripts now name their nets apart.
+
+7 Sign-off
+==========
+
+The whole run (``signoff run signoff/xtc_top.toml --out
+build/top_scratch/signoff_top -j 5 -D tile=...``, the tile views from
+``build/xtc_top/tile_views`` and the tile from its copy of tile_route_6)
+started at 09:04 on five pinned cores and had not ended when this revision
+was closed: two of the kit's flat DRC decks (extra0 and extra4) were still
+running after 2 h 19 min, so it wrote no verdict. Every other check had
+ended. Placement, macros, grid, parasitics, corners, clocks, sdc,
+constrained, exceptions, power, ir, equiv, rtl, crossings, bench, coverage
+and mutants passed on the layout. The items that failed on it are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check and item
+     - Figure
+     - Cause
+   * - slack setup, func, slow
+     - -1.291 ns, 37 of 9,041 endpoints, -12.87 ns in all
+     - ``u_capture.line_a`` to ``sample_a`` (and B): the line select fans
+       out to the capture multiplexer across the die, 7.6 ns of logic and
+       repeaters in one cycle
+   * - slack setup, shift, slow
+     - -0.125 ns, 1 endpoint
+     - ``core_rst_n`` to ``u_gain_port0.sram_read``
+   * - slack output hold, both modes, slow
+     - -0.016 ns, 3 of 238 endpoints
+     - ``u_tile5/dac_data[7]`` to ``dac_data5[7]``
+   * - electrical slew and capacitance
+     - 0.753 ns at ``u_cap1`` A_ADDR[1] (0.595 allowed), 99.2 fF at
+       A_DOUT[8] (64 allowed)
+     - capture SRAM 1 pins drive and are driven over long wires
+   * - electrical port buffers
+     - ``scan_out[27]``
+     - the chain end drives the port directly
+   * - routing, lvs
+     - 15 shorts (8 distinct), 5 LVS shorts
+     - the capture SRAM shorts of section 5
+   * - antenna
+     - 14 nets, ratio up to 445 (200 allowed)
+     - left after the one antenna repair round
+   * - gatesim, final netlist
+     - 10 tests fail, on ``dac_data3`` only
+     - see below
+   * - structure
+     - 4 unread inputs
+     - ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are ignored by
+       design; now listed under ``[[allow]]`` for the next run
+   * - DRC, decks finished by 11:23
+     - M2.b 846, M3.b 133, M2.a 66, M4.b 60, V3.a 6
+     - all but M2.b 6 and M3.b 1 are the six tiles' own (tile_route_6:
+       M2.b 140, M3.b 22, M2.a 11, M4.b 10, V3.a 1 each)
+
+The final netlist fails every bench test on line 3 alone, with a constant
+offset from the expected sample (I +2, Q +5 at the first error, edge 57),
+while the synthesized netlist passes and equivalence between the two
+passes. The simulation has no cell delays, and tile 3 has the longest
+balance chain on its clock branch, so the likely cause is a race between
+the top registers and tile 3's registers in that simulation rather than
+in the layout. It was not traced further. The other failures are rows of
+``signoff/pending`` under which nothing fails
+any more.
+
+8 Not Done
+==========
+
+The layout still holds the shorts at the capture SRAMs (66 in the router's
+count) and 14 antenna violations, and misses setup on the capture select
+paths. The capture SRAM fix and the naming fixes take effect in the next
+build, which reruns from placement, since ``scan_chains.tcl`` is a
+placement input. The capture select path needs a change of the RTL or its
+constraints and is not addressed here. The stricter antenna deck of the IHP
+notes was not run on the GDS.
+
+.. image:: img/top_route.png
+
+The picture shows the routed top: the gain SRAM row at the north edge, the
+logic band with the clones over channels 0/1, 2/3 and 4/5 and the centre
+gap above clone 1, and the six tiles.
