@@ -5,7 +5,7 @@ Amiens-XTC Integration Notes
 1 Block
 =======
 
-``xtc_top`` is a hard block of about 5,499 x 1,074 um on IHP SG13G2. It
+``xtc_top`` is a hard block of about 5,499 x 1,202 um on IHP SG13G2. It
 routes on Metal1 to Metal5, carries its power grid on Metal5 and TopMetal1,
 and leaves TopMetal2 to the chip. Its six line tiles ``xtc_tile`` are hard
 macros inside it. The figures in this document come from the placed

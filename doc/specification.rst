@@ -292,9 +292,13 @@ chains stitched so far are listed below.
 Chains          Count   Flops each  Domain
 ==============  ======  ==========  ====================================
 Tile 0 to 3     4       621         ``core_clk`` (per tile)
+Top 24 to 26    3       721         ``core_clk``
+Top 27          1       719         ``core_clk``
+Top 28          1       109         ``fabric_clk``
 ==============  ======  ==========  ====================================
 
-The top's own chains are not stitched in this revision.
+The lengths are those of top_route_2, which the scan shift simulation
+measured in every chain.
 
 8 Resets and the Clock Crossing
 ===============================
@@ -362,14 +366,17 @@ Band               Height um   Content
 =================  ==========  ============================================================
 Gain SRAM row      125         G0 to G5, pins facing south, 784.48 x 118.78 um each
 Port band          45          SRAM port and read registers, AXI slave, R1
-Logic band         165         C0, C1, capture engine, R2 clones, tile fan-in, loader
+Logic band         280         C0, C1, capture engine, R2 clones, tile fan-in, loader
 Tile row           720         Tiles 0 to 5 in line order, about 900 um wide, R0
-South strip        12          DAC port buffers and the ``dac_align`` register
+South strip        22.68       DAC port buffers and the ``dac_align`` register
 =================  ==========  ============================================================
 
 The tile is 888.00 x 721.98 um (section 11). Six tiles with five channels
 of 30.24 um give a row of 5,479.2 um, and the die is 5,499.36 um wide and
-1,073.52 um tall. Gain SRAM L sits over tile L.
+1,202.04 um tall (top_route_2). The logic band is 280 um, because the
+busiest cut beside the centre gap is crossed by about 1,300 nets, which
+need 80% of the horizontal tracks of Metal3 and Metal5 over that band.
+Gain SRAM L sits over tile L.
 G2 and G3 are flush with the outer edges of tiles 2 and 3, which opens a
 centre gap of 261 um between them.
 

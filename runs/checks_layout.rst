@@ -183,10 +183,48 @@ trial tree, not the design. The TopMetal2 check ran on GDS streamed from
 the DEF of the two newest databases, which holds the grid's TopMetal1
 (9,620 shapes at the top) but no signal wires.
 
-5 Not Covered
+5 Figures on the Routed Layouts
+===============================
+
+``make layout-scripts`` ran on the routed top of top_route_2 and the
+routed tile of tile_route_6 that it holds, with the flow's final netlists
+and its single extraction (``6_final.spef``) for both corners, since
+sign-off's corner SPEF of those layouts was not kept. The top's SPEF
+misses 356 loaded drivers, which the timing scripts report as a failure of
+their own. The results are below.
+
+.. code-block:: text
+
+   flat_timing func  slow setup WNS   -0.732 ns  failing 22 of 39312  u_capture.sample_a[12]$_SDFF_PN0_/D
+   flat_timing func  slow hold  WNS   -0.193 ns  failing 66 of 39306  u_tone_input.tone_q[116]$_DFF_P_/D
+   flat_timing func  fast setup WNS    1.857 ns  failing  0 of 39312
+   flat_timing func  fast hold  WNS   -0.085 ns  failing 68 of 39306  u_tone_input.tone_i[74]$_DFF_P_/D
+   flat_timing shift slow setup WNS    0.359 ns, hold -0.193 ns; fast setup 4.568 ns, hold -0.085 ns
+   clock_skew tile slow core_clk all  registers 2484  skew 0.339 ns; OUT worst offset -0.009 ns (0.150): clean
+   clock_skew tile fast core_clk all  registers 2484  skew 0.162 ns; OUT worst offset -0.006 ns: clean
+   clock_skew top  slow core_clk all  registers 17786 min 2.704 max 3.669 mean 3.123  skew 0.965 ns
+   clock_skew top  slow core_clk top  registers 2882  skew 0.331 ns; fabric_clk 109 registers skew 0.090 ns
+   clock_skew top  slow core_clk u_tile0 pin 1.397  internal latency 1.567 ns (u_tile5: 1.337, 1.564)
+   FAIL  OUT u_tile0 to u_tile5: clock arrival -0.308 to -0.568 ns from the mean, over 0.300
+   check_utilization tile placed 51.99%, final 56.73% of 888.00 x 721.98 um
+   check_utilization top channels 5, widest 30.24 um, limit 40.0: clean
+   check_topmetal2 xtc_top 5499.84 x 1202.04 um, TopMetal1 shapes 7948, TopMetal2 0, TopVia2 0: clean
+   check_tone_fanout tile tone pins 1728 of 1728, tone-bus registers 864, most 2 tiles each: clean
+   check_latency tone port to DAC port at zero delay: [6] cycles for every line, limit 11: clean
+   check_tile_stages stage 4 6.879 ns, stage 5 5.467 ns (1.411 below), stage 6 5.775 ns: FAIL
+
+Flat timing misses setup on the capture select paths, as sign-off does on
+the top alone, and hold on the tone input registers by up to 0.193 ns,
+which the top's own analysis, with the tile's views, does not see. The
+tiles' OUT registers are clocked 0.31 to 0.57 ns ahead of the mean of all
+core registers, because the top balances its registers to the tile's mean
+internal latency while the OUT registers sit early in the tile's tree.
+
+6 Not Covered
 =============
 
-No check has run on a routed or extracted database yet. TM2.bR is measured
+The tile of tile_route_12 has no routed database, so no check has run on
+it. TM2.bR is measured
 on the drawing layer, without the inductor regions that the kit's rule
 leaves out, since the block has none. The clock skew check does not time
 the SRAM clock branch, which the flat timing covers through its setup and

@@ -152,6 +152,25 @@ On the clock tree netlist of tile_grt_trial (chains of 573, 573, 573 and
 570 flops), the scan check passed with the Yosys models and with the
 kit's cell models alike.
 
+3.1 Routed Top
+--------------
+
+``make sim-scripts`` ran on the netlists of the routed top (top_route_2)
+and of the tile it holds (tile_route_6):
+
+.. code-block:: text
+
+   scan-shift tile: 4 chains, 2484 flops, 2552 shift cycles, 0 of 4 chains failed: PASS
+   chain 24: measured 721, chain file 721, 2257 bits compared, 0 mismatched, 0 unknown: PASS
+   chain 27: measured 719, chain file 719, 2259 bits compared, 0 mismatched, 0 unknown: PASS
+   chain 28: measured 109, chain file 109, 2869 bits compared, 0 mismatched, 0 unknown: PASS
+   scan-shift top: 29 chains, 17895 flops, 2977 shift cycles, 0 of 29 chains failed: PASS
+   reset-xstate gate/core-first: 401 core edges checked after release, 0 unknown samples: PASS
+   reset-xstate gate/fabric-first: 400 core edges checked after release, 0 unknown samples: PASS
+
+The top's own chains 24 to 27 (core_clk) hold 721, 721, 721 and 719 flops
+and chain 28 (fabric_clk) 109.
+
 4 Checks and Their Failing Inputs
 =================================
 

@@ -8,7 +8,8 @@ Amiens-XTC Runs
 Each run that decided something is listed below, with its record.
 Slack is at the slow corner (1.08 V, 125 C) in mode ``func`` with 5%
 derates and 3% setup uncertainty, from placement parasitics and ideal
-clocks unless stated; tile_route_6 is from its whole sign-off run.
+clocks unless stated; tile_route_6 and top_route_2 are from their whole
+sign-off runs, and "(global route)" marks the flow's own estimate there.
 Hold is not judged before the clock tree. Area is
 standard-cell area without macros. A dash marks a figure that the run did
 not reach.
@@ -89,6 +90,69 @@ not reach.
      - 1,056 (router); sign-off 366 shorts, DRC 184
      - 363,726
      - `tile_route`_
+   * - tile_route_7
+     - global route
+     - -0.23 (global route)
+     - --
+     - --
+     - 15
+     - --
+     - 362,606
+     - `tile_route`_
+   * - tile_route_8
+     - global route
+     - -0.20 (global route)
+     - --
+     - --
+     - 11
+     - --
+     - 361,828
+     - `tile_route`_
+   * - tile_route_9
+     - detailed route, stopped
+     - +0.59 (global route)
+     - --
+     - +0.05
+     - 0
+     - 2,805 (iteration 7)
+     - 359,411
+     - `tile_route`_
+   * - tile_route_10
+     - global route
+     - +0.37 (global route)
+     - --
+     - +0.06
+     - 0
+     - --
+     - 359,736
+     - `tile_route`_
+   * - tile_route_11
+     - global route
+     - +0.59 (global route)
+     - --
+     - +0.05
+     - 0
+     - --
+     - 359,436
+     - `tile_route`_
+   * - tile_route_12
+     - detailed route, stopped
+     - +0.53 (global route)
+     - --
+     - +0.05
+     - 0
+     - 307 (iteration 15)
+     - 361,695
+     - `tile_route`_
+   * - tile_route_13
+     - global route
+     - -0.52 (global route)
+     - --
+     - +0.06
+     - 0
+     - --
+     - 361,414
+     - `tile_route`_
    * - top_place_1
      - placed
      - -15.4
@@ -116,7 +180,26 @@ not reach.
      - --
      - 285,607
      - `top_place`_
+   * - top_route_1
+     - detailed route, stopped
+     - +0.012 (global route)
+     - --
+     - +0.050
+     - 0
+     - 30 (router)
+     - --
+     - `top_route`_
+   * - top_route_2
+     - GDS against tile_route_6
+     - -1.291 (sign-off)
+     - -12.87
+     - -0.016 (output)
+     - 0
+     - 66 (router); sign-off 15 shorts, decks in section 7
+     - --
+     - `top_route`_
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
 .. _tile_route: tile_route.rst
+.. _top_route: top_route.rst

@@ -332,3 +332,44 @@ unread inputs (specification, section 3.3).
 The picture shows the placement of tile_route_9 with the colours of
 ``runs/img/tile_place.png``; the set registers (dark green) sit at the two
 load centroids.
+
+8 Detailed Route of tile_route_12
+=================================
+
+tile_route_12 went on from its global route to detailed routing, capped at
+16 iterations (``DETAILED_ROUTE_END_ITERATION = 15``) with two antenna
+repair rounds after it (``MAX_REPAIR_ANTENNAS_ITER_DRT = 2``), both on the
+command line, twelve threads. The first seven iterations were also run
+uncapped on eight threads, with the same counts, so the router repeats
+across thread counts. The count after each iteration is listed below.
+
+=========  ==========  =========  ==========
+Iteration  Violations  Iteration  Violations
+=========  ==========  =========  ==========
+0          18,322      8          1,025
+1          9,071       9          975
+2          9,192       10         613
+3          4,049       11         504
+4          2,500       12         428
+5          1,664       13         391
+6          1,222       14         326
+7          1,120       15         307
+=========  ==========  =========  ==========
+
+Up to iteration 12 the counts run 5 to 10% below tile_route_5's. The 307
+left after iteration 15 (130 Metal2 shorts, 70 Metal2 spacing, 54 Metal3
+and 43 Metal4 shorts) all lie in two 111 x 90 um bins at x 333 to 555 um,
+y 450 to 540 um: the centre of the tap area, where the roots of the gated
+tap trees and the select decoders sit (section 7). The first antenna
+repair then found 133 nets over the ratio and inserted diodes, after which
+the router restarted from 11,340 violations (3,477 after its second
+iteration). The run was stopped there, because the two repair rounds would
+not have left time for a whole sign-off run in this revision; it has no
+GDS. The GDS at hand is still tile_route_6's.
+
+What stands in the way of a clean route is therefore local: the cells at
+the centre of the tap area reach 84 to 95% after the tree. The next steps
+are to move the roots of the 36 gated tap trees off that point (they
+follow the centroid of the tap registers, which is the tile centre), to
+give the router a lower density there, and to repair antennas in one round
+with diodes placed before the final route.

@@ -64,6 +64,14 @@ stage  = "layout"
 reason = "scan flops replace plain flops and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Inputs that the design does not read
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI address bits 1:0 are ignored (interface specification, section 4.1)"
+
+# ----------------------------------------------------------------------------
 # Ports outside the locked budgets: scan, clocks, resets, shift mode
 # ----------------------------------------------------------------------------
 [[timing.port]]
