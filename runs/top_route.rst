@@ -196,9 +196,9 @@ GDS was streamed again. Both scripts now name their nets apart.
 The whole run (``signoff run signoff/xtc_top.toml --out
 build/top_scratch/signoff_top -j 5 -D tile=...``, the tile views from
 ``build/xtc_top/tile_views`` and the tile from its copy of tile_route_6)
-started at 09:04 on five pinned cores and had not ended when this revision
-was closed: two of the kit's flat DRC decks (extra0 and extra4) were still
-running after 2 h 19 min, so it wrote no verdict. Every other check had
+started at 09:04 on five pinned cores and was stopped with two of the
+kit's flat DRC decks (extra0 and extra4) still running after more than
+2 h 19 min, so it wrote no verdict. Every other check had
 ended. Placement, macros, grid, parasitics, corners, clocks, sdc,
 constrained, exceptions, power, ir, equiv, rtl, crossings, bench, coverage
 and mutants passed on the layout. The items that failed on it are listed

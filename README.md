@@ -20,8 +20,8 @@ The block is **not signed off**, and RTL freeze is **not declared**. Both
 levels have a GDS: the tile from a capped detailed route that leaves DRC
 violations (tile_route_6), and the top from a full route built against
 that tile (top_route_2), with shorts at the capture SRAMs. The tile has a
-whole sign-off run (SIGNOFF FAIL); the top's whole run had finished every
-check but two DRC decks when this revision was closed. Every check that
+whole sign-off run (SIGNOFF FAIL); the top's whole run was stopped with
+two DRC decks unfinished, after every other check had ended. Every check that
 fails stands open in `signoff/pending` (the only list of open items,
 since `signoff` accepts one list).
 
