@@ -45,6 +45,31 @@ proc repeater_output {inst} {
     return NULL
 }
 
+# The scan inputs (SCD) and scan output ports that a net reaches through
+# repeaters, as {insts ports}.
+proc scan_hop {net} {
+    set frontier [list $net]
+    set next {}
+    set outputs {}
+    while {[llength $frontier]} {
+        set current  [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend next $inst
+            } elseif {[is_repeater $inst]} {
+                lappend frontier [repeater_output $inst]
+            }
+        }
+        foreach bterm [$current getBTerms] {
+            if {[string match {scan_out*} [$bterm getName]]} { lappend outputs [$bterm getName] }
+        }
+    }
+    return [list $next $outputs]
+}
+
 proc setting {text name} {
     if {[regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)" $text -> value]} { return $value }
     return ""
@@ -287,26 +312,8 @@ if {[catch {
         set length 0
         set ended  0
         while {1} {
-            # Follow repeaters to the one scan input or scan output on this net.
-            set frontier [list $net]
-            set next {}
-            set outputs {}
-            while {[llength $frontier]} {
-                set current  [lindex $frontier 0]
-                set frontier [lrange $frontier 1 end]
-                foreach iterm [$current getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    if {[[$iterm getMTerm] getName] eq "SCD"} {
-                        lappend next $inst
-                    } elseif {[is_repeater $inst]} {
-                        lappend frontier [repeater_output $inst]
-                    }
-                }
-                foreach bterm [$current getBTerms] {
-                    if {[string match {scan_out*} [$bterm getName]]} { lappend outputs [$bterm getName] }
-                }
-            }
+            # the one scan input or scan output behind repeaters
+            lassign [scan_hop $net] next outputs
             if {[llength $outputs]} {
                 if {$outputs ne [list "scan_out\[$chain\]"]} {
                     fail "chain $chain ends at $outputs"

@@ -365,25 +365,7 @@ dict for {chain clock} $chain_clocks {
     set previous ""
     while {1} {
         # the one scan input or scan output behind repeaters
-        set frontier [list $net]
-        set next {}
-        set outputs {}
-        while {[llength $frontier]} {
-            set current  [lindex $frontier 0]
-            set frontier [lrange $frontier 1 end]
-            foreach iterm [$current getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    lappend next $inst
-                } elseif {[is_repeater $inst]} {
-                    lappend frontier [repeater_output $inst]
-                }
-            }
-            foreach bterm [$current getBTerms] {
-                if {[string match {scan_out*} [$bterm getName]]} { lappend outputs [$bterm getName] }
-            }
-        }
+        lassign [scan_hop $net] next outputs
         if {[llength $outputs]} {
             if {$outputs ne [list "scan_out\[$chain\]"]} { fail "chain $chain ends at $outputs" }
             if {$previous ne "" && [dict exists $first_stages [$previous getName]]} {
