@@ -217,8 +217,10 @@ Flat timing misses setup on the capture select paths, as sign-off does on
 the top alone, and hold on the tone input registers by up to 0.193 ns,
 which the top's own analysis, with the tile's views, does not see. The
 tiles' OUT registers are clocked 0.31 to 0.57 ns ahead of the mean of all
-core registers, because the top balances its registers to the tile's mean
-internal latency while the OUT registers sit early in the tile's tree.
+core registers. Inside the tile they sit at its mean (-0.009 ns), but with
+the final extraction the tile clock pins arrive at 1.34 to 1.58 ns, where
+the tree was balanced at 1.85 to 1.88 ns on placement parasitics, so each
+tile's registers (means 2.90 to 3.16 ns) run ahead of the top's (3.46 ns).
 
 6 Not Covered
 =============

@@ -320,7 +320,11 @@ the tap tree roots stay, since no placement of the gates moves them, and
 seating the gates too (tile_route_13) cost 1 ns of setup. A global padding
 of one site at every legalisation (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT =
 1``) stopped in detailed placement on a fenced output register (DPL-0011).
-tile_route_12 is taken on to detailed routing.
+tile_route_12 is taken on to detailed routing. A second run of its flow
+files, on eight threads as the first, gave the same placed, clock-tree and
+global-route databases bit for bit; the stitching script was changed after
+that run only by moving its settings behind a guard for the top, which the
+tile passes, and has not been rerun since.
 
 The port buffers of ``scan_out`` and the unread ``set_data`` bits are dealt
 with in the same revision: the stitching script gives each scan output a
@@ -356,7 +360,9 @@ Iteration  Violations  Iteration  Violations
 7          1,120       15         307
 =========  ==========  =========  ==========
 
-Up to iteration 12 the counts run 5 to 10% below tile_route_5's. The 307
+From iteration 3 to 5 the counts run 11 to 12% below tile_route_5's; from
+iteration 6 on they stay within about 20% of them either way (975 against
+815 after iteration 9, 307 against 335 after iteration 15). The 307
 left after iteration 15 (130 Metal2 shorts, 70 Metal2 spacing, 54 Metal3
 and 43 Metal4 shorts) all lie in two 111 x 90 um bins at x 333 to 555 um,
 y 450 to 540 um: the centre of the tap area, where the roots of the gated
