@@ -5,55 +5,365 @@ Amiens-XTC Integration Notes
 1 Block
 =======
 
-``xtc_top`` is a hard block of about 5,499 x 1,202 um on IHP SG13G2. It
-routes on Metal1 to Metal5, carries its power grid on Metal5 and TopMetal1,
-and leaves TopMetal2 to the chip. Its six line tiles ``xtc_tile`` are hard
-macros inside it. The figures in this document come from the placed
-databases recorded in the run records (tile_place_6 and top_place_3); they
-change at RTL freeze and after routing.
+``xtc_top`` is the drive crosstalk cancellation network of the chip, a hard
+block of 5,499.36 x 1,202.04 um on IHP SG13G2. It takes the twelve tone
+streams of the pulse sequencer on its north edge and drives the six line
+DACs from its south edge, one 28-bit complex word per line and core cycle.
+Its six line tiles ``xtc_tile`` (888.00 x 721.98 um each) are hard macros
+inside it, in one row along the south edge in line order, with the gain
+SRAMs along the north edge above them.
 
-2 Connection
-============
+The block routes on Metal1 to Metal5 and carries its power grid on Metal5
+and TopMetal1. TopMetal2 is left to the chip. Pin positions and layout
+figures in this document come from top_route_4 and its whole sign-off run,
+which holds the tile of tile_route_6. Tile figures come from tile_route_14,
+which has the same outline and the same supply pins and grid. Both runs are
+recorded in the run records, and the figures will change when the top is
+rebuilt against tile_route_14.
 
-The connections that the chip must make are listed below.
+2 Pin Map
+=========
 
-=================  =====================================================================
-Item               Requirement
-=================  =====================================================================
-Power              VDD and VSS on TopMetal1 straps; feed points at the crossings with the
-                   chip's TopMetal2 straps. Static IR drop inside the block is budgeted at
-                   2% of the supply per rail (section 3)
-Clocks             ``core_clk`` and ``fabric_clk`` from one source, rising edges of
-                   ``fabric_clk`` aligned to every second rising edge of ``core_clk`` at
-                   the block's pins; both enter at the north centre
-Resets             ``core_rst_n`` and ``fabric_rst_n`` active low, any timing; hold each low
-                   for at least 8 core cycles and 16 fabric cycles with the clocks running
-Tone bus           North centre gap, driven from the sequencer's registers with 3.4 ns of
-                   delay at most after the mean clock arrival
-AXI4-Lite          North, gap between gain SRAMs 1 and 2; 6.75 ns in and out
-DAC                South edge, ``dac_dataL`` under tile L, ``dac_align`` under channel 2/3;
-                   4.9 ns in and out, DAC latches behind the analog guard ring
-Scan               North, gap between gain SRAMs 3 and 4; ``scan_en`` and ``scan_mode`` at 0
-                   in functional use
-=================  =====================================================================
+The signal pins are listed below by interface. North pins are 0.20 x 0.80 um
+and stand on every 0.48 um track, alternating between Metal2 and Metal4, so
+each layer carries them at 0.96 um. Bits run from west to east in ascending
+order. Each ``dac_dataL`` bit stands straight under the tile pin that
+drives it, on the same layer.
 
-3 Power Budget
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 24 32
+
+   * - Ports
+     - Edge
+     - Pins
+     - x um (top_route_4)
+     - Place
+   * - ``seq_tone_i[143:0]``
+     - north
+     - 144
+     - 2,674.94 to 2,743.78
+     - centre gap between gain SRAMs 2 and 3
+   * - ``seq_frame[11:0]``
+     - north
+     - 12
+     - 2,744.06 to 2,749.54
+     - centre gap
+   * - ``core_rst_n``, ``core_clk``, ``fabric_clk``, ``fabric_rst_n``
+     - north
+     - 4
+     - 2,749.92, 2,750.40, 2,750.88, 2,751.36
+     - centre gap, over the root of the clock trees
+   * - ``seq_set_index[6:0]``, ``seq_set_strobe``
+     - north
+     - 8
+     - 2,751.74 to 2,755.30
+     - centre gap
+   * - ``seq_tone_q[143:0]``
+     - north
+     - 144
+     - 2,755.58 to 2,824.42
+     - centre gap
+   * - ``s_axi_*`` (AW, W, B, AR, R, no PROT)
+     - north
+     - 114
+     - 1,778.30 to 1,832.74
+     - gap between gain SRAMs 1 and 2
+   * - ``scan_en``, ``scan_mode``, ``scan_in[28:0]``, ``scan_out[28:0]``
+     - north
+     - 60
+     - 3,679.58 to 3,708.10
+     - gap between gain SRAMs 3 and 4
+   * - ``dac_data0[27:0]`` to ``dac_data5[27:0]``
+     - south
+     - 168
+     - 440.54 to 466.66 for line 0, then 918.24 um further east for each line
+     - under tile L
+   * - ``dac_align``
+     - south
+     - 1
+     - 2,749.92 (Metal2)
+     - under the channel between tiles 2 and 3
+
+The supply pins are the TopMetal1 straps of section 6. The Metal1 rails and
+Metal5 straps that reach the east and west edges are pins of the same nets
+but are not feed points.
+
+3 Port Budgets
 ==============
 
-The 2% static IR drop per rail is shared as 1.0% for the tile and 1.0% for
-the top, because their drops add. The chip's own drop to the block's
-TopMetal1 feed points is outside this budget.
+Every budget counts from the mean clock arrival at the block's registers,
+in mode ``func``, at every corner. The budgets of the top follow from the
+requirements as a share of each period, and the tile's follow from the
+top's, as listed below.
 
-4 Views
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 14 36
+
+   * - Interface
+     - Clock
+     - Outside
+     - Inside
+     - Derivation
+   * - Tone bus and set select in
+     - ``core_clk``
+     - 3.4 ns
+     - 3.875 ns
+     - 45% of 7.5 ns for the sequencer, the rest less 0.225 ns of
+       uncertainty to R1
+   * - AXI4-Lite in and out
+     - ``fabric_clk``
+     - 6.75 ns
+     - 7.8 ns
+     - 45% of 15 ns for the fabric, the rest less 0.45 ns of uncertainty
+   * - ``dac_data`` out, ``dac_align`` in
+     - ``core_clk``
+     - 4.9 ns
+     - 2.375 ns
+     - 65% of 7.5 ns for the DAC, the rest less 0.225 ns, shared as 1.4 ns
+       in the tile, 0.45 ns in the top, 0.3 ns of OUT register skew and
+       0.225 ns of margin
+   * - Tile inputs from R2
+     - ``core_clk``
+     - 3.5 ns
+     - 3.775 ns
+     - clone register, feed wire and tile pin
+   * - Tile ``dac_data`` and ``cap_data`` out
+     - ``core_clk``
+     - 5.875 ns
+     - 1.4 ns
+     - 7.5 less 0.225 less the tile's 1.4 ns share
+   * - ``scan_in``, ``scan_out``
+     - own chain clock
+     - 2.0 ns
+     - rest of period
+     - no functional budget, closed at 7.5 ns and 40 ns
+   * - ``scan_en``, ``scan_mode``
+     - ``core_clk``
+     - 0 ns
+     - 7.5 ns
+     - static in each mode, settled within one functional period
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - none
+     - any
+     - 7.5 ns
+     - asynchronous, bounded from the pin to the synchronizers
+
+The constraints drive every input from an ``sg13g2_buf_2`` and load every
+output with 10 fF, and each DAC pin with 20 fF. The chip must drive the
+inputs at least as strongly and load the outputs no more. Minimum input
+and output delays are 0 ns, so the chip must hold each input at least
+until the mean clock arrival, and its capturing registers may need an
+output held no longer than that arrival.
+
+The worst slack at each interface in the sign-off run of top_route_4 is
+listed below, setup over hold, in ns.
+
+==========================  =================  =================  =================
+Interface                   slow 1.08 V 125 C  typ 1.20 V 25 C    fast 1.32 V -40 C
+==========================  =================  =================  =================
+Tone bus and set select in  +1.339 / +0.410    +2.349 / +0.235    +2.909 / +0.123
+AXI4-Lite in                +1.401 / +0.459    +4.023 / +0.248    +5.443 / +0.119
+AXI4-Lite out               +6.561 / +0.499    +7.070 / +0.285    +7.350 / +0.167
+``dac_align`` in            +0.268 / +0.894    +1.075 / +0.551    +1.523 / +0.348
+``dac_data`` out            +1.230 / +0.570    +1.621 / +0.409    +1.843 / +0.311
+==========================  =================  =================  =================
+
+4 Clocks
+========
+
+Both clocks must come from one source. Every rising edge of
+``fabric_clk`` must coincide with a rising edge of ``core_clk`` at the
+block's pins, one in two. Paths between the two clocks are timed as
+synchronous with no synchronizer and with the edges coincident at the pins.
+Skew between the two clock pins is therefore covered only by the 50 ps of
+hold uncertainty. The clocks in each mode are listed below.
+
+==============  ========  ========  ===================  ==================
+Clock           func      shift     Setup uncertainty    Hold uncertainty
+==============  ========  ========  ===================  ==================
+``core_clk``    7.5 ns    40 ns     0.225 ns (func)      50 ps
+``fabric_clk``  15 ns     40 ns     0.45 ns (func)       50 ps
+==============  ========  ========  ===================  ==================
+
+The budgets of section 3 count from the mean clock arrival at the block's
+registers. The chip's registers on the other side of each port must
+therefore see their clock at that arrival, which is listed below from the
+pin of each clock (top_route_4). The top's tree allows for the tile's own
+insertion delay at the tile clock pins, 1.73 ns at slow in tile_route_14.
+
+==============  =======  =======  =======
+Mean arrival    slow ns  typ ns   fast ns
+==============  =======  =======  =======
+``core_clk``    3.933    2.439    1.598
+``fabric_clk``  3.699    2.326    1.590
+==============  =======  =======  =======
+
+5 Resets
+========
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at
+any time, without reference to a clock. Each clears a two-flop synchronizer
+and is released on its own clock, so both clocks must run while a reset is
+held and for the release. A glitch on either pin resets its domain. The
+minimum lengths below cover the synchronizers, the distribution stages and
+the longest access in flight across the crossing.
+
+==================  ========================  ===========================================
+Reset               Minimum (pin low)         Domain
+==================  ========================  ===========================================
+``core_rst_n``      8 ``core_clk`` cycles     datapath, gain-set loader, capture, tiles
+``fabric_rst_n``    16 ``fabric_clk`` cycles  AXI4-Lite slave and register file
+==================  ========================  ===========================================
+
+The two resets may be asserted and released in any order, alone or
+together. All core logic, in the top and in the six tiles, leaves reset at
+the same core edge. Counting the first core edge at which the synchronizer
+samples ``core_rst_n`` high as edge 1, a gain-set strobe is first accepted
+at edge 5. Counting the same way for ``fabric_rst_n`` on the fabric clock,
+an AXI transfer is first accepted at fabric edge 5. While the core domain
+is in reset, the slave accepts no write and no read of the gain or capture
+stores, and STATUS shows the reset. The datapath keeps running through a
+core reset, and from the first sample presented while the pin is low each
+line outputs only its own two tones.
+
+6 Power
 =======
 
-The hand-off views are built by ``make`` from the committed sources into
-``build/``. In this revision both levels stop at detailed placement, so
-the views built are the synthesized netlists, the placed databases, the
-SDC of each mode, and the tile's LEF and Liberty at the slow, typical and
-fast corners (``make top-tile-views``). Each Liberty view of the tile is
-written in a session with one corner loaded and from an SDC without a
-driving cell, so that the top reads the right clock-to-output at every
-corner. These views rest on placement parasitics and ideal clocks and are
-estimates. GDS, routed netlists and SPEF come with routing, which has not
-been run.
+6.1 Hookup
+----------
+
+The block's supply pins are its TopMetal1 straps, which run north to south
+across the whole block. The chip feeds them from TopMetal2 straps of its
+own that run east to west across the block, with TopVia2 at every crossing
+of a strap of the same net. The straps are listed below (top_route_4).
+
+========  ======  =====  ============================================  ==================
+Net       Straps  Width  x of the centres, um                          y, um
+========  ======  =====  ============================================  ==================
+VDD       71      2.20   74.58 + 76.52 k, k = 0 to 70                  0 to 1,202.04
+VSS       71      2.20   68.38 + 76.52 k, k = 0 to 70                  0 to 1,202.04
+VDD       2       2.20   35.66 and 5,471.18                            1,005.68 to 1,198.48
+VSS       2       2.20   28.82 and 5,464.34                            1,005.68 to 1,198.48
+========  ======  =====  ============================================  ==================
+
+The chip's TopMetal2 straps of each net must cross the block at most
+300 um apart, over its whole height. At that pitch the drop along the
+TopMetal1 straps between crossings stays within the top's share (section
+6.2). The chip's own TopMetal2 straps over the block must keep the kit's
+TM2.bR spacing (5 um between lines where one is wider than 5 um and they
+run side by side for over 50 um).
+
+6.2 IR drop share
+-----------------
+
+Static IR drop is limited to 2% of the supply per rail, counted from the
+crossings with the chip's TopMetal2 straps to every cell of the block. The
+drop of the chip's own grid up to those crossings is outside this limit.
+The 2% is shared as 1.0% in the tile, from its Metal5 pins to its cells,
+and 1.0% in the top, from the crossings to its own cells and to the tile
+pins. The figures at the 300 um pitch are listed below, in mV of the 1.2 V
+supply at the workload power of section 6.3.
+
+=============================================  ==========  ==========  ======
+Part                                           VDD         VSS         Limit
+=============================================  ==========  ==========  ======
+Tile, pins to worst cell (tile_route_14)       1.52        1.57        12
+Top, pins to worst cell (top_route_4)          6.33        6.19        12
+Top, pins to tile supply terminal              0.48        0.48        --
+Along TopMetal1 over the tiles (estimate)      1.72        2.00        --
+Along TopMetal1 anywhere (estimate)            2.83        2.72        --
+Crossings to the worst tile cell               3.72        4.05        24
+Crossings to the worst top cell                9.16        8.91        24
+=============================================  ==========  ==========  ======
+
+The drop along the straps is estimated by ``scripts/ir_combined.py`` from
+both sign-off runs, by the method given in the run record Power and IR Drop
+Analyses, section 3.
+
+6.3 Current
+-----------
+
+The block draws 242.4 mW at the typical corner on the bench's sustained
+workload, 202 mA from each rail, with each tile counted at 28.3 mW. Peak
+and corner-dependent currents were not computed.
+
+7 DAC Boundary
+==============
+
+The DAC latches sit south of the block, behind the analog guard ring. Each
+``dac_dataL`` word comes straight from the output registers of tile L
+through the port buffers in the block's south strip, and carries I in bits 27 to
+14 and Q in bits 13 to 0, both signed Q2.12. The sample presented on the
+tone bus at core edge ``p`` is latched by the DAC at edge ``p + 6``.
+
+The chip has 4.9 ns from the die pin to the DAC latch, covering the wire
+through the guard ring, the latch setup time and the latch clock's offset
+from the block's mean ``core_clk`` arrival. In top_route_4 each word is
+settled at the pin 1.15 ns after the mean arrival at slow. The budget's
+minimum output delay of 0 ns means that the DAC latch may need the data no
+longer than the mean arrival, and the block holds it 0.31 ns beyond that at
+fast.
+
+``dac_align`` is sampled by a register in the south strip of the block
+against the same 4.9 ns budget. It is used only as a capture trigger, and
+the capture starts with the DAC word latched at the edge at which
+``dac_align`` is presented high.
+
+8 Scan
+======
+
+The block is full scan with 29 chains. Chains 0 to 23 run through the tiles
+(tile L's chain c is chain 4L + c), chains 24 to 27 are the top's
+``core_clk`` chains and chain 28 is its ``fabric_clk`` chain. Their lengths
+in top_route_4 are listed below.
+
+=============  ======  ============  ==============
+Chains         Count   Flops each    Clock
+=============  ======  ============  ==============
+0 to 23        24      621           ``core_clk``
+24 to 26       3       794           ``core_clk``
+27             1       792           ``core_clk``
+28             1       109           ``fabric_clk``
+=============  ======  ============  ==============
+
+A load takes 794 shift cycles, 31.8 us at 25 MHz. Shift is entered in the
+following order:
+
+1. Hold ``core_rst_n`` and ``fabric_rst_n`` high. In shift the reset trees
+   follow the pins directly, so a low pin clears the chain flops.
+2. Set ``scan_mode`` and ``scan_en`` to 1, at least one 7.5 ns period
+   before the first shift edge.
+3. Run both clocks at 40 ns, with the rising edges of ``fabric_clk`` on
+   rising edges of ``core_clk``.
+
+Capture cycles (``scan_en`` at 0 with ``scan_mode`` at 1) are not a
+signed-off mode, and their timing is not specified. After scan, ``scan_mode`` and ``scan_en`` are returned to 0 and both
+resets are asserted for their minimum lengths before functional use,
+because the registers hold the last shifted pattern.
+
+9 What the Chip Must Keep
+=========================
+
+The conditions below are assumed by the constraints and the sign-off of
+the block and must not be changed by the chip.
+
+- ``scan_en`` and ``scan_mode`` are tied to 0 in functional use.
+- ``core_clk`` and ``fabric_clk`` come from one source in the 2:1
+  alignment of section 4, at the periods of each mode.
+- The chip's registers at each port are clocked at the block's mean
+  arrival and keep the budgets, drive strengths and loads of section 3.
+- TopMetal2 over the block carries the chip's supply straps at the pitch
+  of section 6.1. The block occupies Metal1 to TopMetal1 over its whole
+  outline.
+- Supply reaches the block only through TopVia2 onto its TopMetal1
+  straps.
+- The block is placed in R0, so the north edge faces the sequencer and
+  ``dac_data0`` is the westmost line.
+- The reset pins are held high during shift and are free of glitches.
+
+10 Hand-off Views
+=================
+
+This section lists the hand-off views that ``make`` builds for each level.
