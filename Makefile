@@ -11,6 +11,7 @@ SIGNOFF    ?= signoff
 -include flow/top.mk
 -include scripts/checks.mk
 -include tb/sims.mk
+-include flow/handoff.mk
 
 .PHONY: help cases model bench-tile bench-top ci clean
 

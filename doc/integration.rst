@@ -366,4 +366,91 @@ the block and must not be changed by the chip.
 10 Hand-off Views
 =================
 
-This section lists the hand-off views that ``make`` builds for each level.
+``make handoff`` writes the views of both levels into ``build/handoff/tile``
+and ``build/handoff/top`` from the finished database of each level and the
+extraction of its whole sign-off run. The make variables
+``HANDOFF_TILE_RESULTS``, ``HANDOFF_TOP_RESULTS``, ``HANDOFF_TILE_SIGNOFF``
+and ``HANDOFF_TOP_SIGNOFF`` select them. The views of the top are listed
+below. The tile has the same set under the name ``xtc_tile``.
+
+================================  =================================================
+File                              Content
+================================  =================================================
+``xtc_top.gds``                   Layout with the six tiles merged
+``xtc_top.lef``                   Abstract with pins, supply pins and obstructions
+``xtc_top.v``                     Netlist for timing, without fill and decap cells
+``xtc_top.pg.v``                  Netlist with supply connections and every cell
+``xtc_top_CORNER.spef``           Parasitics of the sign-off extraction
+``xtc_top_MODE.sdc``              Constraints of mode ``func`` or ``shift``
+``xtc_top_MODE_CORNER.lib``       Liberty view of one mode and corner
+``xtc_top_scan.json``, ``.stil``  Scan chains
+``MANIFEST``                      Size, SHA-256 and source of every file
+================================  =================================================
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
+
+10.1 Abstracts
+--------------
+
+The top's abstract blocks Metal1 to TopMetal1 over the whole outline and
+gives VDD and VSS as pins on their Metal5 and TopMetal1 straps. It has no
+TopMetal2. The tile's abstract blocks Metal1 to Metal4 and leaves Metal5
+open between its supply straps, over which the top routes. The target
+checks every abstract against its netlist and these layer rules, and checks
+that the tile inside the top's GDS is the handed-off tile.
+
+10.2 Constraints
+----------------
+
+Each SDC is the project's constraint set of the mode, read on the routed
+layout and written back by the timer with every value resolved. The port
+budgets refer to the clock pin of the register nearest the mean clock
+arrival, which the file names, so the file applies to the netlists with
+their parasitics.
+
+10.3 Liberty views
+------------------
+
+Each view is written from the flat netlists of its level, the top with its
+six tiles, and the sign-off parasitics, one corner per session, from the
+mode's SDC without its port drivers. Inputs carry setup and hold
+constraints against their clock pin, outputs carry clock-to-output delays
+over the output load, and the clock pins carry the block's insertion delay.
+The views are nominal, so they contain no on-chip variation derate and no
+clock uncertainty. ``core_rst_n`` and ``fabric_rst_n`` appear as setup arcs
+against their clocks. Their bound of one core period from the pin to the
+synchronizers stands only in the SDC.
+
+``scripts/check_liberty_model.tcl`` compares every top port's setup and
+hold slack from the view with flat timing, with the budgets at the clock
+pin and without drivers or derates, and fails above 20 ps. On the views of
+top_route_4 (with tile_route_14's netlist in the flat read) the worst
+differences were as listed below, in ps (mode ``func``; ``shift`` gave the
+same figures).
+
+========  ===========  ==========  ============  ===========
+Corner    Input setup  Input hold  Output setup  Output hold
+========  ===========  ==========  ============  ===========
+slow      0.0          0.0         +3.2          -2.9
+typ       0.0          0.0         +4.4          -4.5
+fast      0.0          0.0         +5.0          -4.7
+========  ===========  ==========  ============  ===========
+
+Note that the arcs were characterized at a sharp input edge and without
+derates. Timed with the specification's 5% derates, the views are
+optimistic at the inputs by up to 0.47 ns of setup and 0.27 ns of hold at
+slow (0.18 and 0.11 ns at fast), and the outputs still agree within 5 ps.
+A slow edge at a clock pin moves every arc. The block must therefore be
+signed off in the chip from its netlists and parasitics, and the views
+serve for planning.
+
+10.4 Scan description
+---------------------
+
+The chains are traced from the netlists. ``xtc_top_scan.json`` gives each
+chain's scan input and output, clock, edge, length and its flops in order
+from the scan input, with the positions that hold the input inverted (none
+in this block). ``xtc_top_scan.stil`` holds the same chains as a STIL
+(IEEE 1450) ScanStructures block, without patterns. ``scan_en`` at 1
+selects the scan path, and ``scan_mode`` must be 1 throughout.
