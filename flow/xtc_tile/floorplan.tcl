@@ -140,5 +140,5 @@ proc seat_grid {block name pattern x_fraction y_fraction width_fraction height_f
 # same point, they and their fanout buffers filled it to 86-98%, and the
 # router stalled there. The active gain codes sit in a box at the centroid
 # of their loads, (0.46, 0.19), among the partial product rows.
-seat_grid $block SELECT_SEATS {u_sets.field*active_select*} 0.49 0.67 0.40 0.40 $core
+seat_grid $block SELECT_SEATS {u_sets.field*active_select*} 0.50 0.80 0.78 0.24 $core
 centre_fence $block GAIN_FENCE {u_sets.field*active_gain*} 0.46 0.19 0.60 $row_height $site_width $core

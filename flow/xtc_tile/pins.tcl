@@ -14,10 +14,8 @@ set centre       [expr {($die_left + $die_right) / 2.0}]
 # Pins stand on every second track (0.96 um) and alternate between Metal2
 # and Metal4, so neither layer carries pins closer than 1.92 um. This file is
 # sourced inside a procedure, so the procedures share these by '::'.
-set ::pin_pitch  0.96
 set ::pin_layers {Metal2 Metal4}
 set ::pin_size   {0.20 0.80}
-set pin_pitch    $::pin_pitch
 set pin_size     $::pin_size
 
 proc port_names {pattern} {
@@ -44,27 +42,28 @@ proc track_x {x} {
     return [expr {round($x / 0.48) * 0.48}]
 }
 
-# north edge, west of the clock
-set north_west {}
-lappend north_west {*}[port_names {scan_in*}] scan_mode scan_en rst_n
-lappend north_west {*}[port_names {line_id*}]
-lappend north_west {*}[port_names {set_write*}] set_swap
-for {set bit 0} {$bit < 32} {incr bit} { lappend north_west "set_data\[$bit\]" }
-for {set stream 0} {$stream < 6} {incr stream} {
-    for {set bit 0} {$bit < 12} {incr bit} { lappend north_west "tone_i\[[expr {12 * $stream + $bit}]\]" }
-    for {set bit 0} {$bit < 12} {incr bit} { lappend north_west "tone_q\[[expr {12 * $stream + $bit}]\]" }
-}
+# north edge, west end
+set west_names {}
+lappend west_names {*}[port_names {scan_in*}] scan_mode scan_en rst_n
+lappend west_names {*}[port_names {line_id*}]
+lappend west_names {*}[port_names {set_write*}] set_swap
+for {set bit 0} {$bit < 32} {incr bit} { lappend west_names "set_data\[$bit\]" }
 
-# north edge, east of the clock
-set north_east {}
-for {set stream 6} {$stream < 12} {incr stream} {
-    for {set bit 0} {$bit < 12} {incr bit} { lappend north_east "tone_i\[[expr {12 * $stream + $bit}]\]" }
-    for {set bit 0} {$bit < 12} {incr bit} { lappend north_east "tone_q\[[expr {12 * $stream + $bit}]\]" }
+# north edge, east end
+set east_names {}
+for {set bit 32} {$bit < 64} {incr bit} { lappend east_names "set_data\[$bit\]" }
+lappend east_names cap_enable
+lappend east_names {*}[port_names {cap_data*}]
+lappend east_names {*}[port_names {scan_out*}]
+
+# Tone pins stand in bit order, so that the taps and the slot select of one
+# bit form a column under their pins. Ordered by stream, every select bit
+# needed bit b of all twelve streams and was pulled to the tile centre.
+set tone_names {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    for {set stream 0} {$stream < 12} {incr stream} { lappend tone_names "tone_i\[[expr {12 * $stream + $bit}]\]" }
+    for {set stream 0} {$stream < 12} {incr stream} { lappend tone_names "tone_q\[[expr {12 * $stream + $bit}]\]" }
 }
-for {set bit 32} {$bit < 64} {incr bit} { lappend north_east "set_data\[$bit\]" }
-lappend north_east cap_enable
-lappend north_east {*}[port_names {cap_data*}]
-lappend north_east {*}[port_names {scan_out*}]
 
 # Pin centres sit half a pin length inside the die edge.
 set north_y [expr {$die_top - [lindex $pin_size 1] / 2.0}]
@@ -75,13 +74,23 @@ set clock_x [track_x $centre]
 place_pin -pin_name core_clk -layer Metal4 -location [list $clock_x $north_y] \
     -pin_size $pin_size -force_to_die_boundary
 
-set west_start [expr {$clock_x - $pin_pitch * [llength $north_west]}]
-place_row $north_west $west_start $north_y
-place_row $north_east [expr {$clock_x + $pin_pitch}] $north_y
+# Tone pins five sites apart across the middle of the edge, with one slot
+# left free for the clock.
+set ::pin_pitch  2.40
+set half         [expr {[llength $tone_names] / 2}]
+set tone_west    [expr {$clock_x - $::pin_pitch * $half}]
+place_row [lrange $tone_names 0 [expr {$half - 1}]] $tone_west $north_y
+place_row [lrange $tone_names $half end] [expr {$clock_x + $::pin_pitch}] $north_y
+set tone_east    [expr {$clock_x + $::pin_pitch * ([llength $tone_names] - $half)}]
+
+# control and set pins beside the tone span at two-track spacing
+set ::pin_pitch  0.96
+place_row $west_names [expr {$tone_west - $::pin_pitch * [llength $west_names]}] $north_y
+place_row $east_names [expr {$tone_east + $::pin_pitch}] $north_y
 
 # DAC outputs on the south edge, centred under the clock
 set dac_names [port_names {dac_data*}]
-set south_start [track_x [expr {$centre - $pin_pitch * [llength $dac_names] / 2.0}]]
+set south_start [track_x [expr {$centre - $::pin_pitch * [llength $dac_names] / 2.0}]]
 place_row $dac_names $south_start $south_y
 
 # every port placed once
