@@ -56,10 +56,35 @@ proc serpentine {flops band downward} {
     return $order
 }
 
+# A buffer on a port's own net, placed by its pin inside the core.
+proc port_buffer {block bterm name} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set core   [$block getCoreArea]
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - 10000))}] \
+                        [expr {max([$core yMin], min([$pin yMin], [$core yMax] - 10000))}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# buffer_ports runs before the chains exist and passes over a scan_in port
+# that nothing reads yet, so the chain's start gets its port buffer here.
+proc scan_start_chain {block label} {
+    set net [port_net $block "scan_in\[$label\]"]
+    if {[llength [$net getITerms]]} {
+        return [net_after_buffers $net]
+    }
+    set chain_net [odb::dbNet_create $block "scan_in_chain_$label"]
+    set buffer    [port_buffer $block [$block findBTerm "scan_in\[$label\]"] "scan_in_buffer_$label"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $chain_net
+    return $chain_net
+}
+
 # Stitches one chain in the order given, from the scan_in port of its label,
 # and writes the order to the chain file. Returns the net of its last Q.
 proc scan_stitch_chain {block label enable_net order chain_file} {
-    set previous [net_after_buffers [port_net $block "scan_in\[$label\]"]]
+    set previous [scan_start_chain $block $label]
     foreach flop $order {
         [$flop findITerm SCE] connect $enable_net
         [$flop findITerm SCD] connect $previous
@@ -94,15 +119,10 @@ proc scan_end_chain {block label previous} {
     $load disconnect
     if {$load eq $bterm} {
         set port_net [odb::dbNet_create $block "scan_out_port_$label"]
-        set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_$label"]
+        set buffer   [port_buffer $block $bterm "scan_out_buffer_$label"]
         $bterm connect $port_net
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $port_net
-        set core [$block getCoreArea]
-        set pin  [[lindex [$bterm getBPins] 0] getBBox]
-        $buffer setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - 10000))}] \
-                            [expr {max([$core yMin], min([$pin yMin], [$core yMax] - 10000))}]
-        $buffer setPlacementStatus PLACED
     } else {
         $load connect $previous
     }

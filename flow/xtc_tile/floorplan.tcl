@@ -130,15 +130,54 @@ proc seat_grid {block name pattern x_fraction y_fraction width_fraction height_f
         [format %.1f [expr {$x_pitch / 1000.0}]] x [format %.1f [expr {$y_pitch / 1000.0}]] um apart."
 }
 
-# set register placement
-# Unfenced, the placer put all set registers in the north-west corner,
-# although their loads lie elsewhere, and routing stalled on the fanout
-# trees leaving that corner. The loads of the active selects spread over
-# the tap area around (0.49, 0.67) of the core, so where a select register
-# sits inside that area hardly changes its wire: the registers take a grid
-# of seats over 40% of the core in each direction. Packed into a box at the
-# same point, they and their fanout buffers filled it to 86-98%, and the
-# router stalled there. The active gain codes sit in a box at the centroid
-# of their loads, (0.46, 0.19), among the partial product rows.
-seat_grid $block SELECT_SEATS {u_sets.field*active_select*} 0.50 0.80 0.78 0.24 $core
+# tap and select register placement
+# The tone pins stand in bit order (pins.tcl), 2.4 um apart with a free
+# slot at the clock. Each tap register takes a seat in the column under
+# the pins of its bit, I west of Q, so the 48 inputs of one select bit
+# stack in one column. Each stream and tap takes its own line of seats,
+# so the 24 registers behind one tap clock gate, and the 24 select gates
+# of one active_select bit, lie along one line across the tile. Left free,
+# all 36 tap clock gates and their tree roots met at the tile centre.
+# The seats hold for global placement only.
+proc tap_seats {block name} {
+    set core      [$block getCoreArea]
+    set rows      [$block getRows]
+    set site      [[lindex $rows 0] getSite]
+    set dbu       [$block getDbUnitsPerMicron]
+    set row_count [llength $rows]
+    set tone_west [expr {round($::tone_west * $dbu)}]
+    set pitch     [expr {round($::tone_pitch * $dbu)}]
+    set half      [expr {12 * $pitch}]
+    set names     {}
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        if {[regexp {^u_taps\.T0_tone_([iq])\\\[([0-9]+)\\\]} $inst_name -> part index]} {
+            set stream [expr {$index / 12}]
+            set bit    [expr {$index % 12}]
+            set tap    0
+        } elseif {[regexp {^u_taps\.tone\\\[([0-9]+)\\\]\.T([123])_([iq])\\\[([0-9]+)\\\]} $inst_name -> stream tap part bit]} {
+        } elseif {[regexp {^u_sets\.field\\\[([0-9]+)\\\]\.active_select\\\[([0-9]+)\\\]} $inst_name -> slot index]} {
+            set line [expr {2 * $index + 1}]
+            set x    [expr {[$core xMin] + ($slot + 0.5) * [$core dx] / 3}]
+            set part select
+        } else {
+            continue
+        }
+        if {$part ne "select"} {
+            set line  [expr {2 * (4 * $stream + $tap)}]
+            set slots [expr {24 * $bit + ($bit >= 6 ? 1 : 0)}]
+            set x     [expr {$tone_west + $slots * $pitch + ($part eq "q" ? $half : 0) + $half / 2}]
+        }
+        set row [lindex $rows [expr {$row_count - 4 - $line}]]
+        set x   [expr {[$core xMin] + int(($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus LOCKED
+        lappend names $inst_name
+    }
+    odb::dbStringProperty_create $block $name [join $names "\n"]
+    utl::info FLW 923 "Seats $name: [llength $names] tap and select registers."
+}
+
+tap_seats $block TAP_SEATS
 centre_fence $block GAIN_FENCE {u_sets.field*active_gain*} 0.46 0.19 0.60 $row_height $site_width $core

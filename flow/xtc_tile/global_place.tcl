@@ -10,7 +10,7 @@ set group [$block findGroup GAIN_FENCE]
 foreach inst [$group getInsts] { $group removeInst $inst }
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy [$block findRegion GAIN_FENCE]
-foreach seats {SELECT_SEATS} {
+foreach seats {TAP_SEATS} {
     foreach name [split [[odb::dbStringProperty_find $block $seats] getValue] "\n"] {
         [$block findInst $name] setPlacementStatus PLACED
     }

@@ -11,9 +11,9 @@ set die_bottom   [expr {[$die yMin] / double($dbu)}]
 set die_top      [expr {[$die yMax] / double($dbu)}]
 set centre       [expr {($die_left + $die_right) / 2.0}]
 
-# Pins stand on every second track (0.96 um) and alternate between Metal2
-# and Metal4, so neither layer carries pins closer than 1.92 um. This file is
-# sourced inside a procedure, so the procedures share these by '::'.
+# Pins alternate between Metal2 and Metal4. Control and set pins stand on
+# every second track (0.96 um), tone pins on every fifth (2.40 um). This
+# file is sourced inside a procedure, so the procedures share these by '::'.
 set ::pin_layers {Metal2 Metal4}
 set ::pin_size   {0.20 0.80}
 set pin_size     $::pin_size
@@ -82,6 +82,8 @@ set tone_west    [expr {$clock_x - $::pin_pitch * $half}]
 place_row [lrange $tone_names 0 [expr {$half - 1}]] $tone_west $north_y
 place_row [lrange $tone_names $half end] [expr {$clock_x + $::pin_pitch}] $north_y
 set tone_east    [expr {$clock_x + $::pin_pitch * ([llength $tone_names] - $half)}]
+set ::tone_west  $tone_west
+set ::tone_pitch $::pin_pitch
 
 # control and set pins beside the tone span at two-track spacing
 set ::pin_pitch  0.96
