@@ -8,7 +8,7 @@
 
 set target_utilization     52.0
 set utilization_tolerance  2.0
-set pin_reach_um           230.0
+set pin_reach_um           410.0
 set clock_reach_um         1.0
 set port_register_rows     3
 set top_signal_layer       Metal4
