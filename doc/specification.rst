@@ -400,8 +400,17 @@ Gap          Width um  Slots      Pins                                   Used
 Centre 2/3   261       2 x 271    Tone bus, set select, clocks, resets    310
 Gap 1/2      88        2 x 91     AXI4-Lite                               114
 Gap 3/4      88        2 x 91     Scan                                    60
-Tile north   460       2 x 479    Tile inputs, capture data, scan         399
+Tile north   800       2 x 833    Tile inputs, capture data, scan         399
 ===========  ========  =========  =====================================  ======
+
+The tile's tone pins stand in bit order: bit b of the twelve I streams,
+then bit b of the twelve Q streams, for b from 0 to 11, five sites
+(2.40 um) apart, with one slot left free for the clock at the centre of
+the north edge. The control and set pins stand at 0.96 um west of them,
+and the set, capture and scan output pins east of them, so the north pins
+span 800 um. Each tap register of the tile then sits in the column under
+the pins of its bit, and the 48 inputs of one select bit stack in that
+column.
 
 9.3 Timing budgets
 ------------------
