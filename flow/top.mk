@@ -120,8 +120,13 @@ top-final: top-route
 # drops the router's patches from the database that it reads.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/xtc_top/eco
 TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
+                  $(TOP_FLOW)/eco_clock.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
-TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco XTC_ECO_SOURCE=$(TOP_RESULTS)
+TOP_TILE_SIGNOFF ?= $(XTC_ROOT)/build/signoff/xtc_tile
+TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco XTC_ECO_SOURCE=$(TOP_RESULTS) \
+                  XTC_TILE_NETLIST=$(TOP_TILE_RESULTS)/6_final.v \
+                  XTC_TILE_SPEF_slow=$(TOP_TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+                  XTC_TILE_SPEF_fast=$(TOP_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 .PHONY: top-eco
 

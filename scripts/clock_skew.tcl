@@ -4,11 +4,15 @@
 #
 # sta -no_init -exit scripts/clock_skew.tcl, from the project root, with the
 # inputs of flat_design.tcl. XTC_LEVEL=tile measures the tile alone from its
-# clock pin, XTC_LEVEL=top the flat top with every tile inside it.
+# clock pin, XTC_LEVEL=top the flat top with every tile inside it. At the
+# tile, XTC_CLOCK_DRIVER optionally names the cell that drives the clock pin
+# in place of the SDC's driving cell, so that the insertion delay is the one
+# that the top's branch sees.
 #
 # A register's arrival is the midpoint of its early and late rising clock
-# arrival, as for the port budgets. Skew is the latest minus the earliest
-# register of a group, insertion delay the mean and the latest. Clock gates
+# arrival, as for the port budgets, and so is a clock pin's. Skew is the
+# latest minus the earliest register of a group. A tile's insertion delay is
+# the mean of its registers less the arrival at its clock pin. Clock gates
 # and SRAM clock pins are not registers here.
 
 set check_name clock_skew
@@ -23,6 +27,15 @@ if {[catch {read_sdc constraints/xtc_${level}_func.sdc} message]} {
     finish
 }
 set_propagated_clock [all_clocks]
+
+if {$level eq "tile" && [info exists ::env(XTC_CLOCK_DRIVER)] && $::env(XTC_CLOCK_DRIVER) ne ""} {
+    set driver [get_lib_cells -quiet */$::env(XTC_CLOCK_DRIVER)]
+    if {$driver eq ""} {
+        fail "no cell $::env(XTC_CLOCK_DRIVER) for the clock pin"
+        finish
+    }
+    set_driving_cell -lib_cell [get_name $driver] -pin X [get_ports core_clk]
+}
 
 # {clock {pin arrival}} of every edge-triggered register
 set memories [lmap cell [get_lib_cells -quiet -filter "is_memory == 1" */*] { get_name $cell }]
@@ -60,6 +73,24 @@ proc summary {label times} {
     return $mean
 }
 
+# The arrival at a clock pin, read at the nearest cell behind it, since a
+# port or a tile pin in the flat netlist has no arrival of its own.
+proc pin_arrival {net_name prefix} {
+    set times {}
+    set net [get_nets -quiet $net_name]
+    if {$net eq ""} { return "" }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![string match "$prefix*" [get_full_name $load]]} continue
+        set early [get_property $load arrival_min_rise]
+        set late  [get_property $load arrival_max_rise]
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $times]} { return "" }
+    return [tcl::mathfunc::min {*}$times]
+}
+
 # ============================================================================
 # Registers of each clock
 # ============================================================================
@@ -82,37 +113,55 @@ if {![dict exists $arrivals core_clk]} {
 set core [dict get $arrivals core_clk]
 
 # ============================================================================
+# Insertion delay of the tile alone
+# ============================================================================
+if {$level eq "tile"} {
+    set pin [pin_arrival core_clk ""]
+    if {$pin eq ""} {
+        fail "no arrival at the cells behind the core_clk pin"
+        finish
+    }
+    lassign [statistics [dict values $core]] count earliest latest mean
+    puts [format "clock_skew %-4s %-4s %-28s pin %6.3f  mean %6.3f  latest %6.3f  insertion %6.3f ns" \
+        $level $corner "core_clk insertion" $pin $mean $latest [expr {$mean - $pin}]]
+}
+
+# ============================================================================
 # Tiles at the top
 # ============================================================================
-# The tile pin's arrival is read at the first cells behind it, and the
-# tile's internal latency is its registers' mean less that arrival.
-foreach tile $tiles {
-    set inside {}
+set top_mean ""
+if {$level eq "top"} {
+    set own {}
     dict for {pin time} $core {
-        if {[string match "$tile/*" $pin]} { lappend inside $time }
+        if {![regexp {^u_tile\d/} $pin]} { lappend own $time }
     }
-    if {![llength $inside]} {
-        fail "$tile: no core_clk register"
-        continue
+    if {![llength $own]} {
+        fail "the top has no core_clk register of its own"
+        finish
     }
+    set top_mean [lindex [statistics $own] 3]
 
-    set entry {}
-    set net [get_nets -quiet $tile/core_clk]
-    if {$net ne ""} {
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            if {![string match "$tile/*" [get_full_name $load]]} continue
-            set time [get_property $load arrival_min_rise]
-            if {[string is double -strict $time]} { lappend entry $time }
+    puts [format "clock_skew %-4s %-4s %-8s %7s %9s %7s %7s %7s %9s" \
+        $level $corner tile pin insertion mean skew OUT "from top"]
+    foreach tile $tiles {
+        set inside {}
+        set out {}
+        dict for {pin time} $core {
+            if {![string match "$tile/*" $pin]} continue
+            lappend inside $time
+            if {[string match "$tile/*.OUT_*" $pin]} { lappend out $time }
         }
+        set pin [pin_arrival $tile/core_clk $tile/]
+        if {![llength $inside] || ![llength $out] || $pin eq ""} {
+            fail "$tile: no core_clk register, OUT register or clock pin arrival"
+            continue
+        }
+        lassign [statistics $inside] count earliest latest mean
+        set out_offset [expr {[lindex [statistics $out] 3] - $top_mean}]
+        puts [format "clock_skew %-4s %-4s %-8s %7.3f %9.3f %7.3f %7.3f %+7.3f %+9.3f" \
+            $level $corner $tile $pin [expr {$mean - $pin}] $mean [expr {$latest - $earliest}] \
+            $out_offset [expr {$mean - $top_mean}]]
     }
-    if {![llength $entry]} {
-        fail "$tile: no arrival at the cells behind its core_clk pin"
-        continue
-    }
-    set pin_arrival [tcl::mathfunc::min {*}$entry]
-    set mean [summary "core_clk $tile" $inside]
-    puts [format "clock_skew %-4s %-4s %-28s pin %6.3f  internal latency %6.3f ns" \
-        $level $corner "core_clk $tile" $pin_arrival [expr {$mean - $pin_arrival}]]
 }
 
 # ============================================================================
@@ -125,15 +174,7 @@ if {$level eq "tile"} {
     set reference [lindex [statistics [dict values $core]] 3]
     set groups [list ""]
 } else {
-    set own {}
-    dict for {pin time} $core {
-        if {![regexp {^u_tile\d/} $pin]} { lappend own $time }
-    }
-    if {![llength $own]} {
-        fail "the top has no core_clk register of its own"
-        finish
-    }
-    set reference [lindex [statistics $own] 3]
+    set reference $top_mean
     set groups [lmap tile $tiles { string cat $tile / }]
 }
 set limit [dict get $out_limit $level]

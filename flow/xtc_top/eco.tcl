@@ -124,6 +124,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source $::env(XTC_TOP_FLOW)/route_layers.tcl
 global_route -start_incremental -grid_origin $grid_origin
 
+# The tree was balanced on placement parasitics, and the top's deep
+# register tree gains about 0.36 ns once extracted. The tile branches are
+# balanced again here, against the tile's own extracted insertion delay.
+source $::env(XTC_TOP_FLOW)/eco_clock.tcl
+
 # port buffers
 eco_mode func
 set dbu [$block getDbUnitsPerMicron]
