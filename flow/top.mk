@@ -17,10 +17,12 @@ TOP_ORFS     = $(MAKE) --no-print-directory -C $(XTC_ROOT) -f $(FLOW_HOME)/Makef
 
 # The tile is read from its own flow's database, never written here. Its
 # views come from TOP_TILE_SOURCE (with its SPEF once that is 6_final); its
-# layout always comes from the routed tile.
+# layout always comes from the routed tile, of the flow variant
+# TOP_TILE_VARIANT (eco once the tile's ECO has run).
 TOP_TILE_WORK    ?= $(XTC_ROOT)/build/xtc_tile
 TOP_TILE_SOURCE  ?= 3_place
-TOP_TILE_RESULTS  = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/base
+TOP_TILE_VARIANT ?= base
+TOP_TILE_RESULTS  = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/$(TOP_TILE_VARIANT)
 TOP_TILE_SPEF     = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).spef
 TOP_TILE_GDS      = $(TOP_TILE_RESULTS)/6_final.gds
 TOP_TILE_VIEWS    = $(TOP_WORK)/tile_views

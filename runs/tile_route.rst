@@ -465,3 +465,85 @@ over a ratio of 200 and the worst at 335.5, in 5 minutes.
 The picture shows the routed tile_route_14 with the colours of
 ``runs/img/tile_place.png``.
 
+
+10 tile_route_15: a bit-sliced floorplan
+========================================
+
+The router's last faults in tile_route_12 and 14 lay at the centre of the
+tap area, where cells reached 84 to 98% after the tree. The tone pins were
+placed by stream, all 24 bits of stream 0 first. Every select bit needs bit
+b of all twelve streams and their four taps, so every select gate was
+pulled to the tile centre, and with it the 36 tap clock gates and the roots
+of their trees, which the tree builder puts at the centroid of each gate's
+24 registers.
+
+The pins now stand in bit order (bit b of the twelve I streams, then of the
+twelve Q streams), 2.40 um apart over 691 um of the north edge, with the
+control pins west and the set, capture and scan output pins east of them.
+Four floorplans were taken from the netlist through global route on four
+threads and compared with tile_route_14 there. Density is the cell area of
+the worst 55 x 45 um bin (``scripts/report_bins.tcl``) and setup the
+flow's estimate after its last repair at global route.
+
+==============  =============================================  ==========  ======  ========  ==============
+Run             Floorplan                                      Wirelength  Setup   Bins      Worst bin
+                                                               um          ns      over 75%
+==============  =============================================  ==========  ======  ========  ==============
+tile_route_14   pins by stream, select registers on a grid     2,237,191   +0.38   85        99.2%
+bit order A     pins by bit, select seats in a band            2,211,055   +0.51   65        94.7% (centre)
+bit order B     as A, tap clock gates on seats                 2,232,324   +0.55   59        94.2% (centre)
+bit order C     as B, tree roots moved beside their gates      2,231,971   +0.58   59        96.9% (centre)
+tile_route_15   pins by bit, every tap and select register     2,291,817   +0.41   72        98.2% (multiplier)
+                seated by bit column and by stream and tap
+==============  =============================================  ==========  ======  ========  ==============
+
+In A to C the worst bin stayed at the tap centre, holding 12 to 15 roots of
+tap clock trees. The tree builder moves each clock gate to the centroid of
+its registers, so the seats of B held only through placement, and the
+roots moved in C went back with their gates. In tile_route_15 each tap
+register takes a seat under the pins of its bit, I west of Q, and each
+stream and tap takes its own line of seats, two rows apart, from the north
+edge down over 363 um. The 24 registers behind one clock gate, and the 24
+select gates of one ``active_select`` bit, then lie along one line across
+the tile, so the gates and their roots stand on the centre line at 48
+heights. The active_select registers sit on the row under their line. The
+seats hold for global placement only. Its worst bins lie in the partial
+product rows, which routed clean in every earlier run.
+
+Detailed routing on eight threads ended with no violation after 17
+iterations in 29 min, where tile_route_14 left 9 after 33 iterations in
+2 h 23 min.
+
+=========  ==========  =========  ==========  =========  ==========
+Iteration  Violations  Iteration  Violations  Iteration  Violations
+=========  ==========  =========  ==========  =========  ==========
+0          14,746      6          268         12         5
+1          6,995       7          215         13         1
+2          6,814       8          205         14         1
+3          1,235       9          148         15         0
+4          639         10         73
+5          397         11         10
+=========  ==========  =========  ==========  =========  ==========
+
+Each scan chain now starts at a port buffer of its own. ``buffer_ports``
+runs before the chains exist and passed over every ``scan_in`` port; the
+hold buffers that repair put on ports 0 to 2 had hidden that none was
+there.
+
+The flow's final report read setup +0.01 ns and hold +0.04 ns, with
+359,404 um2 of cells (57% of the outline). A whole sign-off run (not
+recorded, eight threads, 11 min) read:
+
+.. code-block:: text
+
+   OPEN  antenna   45 nets break an antenna rule: T1_tone_i[31] on Metal2 (ratio 203.54) ...
+   OPEN  slack     setup/func/slow -0.47013 ns, active_select[1] to SA_rows_i[571]; 78 of 5008
+   PASS  routing, lvs, clocks, electrical, drc, gatesim, equiv, bench, coverage, mutants, ir, power
+   FAIL  record    power_mw 26.761 (27.734 recorded), wire_length_um 1.8915e+06 (1.8331e+06)
+
+The shorts, the clock slew at the gated tap registers and the missing
+port buffer are gone. The stage balance on sign-off's extraction passes:
+stage 4 7.038 ns, stage 5 0.387 ns and stage 6 1.024 ns below it
+(``checks-tile-stages``).
+
+.. image:: img/tile_route_15.png
