@@ -123,3 +123,23 @@ tile-picture: tile-place
 	@test -s $(TILE_WORK)/xtc_tile_place.png && echo "tile-picture: $(TILE_WORK)/xtc_tile_place.png"
 
 tile-ci: tile-check-constraints tile-check-floorplan
+
+# ============================================================================
+# ECO on the routed tile
+# ============================================================================
+# The ECO reads the finished tile and writes its own variant, eco, beside it.
+# The parasitics come first in a session of their own, since extraction
+# drops the router's patches from the database that it reads.
+TILE_ECO_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/xtc_tile/eco
+TILE_ECO_INPUTS  = $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_parasitics.tcl $(TILE_FLOW)/fastroute.tcl \
+                   $(TILE_FLOW)/global_route.tcl $(wildcard $(XTC_ROOT)/constraints/xtc_tile_*.sdc)
+TILE_ECO_ORFS    = $(TILE_ORFS) FLOW_VARIANT=eco XTC_TILE_FLOW=$(TILE_FLOW) XTC_ECO_SOURCE=$(TILE_RESULTS)
+
+.PHONY: tile-eco
+
+tile-eco: tile-final
+	$(call tile_stage,eco,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/final.sha,$(TILE_ECO_RESULTS)/6_final.gds,\
+	    mkdir -p $(TILE_ECO_RESULTS) && cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_ECO_RESULTS)/ && \
+	    $(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
+	    $(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	    $(TILE_ECO_ORFS) do-6_report do-gds)

@@ -67,7 +67,13 @@ export PDN_TCL            = $(XTC_FLOW)/pdn.tcl
 export PLACE_DENSITY         = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Timing-driven placement stops on IHP once scan flops are in.
+# Timing-driven placement stops in its first timing round with RSZ-2008
+# (no buffering option) on the reset tree net rst_tree_n, whose 360 loads
+# include 24 set registers piled at one corner of the gain fence: with the
+# loads at one point no wire step exists and the fanout limit of 8 is met
+# by none. With that net held dont_touch it ran, for 23% more wirelength
+# and a worse congestion estimate (tile_route_14's placement), so it stays
+# off.
 export GPL_TIMING_DRIVEN     = 0
 
 export POST_GLOBAL_PLACE_TCL = $(XTC_FLOW)/global_place.tcl
