@@ -88,8 +88,8 @@ export PLACE_DENSITY          = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Timing-driven placement is off, as in the tile, where its first timing
-# round stopped on the reset tree net (RSZ-2008); setup is repaired after
-# placement instead.
+# round stopped on the reset tree net (RSZ-2008). Here its stall was not
+# traced. Setup is repaired after placement instead.
 export GPL_TIMING_DRIVEN      = 0
 export POST_RESIZE_TCL        = $(XTC_FLOW)/place_repair.tcl
 
