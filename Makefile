@@ -87,18 +87,29 @@ ci:
 # scripts. Every part runs, and the target fails if any part failed.
 .PHONY: signoff signoff-tile signoff-top
 
-signoff-tile: tile-final
-	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES)
+signoff-tile: tile-eco
+	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES) -D results=$(TILE_ECO_RESULTS)
 
-# The top is built against the routed tile's views.
-signoff-top: tile-final
-	$(MAKE) --no-print-directory top-final TOP_TILE_SOURCE=6_final
-	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES)
+# The top is built against the tile after its ECO, and its own ECO reads
+# the tile's sign-off extraction, so it follows the tile's whole run.
+signoff-top: signoff-tile
+	$(MAKE) --no-print-directory top-eco TOP_TILE_SOURCE=6_final TOP_TILE_VARIANT=eco
+	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) -D results=$(TOP_ECO_RESULTS) \
+	    -D tile=$(TILE_ECO_RESULTS)
+
+# The own scripts read the ECO variants and the whole runs' extraction.
+SIGNOFF_CHECKS = TILE_ODB=$(TILE_ECO_RESULTS)/6_final.odb TILE_GDS=$(TILE_ECO_RESULTS)/6_final.gds \
+                 TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_GDS=$(TOP_ECO_RESULTS)/6_final.gds \
+                 SIGNOFF_TILE_OUT=$(CURDIR)/build/signoff/xtc_tile SIGNOFF_TOP_OUT=$(CURDIR)/build/signoff/xtc_top \
+                 SIM_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v SIM_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v
 
 signoff:
 	@status=0; \
-	for target in signoff-tile signoff-top layout-scripts sim-scripts; do \
+	for target in signoff-tile signoff-top; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	for target in layout-scripts sim-scripts; do \
+	    $(MAKE) --no-print-directory $$target $(SIGNOFF_CHECKS) || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
