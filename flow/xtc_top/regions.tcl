@@ -42,3 +42,131 @@ for {set clone 0} {$clone < 3} {incr clone} {
     utl::report [format "clone %d: %d registers within %.0f um of channel %d/%d" \
         $clone $members $clone_reach [expr {2 * $clone}] [expr {2 * $clone + 1}]]
 }
+
+# ============================================================================
+# Port register fences
+# ============================================================================
+# Left free, the placer spread the registers of each SRAM port over up to
+# 3,250 um of the band and gathered every tile's capture registers over
+# tiles 3 and 4, so long wires ended at the SRAM pins (slew up to 1.1 ns)
+# and at the capture selects. Each group is fenced at the pins it serves.
+
+# Exclusive region of the registers whose names start with one of the
+# prefixes, over boxes given in um as {west south east north}.
+proc ::fence_registers {name boxes prefixes} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    set capacity 0.0
+    foreach box $boxes {
+        lassign $box west south east north
+        set west  [plan::snap $west $plan::site]
+        set east  [plan::snap $east $plan::site]
+        set south [plan::snap_up $south $plan::row]
+        set north [plan::snap $north $plan::row]
+        odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($south * $dbu)}] \
+            [expr {round($east * $dbu)}] [expr {round($north * $dbu)}]
+        set capacity [expr {$capacity + ($east - $west) * ($north - $south)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set area 0.0
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set inst_name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string first $prefix $inst_name] == 0} {
+                $group addInst $inst
+                set master [$inst getMaster]
+                set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+                incr members
+                break
+            }
+        }
+    }
+    if {$members == 0} {
+        utl::error FLW 913 "Fence $name holds no register"
+    }
+    utl::report [format "fence %-12s %4d registers, %7.0f um2 in %7.0f um2 (%.0f%%)" \
+        $name $members $area $capacity [expr {100.0 * $area / $capacity}]]
+    return [list $name $boxes]
+}
+
+# x extent of the clone fences, which the capture fences must clear
+set clone_spans {}
+for {set clone 0} {$clone < 3} {incr clone} {
+    set middle [plan::channel_centre [expr {2 * $clone}]]
+    lappend clone_spans [list [expr {$middle - $clone_reach}] [expr {$middle + $clone_reach}]]
+}
+set clone_top [expr {$plan::tile_top + $clone_height}]
+
+# capture registers of each tile above its cap_data pins, or above the
+# clone fence where that covers them
+set capture_width  160.0
+set capture_height 98.28
+dict for {line tile} [macros_by_master $plan::tile_master $plan::lines] {
+    set sum 0.0
+    set count 0
+    foreach iterm [$tile getITerms] {
+        if {![string match cap_data* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        incr count
+    }
+    if {$count != 28} {
+        utl::error FLW 914 "u_tile$line has $count cap_data pins, expected 28"
+    }
+    set west  [expr {$sum / $count - $capture_width / 2.0}]
+    set east  [expr {$west + $capture_width}]
+    set south [expr {$plan::tile_top + $plan::pin_strip}]
+    foreach span $clone_spans {
+        if {$east > [lindex $span 0] && $west < [lindex $span 1]} {
+            set south [expr {$clone_top + $plan::row}]
+        }
+    }
+    fence_registers "cap_tile$line" [list [list $west $south $east [expr {$south + $capture_height}]]] \
+        [list "u_capture.g_tile\\\[$line\\\]."]
+}
+
+# capture SRAM port registers under the SRAM pins
+set port_height 37.8
+foreach number {0 1} side {a b} {
+    set west  [lindex $plan::capture_x $number]
+    set east  [expr {$west + [lindex $plan::capture_size 0]}]
+    set north [expr {$plan::capture_y - $plan::pin_strip}]
+    fence_registers "cap_sram$number" [list [list $west [expr {$north - $port_height}] $east $north]] \
+        [list "u_capture.data_$side" "u_capture.read_data_$side" "u_capture.sram_${side}_"]
+}
+
+# Core access, crossings and AXI slave in gap 1/2 under the AXI pins, in
+# the port band beside it, which the gain port fences of SRAMs 1 and 2
+# leave free, and west of capture SRAM 0 below. Global placement diverged
+# (GPL-0305) in fences filled over about 40%.
+set access_reach 200.0
+lassign [plan::gap 1] gap_west gap_east
+set band_south [expr {$plan::tile_top + $plan::logic_band}]
+set gain_north [expr {$plan::gain_y - $plan::pin_strip}]
+fence_registers access [list \
+    [list $gap_west $band_south $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
+    [list [expr {$gap_west - $access_reach}] $band_south [expr {$gap_east + $access_reach}] $gain_north] \
+    [list [expr {[lindex $plan::capture_x 0] - 220.0}] [expr {$band_south - 94.5}] \
+        [expr {[lindex $plan::capture_x 0] - 4.0}] $band_south]] \
+    {u_core_access. u_read_crossing. u_write_crossing. u_axi_slave.}
+
+# gain SRAM port registers under the SRAM pins
+set gain_south [expr {$gain_north - 37.8}]
+for {set line 0} {$line < $plan::lines} {incr line} {
+    set west [lindex $plan::gain_x $line]
+    set east [expr {$west + [lindex $plan::gain_size 0]}]
+    if {$line == 1} { set east [expr {$gap_west - $access_reach}] }
+    if {$line == 2} { set west [expr {$gap_east + $access_reach}] }
+    fence_registers "gain_port$line" [list [list $west $gain_south $east $gain_north]] [list "u_gain_port$line."]
+}
+
+# tone input registers R1 in the centre gap under the tone bus pins
+lassign [plan::gap 2] gap_west gap_east
+fence_registers tone_input [list \
+    [list $gap_west $band_south $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
+    [list $gap_west [expr {$band_south - 117.18}] $gap_east $band_south]] \
+    {u_tone_input.}
