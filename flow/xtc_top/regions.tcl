@@ -52,7 +52,8 @@ for {set clone 0} {$clone < 3} {incr clone} {
 # and at the capture selects. Each group is fenced at the pins it serves.
 
 # Exclusive region of the registers whose names start with one of the
-# prefixes, over boxes given in um as {west south east north}.
+# prefixes, over boxes given in um as {west south east north}. The boxes
+# must not overlap, or detailed placement rejects the cells in the overlap.
 proc ::fence_registers {name boxes prefixes} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -148,7 +149,7 @@ lassign [plan::gap 1] gap_west gap_east
 set band_south [expr {$plan::tile_top + $plan::logic_band}]
 set gain_north [expr {$plan::gain_y - $plan::pin_strip}]
 fence_registers access [list \
-    [list $gap_west $band_south $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
+    [list $gap_west $gain_north $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
     [list [expr {$gap_west - $access_reach}] $band_south [expr {$gap_east + $access_reach}] $gain_north] \
     [list [expr {[lindex $plan::capture_x 0] - 220.0}] [expr {$band_south - 94.5}] \
         [expr {[lindex $plan::capture_x 0] - 4.0}] $band_south]] \
