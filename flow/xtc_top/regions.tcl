@@ -104,6 +104,7 @@ set clone_top [expr {$plan::tile_top + $clone_height}]
 
 # capture registers of each tile above its cap_data pins, or above the
 # clone fence where that covers them
+set capture_boxes  {}
 set capture_width  160.0
 set capture_height 98.28
 dict for {line tile} [macros_by_master $plan::tile_master $plan::lines] {
@@ -126,7 +127,8 @@ dict for {line tile} [macros_by_master $plan::tile_master $plan::lines] {
             set south [expr {$clone_top + $plan::row}]
         }
     }
-    fence_registers "cap_tile$line" [list [list $west $south $east [expr {$south + $capture_height}]]] \
+    lappend capture_boxes [list $west $south $east [expr {$south + $capture_height}]]
+    fence_registers "cap_tile$line" [list [lindex $capture_boxes end]] \
         [list "u_capture.g_tile\\\[$line\\\]."]
 }
 
@@ -155,19 +157,33 @@ fence_registers access [list \
         [expr {[lindex $plan::capture_x 0] - 4.0}] $band_south]] \
     {u_core_access. u_read_crossing. u_write_crossing. u_axi_slave.}
 
-# gain SRAM port registers under the SRAM pins
+# gain SRAM port registers under the SRAM pins, clear of the access and
+# tone input fences beside gaps 1/2 and 2/3
+set tone_reach 100.0
 set gain_south [expr {$gain_north - 37.8}]
 for {set line 0} {$line < $plan::lines} {incr line} {
     set west [lindex $plan::gain_x $line]
     set east [expr {$west + [lindex $plan::gain_size 0]}]
     if {$line == 1} { set east [expr {$gap_west - $access_reach}] }
     if {$line == 2} { set west [expr {$gap_east + $access_reach}] }
+    if {$line == 2} { set east [expr {[lindex [plan::gap 2] 0] - $tone_reach}] }
+    if {$line == 3} { set west [expr {[lindex [plan::gap 2] 1] + $tone_reach}] }
     fence_registers "gain_port$line" [list [list $west $gain_south $east $gain_north]] [list "u_gain_port$line."]
 }
 
-# tone input registers R1 in the centre gap under the tone bus pins
+# Tone input registers R1 in the centre gap under the tone bus pins, in
+# the port band beside it, and in the logic band below down to the
+# capture fence of tile 2, which stands above clone 1.
 lassign [plan::gap 2] gap_west gap_east
+set tone_south [expr {$band_south - 117.18}]
+foreach box $capture_boxes {
+    lassign $box west south east north
+    if {$east > $gap_west && $west < $gap_east && $north + $plan::row > $tone_south} {
+        set tone_south [expr {$north + $plan::row}]
+    }
+}
 fence_registers tone_input [list \
-    [list $gap_west $band_south $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
-    [list $gap_west [expr {$band_south - 117.18}] $gap_east $band_south]] \
+    [list $gap_west $gain_north $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
+    [list [expr {$gap_west - $tone_reach}] $band_south [expr {$gap_east + $tone_reach}] $gain_north] \
+    [list $gap_west $tone_south $gap_east $band_south]] \
     {u_tone_input.}
