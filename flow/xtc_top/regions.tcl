@@ -146,7 +146,7 @@ foreach number {0 1} side {a b} {
 # the port band beside it, which the gain port fences of SRAMs 1 and 2
 # leave free, and west of capture SRAM 0 below. Global placement diverged
 # (GPL-0305) in fences filled over about 40%.
-set access_reach 200.0
+set access_reach 120.0
 lassign [plan::gap 1] gap_west gap_east
 set band_south [expr {$plan::tile_top + $plan::logic_band}]
 set gain_north [expr {$plan::gain_y - $plan::pin_strip}]
@@ -159,8 +159,8 @@ fence_registers access [list \
 
 # gain SRAM port registers under the SRAM pins, clear of the access and
 # tone input fences beside gaps 1/2 and 2/3
-set tone_reach 100.0
-set gain_south [expr {$gain_north - 37.8}]
+set tone_reach 60.0
+set gain_south $band_south
 for {set line 0} {$line < $plan::lines} {incr line} {
     set west [lindex $plan::gain_x $line]
     set east [expr {$west + [lindex $plan::gain_size 0]}]
