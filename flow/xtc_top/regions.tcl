@@ -49,7 +49,8 @@ for {set clone 0} {$clone < 3} {incr clone} {
 # Left free, the placer spread the registers of each SRAM port over up to
 # 3,250 um of the band and gathered every tile's capture registers over
 # tiles 3 and 4, so long wires ended at the SRAM pins (slew up to 1.1 ns)
-# and at the capture selects. Each group is fenced at the pins it serves.
+# and at the capture selects. Each group is fenced at the pins it serves
+# for global placement, and global_place.tcl lifts these fences again.
 
 # Exclusive region of the registers whose names start with one of the
 # prefixes, over boxes given in um as {west south east north}. The boxes
@@ -89,6 +90,9 @@ proc ::fence_registers {name boxes prefixes} {
     if {$members == 0} {
         utl::error FLW 913 "Fence $name holds no register"
     }
+    odb::dbStringProperty_create $block "fence:$name" [join [concat \
+        [list [join [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }] ,]] \
+        [lmap inst [$group getInsts] { $inst getName }]] "\n"]
     utl::report [format "fence %-12s %4d registers, %7.0f um2 in %7.0f um2 (%.0f%%)" \
         $name $members $area $capacity [expr {100.0 * $area / $capacity}]]
     return [list $name $boxes]
