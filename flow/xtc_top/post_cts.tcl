@@ -69,12 +69,14 @@ proc ::delay_to {net pins target cell prefix x y {keep {}}} {
     return $stages
 }
 
-# Clock pins of the flops of one clock, through the timing graph.
+# Clock pins of the flops of one clock, through the timing graph. The
+# instance is taken from the timer's own, since findInst misses every name
+# that holds an escaped bracket, which is most of the flops.
 proc ::flop_clock_pins {clock} {
     set iterms {}
-    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-        set inst [[ord::get_db_block] findInst [get_property [get_cells -of_objects $pin] full_name]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
         lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
     }
     return $iterms
@@ -128,20 +130,10 @@ repair_clock_nets -max_wire_length 600
 estimate_parasitics -placement
 utl::report "tile clock pins before balance: [lmap iterm $tiles { format %.3f [arrival $iterm] }] ns"
 
-set latest [tcl::mathfunc::max {*}[lmap iterm $tiles { arrival $iterm }]]
-foreach iterm $tiles last $pin_drivers {
-    set box [$last getBBox]
-    delay_to [[$last findITerm A] getNet] [list $iterm] $latest sg13g2_buf_2 \
-        "[[$iterm getInst] getName]_clock_delay" [$box xMin] [expr {[$box yMin] + [um 4.0]}]
-}
-set tile_arrivals [lmap iterm $tiles { format %.3f [arrival $iterm] }]
-
-# ============================================================================
-# Register tree delay
-# ============================================================================
 # The tile's registers sit behind the tile's own tree, whose insertion delay
-# its slow Liberty view gives. The top's registers are delayed at the root
-# of their tree until they meet the tile's.
+# its slow Liberty view gives. The branches are delayed until the tile
+# registers meet the top's, or the latest tile pin if that is later, since
+# the top's tree can only be delayed below.
 set insertion 0.0
 foreach library $::env(SLOW_LIB_FILES) {
     if {[file tail $library] ne "xtc_tile_slow.lib"} continue
@@ -154,6 +146,20 @@ if {$insertion <= 0.0} {
 }
 
 set core_flops [flop_clock_pins core_clk]
+set latest [tcl::mathfunc::max {*}[lmap iterm $tiles { arrival $iterm }]]
+set latest [expr {max($latest, [mean_arrival $core_flops] - $insertion)}]
+foreach iterm $tiles last $pin_drivers {
+    set box [$last getBBox]
+    delay_to [[$last findITerm A] getNet] [list $iterm] $latest sg13g2_buf_2 \
+        "[[$iterm getInst] getName]_clock_delay" [$box xMin] [expr {[$box yMin] + [um 4.0]}]
+}
+set tile_arrivals [lmap iterm $tiles { format %.3f [arrival $iterm] }]
+
+# ============================================================================
+# Register tree delay
+# ============================================================================
+# The top's registers are delayed at the root of their tree until they meet
+# the tile's, where the tiles came out later.
 set target     [expr {[mean_arrival $tiles] + $insertion}]
 set stages     [delay_to $port_net $core_flops $target sg13g2_buf_8 core_clk_delay \
                     $port_x [expr {$port_y - [um 40.0]}] $branch_inputs]
