@@ -146,30 +146,24 @@ foreach number {0 1} side {a b} {
         [list "u_capture.data_$side" "u_capture.read_data_$side" "u_capture.sram_${side}_"]
 }
 
-# Core access, crossings and AXI slave in gap 1/2 under the AXI pins, in
-# the port band beside it, which the gain port fences of SRAMs 1 and 2
-# leave free, and west of capture SRAM 0 below. Global placement diverged
-# (GPL-0305) in fences filled over about 40%.
-set access_reach 120.0
-lassign [plan::gap 1] gap_west gap_east
+# Core access, crossings and AXI slave in the logic band west of capture
+# SRAM 0, below the AXI pins of gap 1/2. In gap 1/2 and the port band
+# beside it, with 218 registers and their logic, global route overflowed
+# (about 1,500) over and beside that SRAM, which no vertical wire crosses.
 set band_south [expr {$plan::tile_top + $plan::logic_band}]
 set gain_north [expr {$plan::gain_y - $plan::pin_strip}]
-fence_registers access [list \
-    [list $gap_west $gain_north $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
-    [list [expr {$gap_west - $access_reach}] $band_south [expr {$gap_east + $access_reach}] $gain_north] \
-    [list [expr {[lindex $plan::capture_x 0] - 220.0}] [expr {$band_south - 94.5}] \
-        [expr {[lindex $plan::capture_x 0] - 4.0}] $band_south]] \
+set access_west [expr {[lindex $plan::capture_x 0] - 320.0}]
+fence_registers access [list [list $access_west [expr {$band_south - 150.0}] \
+    [expr {[lindex $plan::capture_x 0] - 4.0}] $band_south]] \
     {u_core_access. u_read_crossing. u_write_crossing. u_axi_slave.}
 
-# gain SRAM port registers under the SRAM pins, clear of the access and
-# tone input fences beside gaps 1/2 and 2/3
+# gain SRAM port registers under the SRAM pins, clear of the tone input
+# fence beside gap 2/3
 set tone_reach 60.0
 set gain_south $band_south
 for {set line 0} {$line < $plan::lines} {incr line} {
     set west [lindex $plan::gain_x $line]
     set east [expr {$west + [lindex $plan::gain_size 0]}]
-    if {$line == 1} { set east [expr {$gap_west - $access_reach}] }
-    if {$line == 2} { set west [expr {$gap_east + $access_reach}] }
     if {$line == 2} { set east [expr {[lindex [plan::gap 2] 0] - $tone_reach}] }
     if {$line == 3} { set west [expr {[lindex [plan::gap 2] 1] + $tone_reach}] }
     fence_registers "gain_port$line" [list [list $west $gain_south $east $gain_north]] [list "u_gain_port$line."]
