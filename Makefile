@@ -93,7 +93,7 @@ signoff-tile: tile-eco
 # The top is built against the tile after its ECO, and its own ECO reads
 # the tile's sign-off extraction, so it follows the tile's whole run.
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-eco TOP_TILE_SOURCE=6_final TOP_TILE_VARIANT=eco
+	$(MAKE) --no-print-directory top-eco TOP_TILE_SOURCE=6_final TOP_TILE_VARIANT=eco3
 	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) -D results=$(TOP_ECO_RESULTS) \
 	    -D tile=$(TILE_ECO_RESULTS)
 

@@ -127,19 +127,37 @@ tile-ci: tile-check-constraints tile-check-floorplan
 # ============================================================================
 # ECO on the routed tile
 # ============================================================================
-# The ECO reads the finished tile and writes its own variant, eco, beside it.
-# The parasitics come first in a session of their own, since extraction
-# drops the router's patches from the database that it reads.
-TILE_ECO_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/xtc_tile/eco
+# The ECO reads the finished tile and writes its own variant beside it, in
+# three rounds (eco, eco2, eco3), each on the one before: on tile_route_15
+# the reroute of the first round's changes took back 0.08 ns of its setup
+# repair and left 8 antenna nets. The parasitics come first in a session of
+# their own, since extraction drops the router's patches from the database
+# that it reads.
 TILE_ECO_INPUTS  = $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_parasitics.tcl $(TILE_FLOW)/fastroute.tcl \
                    $(TILE_FLOW)/global_route.tcl $(wildcard $(XTC_ROOT)/constraints/xtc_tile_*.sdc)
-TILE_ECO_ORFS    = $(TILE_ORFS) FLOW_VARIANT=eco XTC_TILE_FLOW=$(TILE_FLOW) XTC_ECO_SOURCE=$(TILE_RESULTS)
+TILE_VARIANTS    = $(TILE_WORK)/results/ihp-sg13g2/xtc_tile
+TILE_ECO_RESULTS = $(TILE_VARIANTS)/eco3
 
-.PHONY: tile-eco
+# one round: variant, source variant
+define tile_eco_round
+	mkdir -p $(TILE_VARIANTS)/$(1) && cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_VARIANTS)/$(1)/ && \
+	$(TILE_ORFS) FLOW_VARIANT=$(1) XTC_TILE_FLOW=$(TILE_FLOW) XTC_ECO_SOURCE=$(TILE_VARIANTS)/$(2) \
+	    run RUN_SCRIPT=$(TILE_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
+	$(TILE_ORFS) FLOW_VARIANT=$(1) XTC_TILE_FLOW=$(TILE_FLOW) XTC_ECO_SOURCE=$(TILE_VARIANTS)/$(2) \
+	    run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	$(TILE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
 
-tile-eco: tile-final
-	$(call tile_stage,eco,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/final.sha,$(TILE_ECO_RESULTS)/6_final.gds,\
-	    mkdir -p $(TILE_ECO_RESULTS) && cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_ECO_RESULTS)/ && \
-	    $(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
-	    $(TILE_ECO_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-	    $(TILE_ECO_ORFS) do-6_report do-gds)
+.PHONY: tile-eco tile-eco1 tile-eco2
+
+tile-eco1: tile-final
+	$(call tile_stage,eco,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/final.sha,$(TILE_VARIANTS)/eco/6_final.gds,\
+	    $(call tile_eco_round,eco,base))
+
+tile-eco2: tile-eco1
+	$(call tile_stage,eco2,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/eco.sha,$(TILE_VARIANTS)/eco2/6_final.gds,\
+	    $(call tile_eco_round,eco2,eco))
+
+tile-eco: tile-eco2
+	$(call tile_stage,eco3,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/eco2.sha,$(TILE_ECO_RESULTS)/6_final.gds,\
+	    $(call tile_eco_round,eco3,eco2))
