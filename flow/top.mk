@@ -29,6 +29,7 @@ TOP_TILE_VIEWS    = $(TOP_WORK)/tile_views
 
 # stage inputs
 TOP_VIEW_INPUTS      = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
+                       $(wildcard $(TOP_TILE_RESULTS)/6_eco_final_*.spef) \
                        $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc $(TOP_FLOW)/tile_views.tcl \
                        $(wildcard $(TOP_TILE_SPEF))
 TOP_SYNTH_INPUTS     = $(XTC_TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.mk \
@@ -66,10 +67,11 @@ define top_stage
 endef
 
 # One openroad session per corner: with several corners loaded, every view
-# would get the slow clock-to-output.
+# would get the slow clock-to-output. A tile after its ECO has an extraction
+# of each corner as sign-off makes it, which the views of that corner read.
 TOP_VIEW_SESSION = VIEW_DIR=$(TOP_TILE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
                    TILE_ODB=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
-                   TILE_SDC=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc TILE_SPEF=$(TOP_TILE_SPEF) \
+                   TILE_SDC=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc TILE_SPEF=$$spef \
                    openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl
 
 .PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -79,6 +81,8 @@ top-tile-views: tile-place
 	$(call top_stage,tile_views,$(TOP_VIEW_INPUTS),,$(TOP_TILE_VIEWS)/xtc_tile.lef,\
 	    mkdir -p $(TOP_WORK)/logs && \
 	    for corner in slow typ fast; do \
+	        spef=$(TOP_TILE_RESULTS)/6_eco_final_$$corner.spef; \
+	        test -f $$spef || spef=$(TOP_TILE_SPEF); \
 	        VIEW_CORNER=$$corner $(TOP_VIEW_SESSION) > $(TOP_WORK)/logs/tile_views_$$corner.log 2>&1 || exit 1; \
 	    done)
 
