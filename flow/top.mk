@@ -130,7 +130,7 @@ TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_TILE_SIGNOFF ?= $(XTC_ROOT)/build/signoff/xtc_tile
 TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco XTC_ECO_SOURCE=$(TOP_RESULTS) \
-                  XTC_TILE_NETLIST=$(TOP_TILE_RESULTS)/6_final.v \
+                  XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.v \
                   XTC_TILE_SPEF_slow=$(TOP_TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                   XTC_TILE_SPEF_fast=$(TOP_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
