@@ -185,3 +185,47 @@ The following were not done or not checked:
 - The ``record`` check fails because ``setup_slack_ns`` moved by more than
   0.15 ns from the recorded figure, and the ``clocks`` and
   ``electrical`` checks fail only on pending rows that no longer fail.
+
+5 Three Rounds on tile_route_15
+===============================
+
+On the bit-sliced tile_route_15 (``runs/tile_route.rst`` section 10) the
+stage closes. The router there has room, so each round's reroute converges
+to no violation. A round's reroute takes back part of its setup repair and
+leaves a few new antenna nets, so the stage runs three rounds, each on the
+variant before (``eco``, ``eco2``, ``eco3``). The rounds below were run with
+the committed ``eco.tcl`` and ``eco_parasitics.tcl`` on four threads, from
+a work folder whose earlier stages were taken as made. Each figure is the
+stage's own, on its extraction of the result; the first round's
+-0.125 ns equals the whole run on that variant (-0.12529 ns).
+
+=======  ===========  ==========  ============  ==============  ==========  =======
+Round    Setup        Antenna     Nets          Router rounds   Setup       Time
+         before       nets        rerouted      to no marker    after
+=======  ===========  ==========  ============  ==============  ==========  =======
+eco      -0.470 ns    45 (41)     240           9               -0.125 ns   32 min
+eco2     -0.125 ns    8           30            6               +0.033 ns   13 min
+eco3     +0.033 ns    2           14            4               +0.080 ns   6 min
+=======  ===========  ==========  ============  ==============  ==========  =======
+
+The first count of antenna nets is sign-off's on the base variant, the one
+in brackets the stage's own before its repair. Hold stayed at +0.210 ns
+(slow), +0.119 ns (typical) and +0.048 to +0.051 ns (fast), and no register
+clock pin exceeded 150 ps at typical.
+
+The whole sign-off run on ``eco3`` (``--record``, eight threads, 17 min)
+passed every check:
+
+.. code-block:: text
+
+   PASS  antenna, slack (setup +0.0797 ns, hold +0.0517 ns), electrical, clocks,
+         routing, lvs, drc, equiv, gatesim (20 of 20), bench, coverage, mutants,
+         crossings, grid, ir, power and the rest
+   SIGNOFF PASS xtc_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+On the same variant ``checks-tile-stages`` reads stage 4 at 6.665 ns, with
+stage 5 0.013 ns and stage 6 0.692 ns below it, and the scan shift
+simulation passes all 4 chains (2,484 flops).
+
+The 54 set register nets named with a slash were not checked again on
+this tile.
