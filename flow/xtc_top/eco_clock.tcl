@@ -228,21 +228,54 @@ foreach side [concat $tiles top] {
 }
 set now [dict get $before slow]
 
+# A stage's delay is measured from the rounds once a side has two lengths.
+# A length tried before is not tried again: the side then keeps the best
+# length it has seen, since one stage can be longer than the error.
+set history [dict create]
+set slopes  [dict create]
+foreach side [concat $tiles top] {
+    dict set history $side [list [list [dict get $counts $side] [dict get $now $side]]]
+    dict set slopes $side $stage_delay
+}
 for {set round 0} {$round < 6} {incr round} {
     set changed 0
     foreach side [concat $tiles top] {
+        set count [dict get $counts $side]
         set error [expr {$target - [dict get $now $side]}]
-        set count [expr {max(0, [dict get $counts $side] + round($error / $stage_delay))}]
-        if {$count == [dict get $counts $side]} continue
-        dict set counts $side $count
+        set new   [expr {max(0, $count + round($error / [dict get $slopes $side]))}]
+        if {$new == $count} continue
+        set tried [lmap entry [dict get $history $side] { lindex $entry 0 }]
+        if {$new in $tried} {
+            set best  $count
+            set least [expr {abs($error)}]
+            foreach entry [dict get $history $side] {
+                lassign $entry length arrival
+                if {abs($target - $arrival) < $least} {
+                    set best  $length
+                    set least [expr {abs($target - $arrival)}]
+                }
+            }
+            if {$best == $count} continue
+            set new $best
+        }
+        dict set counts $side $new
         set buffers [expr {$side eq "top" ? $top_roots : [list [dict get $pin_buffers $side]]}]
         foreach buffer $buffers {
-            eco_clock_chain $buffer [dict get $counts $side]
+            eco_clock_chain $buffer $new
         }
         incr changed
     }
     if {!$changed} break
     set now [dict get [eco_clock_report "round $round"] slow]
+    foreach side [concat $tiles top] {
+        set entries [dict get $history $side]
+        set count   [dict get $counts $side]
+        if {$count ni [lmap entry $entries { lindex $entry 0 }]} {
+            lassign [lindex $entries end] length arrival
+            dict set slopes $side [expr {max(0.05, abs(([dict get $now $side] - $arrival) / double($count - $length)))}]
+            dict lappend history $side [list $count [dict get $now $side]]
+        }
+    }
 }
 
 # ============================================================================
@@ -253,9 +286,9 @@ set after [eco_clock_report after]
 utl::report "eco_clock: stages [join [lmap side [dict keys $counts] { string cat $side " " [dict get $counts $side] }] {, }]"
 
 # Half a stage either side of the target is the finest step of the chains.
-set tolerance [expr {$stage_delay / 2.0 + 0.02}]
 foreach side [concat $tiles top] {
     set error [expr {[dict get $after slow $side] - $target}]
+    set tolerance [expr {[dict get $slopes $side] / 2.0 + 0.02}]
     if {abs($error) > $tolerance} {
         utl::error FLW 985 [format "%s registers %+.3f ns from the clock target after balancing" $side $error]
     }
