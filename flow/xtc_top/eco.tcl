@@ -278,10 +278,11 @@ utl::report "eco: $rerouted nets to reroute"
 global_route -end_incremental -grid_origin $grid_origin
 eco_elapsed "global route"
 
-# The router stops after its guide-tile round (4). The routed top's own
-# shorts at the capture SRAMs' top edges stay. The next round, on larger
-# tiles, took 2.5 minutes for a tenth of them and removed none.
-set route_arguments [list -droute_end_iter 4 -drc_report_iter_step 1 \
+# On top_route_2 the router stopped after its guide-tile round (4), where
+# the next round took 2.5 minutes for a tenth of its markers. On
+# top_route_5 the ECO reroutes about 900 nets, which four rounds left at
+# about 900 markers, so the route is bounded at 24 rounds.
+set route_arguments [list -droute_end_iter 24 -drc_report_iter_step 4 \
                          -output_drc $reports/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 eco_elapsed "detailed route"
