@@ -280,8 +280,8 @@ eco_elapsed "global route"
 
 # On top_route_2 the router stopped after its guide-tile round (4), where
 # the next round took 2.5 minutes for a tenth of its markers. On
-# top_route_5 the ECO reroutes about 900 nets, which four rounds left at
-# about 900 markers, so the route is bounded at 24 rounds.
+# top_route_5 the ECO rerouted 924 nets, which stood at 956 markers after
+# three rounds, so the route is bounded at 24 rounds.
 set route_arguments [list -droute_end_iter 24 -drc_report_iter_step 4 \
                          -output_drc $reports/6_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
