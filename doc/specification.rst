@@ -488,6 +488,20 @@ The top's own logic, with the tiles and SRAMs as macros, synthesizes in
 the flow to 6,968 cells with 3,283 flip-flops and four clock gates
 (top_route_4, with the capture engine's per-tile sample registers).
 
+The placed counts, without fill and diodes (the IHP rows need no tap
+cells), lie well above the plan of about 17,000 cells a tile, 13,000 at
+the top and 115,000 in all, and the planned sizes are corrected to them.
+The tile holds 22,656 cells after its ECO (tile_route_15): 2,524
+flip-flops, 3,414 buffers and delay cells (clock tree, repair and port
+buffers) and 16,718 other cells, where ABC's area mapping gave 17,061
+without its buffers. The top holds 22,137 (top_route_5 before its ECO):
+3,287 flip-flops, 11,156 buffers and delay cells and 7,694 other cells.
+Its buffers are the long wires of the tone bus, the SRAM ports and the
+register read path, the clock branches to the tiles and SRAMs, and hold
+buffers at the tile and SRAM inputs. The block therefore holds about
+158,000 placed cells, six tiles of about 22,700 and a top of about
+22,000.
+
 The tile outline follows from the placed cell area of the first routed
 tile, 333,244 um2, at 52% utilization. The height is the tile row, 191
 rows of 3.78 um or 721.98 um, so the width is 333,244 / 0.52 / 721.98 =
