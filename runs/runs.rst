@@ -8,7 +8,7 @@ Amiens-XTC Runs
 Each run that decided something is listed below, with its record.
 Slack is at the slow corner (1.08 V, 125 C) in mode ``func`` with 5%
 derates and 3% setup uncertainty, from placement parasitics and ideal
-clocks unless stated; tile_route_6, tile_route_14, top_route_2 and
+clocks unless stated; tile_route_6, tile_route_14, tile_route_15, top_route_2 and
 top_route_3 are from their whole sign-off runs, and "(global route)"
 marks the flow's own estimate there.
 Hold is not judged before the clock tree. Area is
@@ -181,6 +181,24 @@ not reach.
      - 9 (router); sign-off 7 shorts, no DRC marker
      - 362,806
      - `tile_route`_
+   * - tile_route_15
+     - GDS, bit-sliced floorplan
+     - -0.470 (sign-off)
+     - -7.19
+     - +0.037
+     - 0
+     - 0 (router); no DRC marker, no short
+     - 359,404
+     - `tile_route`_
+   * - tile_route_15 eco3
+     - GDS after three ECO rounds
+     - +0.080 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - 0 (router); SIGNOFF PASS
+     - 360,726
+     - `tile_eco`_
    * - top_place_1
      - placed
      - -15.4
@@ -251,3 +269,4 @@ not reach.
 .. _top_place: top_place.rst
 .. _tile_route: tile_route.rst
 .. _top_route: top_route.rst
+.. _tile_eco: tile_eco.rst

@@ -424,6 +424,85 @@ so neither is in the stage. DRC, LVS, equivalence and gate-level
 simulation were not run on the ECO's layout. The stage has not been run on
 top_route_3 or top_route_4.
 
+12 top_route_5: register fences by data flow
+============================================
+
+top_route_5 is the first top against the bit-sliced tile, built from the
+global-route views of tile_route_15 and merged, after its ECO, with the
+tile of the tile's third ECO round. On top_route_4 the placer had spread
+each SRAM port's registers over up to 3,250 um of the band and gathered
+every tile's capture registers over tiles 3 and 4. ``regions.tcl`` now
+fences each group at the pins it serves: each tile's capture registers
+above its ``cap_data`` pins (above the clone fence where that covers them),
+each capture SRAM's port registers and each gain SRAM's under the SRAM's
+pin edge, the core access, crossings and AXI slave west of capture SRAM 0,
+and R1 in and beside the centre gap. The clock tree step now counts every
+register in the top's mean arrival: ``findInst`` had missed every name
+with an escaped bracket, so 76 of 3,174 registers had set the target.
+
+Three placements were needed before global route converged, on five
+threads from the same netlist.
+
+===  ==========================================================  =====================================
+Try  Fences                                                      Global route
+===  ==========================================================  =====================================
+1    flip-flops only, kept to the end; access in gap 1/2, the    about 8,600 congestion markers after
+     port band beside it and west of capture SRAM 0               15 rounds, stopped
+2    as 1, lifted after global placement                         1,537 overflow after 15 rounds,
+                                                                  around capture SRAM 0, stopped
+3    as 2, access only west of capture SRAM 0, gain port         0 after 18 rounds
+     fences over their SRAMs' full width
+===  ==========================================================  =====================================
+
+In the first try the fences shut out the registers' own tie cells, repair
+buffers and logic, which legalisation put up to 250 um away (a tie cell of
+``u_read_crossing.payload[6]`` stood 258 um below its flop). In the second
+the access registers and their logic sat in gap 1/2 and over the port band
+beside capture SRAM 0, which no vertical wire crosses. Two more faults came
+up on the way: global placement diverged (GPL-0305) in fences filled over
+about 50%, and detailed placement rejects the cells where two boxes of one
+fence overlap (DPL-0008). Every fence now holds 24 to 40% and has boxes
+that do not overlap.
+
+Where each group landed after placement is listed below
+(``scripts/report_fences.tcl``), with the Manhattan distance from each
+register to the macro pins on its nets. The fences hold for global
+placement only, so a few registers end outside them.
+
+===========  =====  ============================  ========  =======  =======
+Fence        Flops  Extent um                     Pin mean  Pin max  Outside
+===========  =====  ============================  ========  =======  =======
+cap_tile0    59     759..928 x 900..971           211       211      6
+cap_tile1    59     1716..1856 x 764..854         50        50       8
+cap_tile2    59     2589..2775 x 900..960         248       248      12
+cap_tile3    59     3507..3675 x 764..866         60        60       14
+cap_tile4    59     4430..4608 x 896..964         243       243      9
+cap_tile5    59     5345..5483 x 760..858         36        36       11
+cap_sram0    67     1632..2043 x 854..896         57        243      3
+cap_sram1    67     3457..3816 x 858..888         42        65       2
+gain_port0   152    64..858 x 1028..1066          151       468      5
+gain_port5   152    4644..5421 x 1024..1066       151       481      5
+===========  =====  ============================  ========  =======  =======
+
+These figures are from the second try; the third moved only the access
+fence and widened gain ports 1 and 2. Global route on the third try
+reached zero overflow, and its repair left setup at +0.003 ns at the
+flow's estimate, the worst path now on ``u_read_crossing.response``
+(-0.149 ns before the repair, against -1.239 ns at sign-off on
+top_route_4). Antennas were repaired on the global routes (252, 106, 9, 6,
+0 violations over five rounds).
+
+At the clock tree step the tile registers (4.084 ns) and the top's
+(4.066 ns) met within 18 ps on placement parasitics, with no delay stage
+at the top's root.
+
+The router's first pass ended after its 24 rounds with 6 markers. The
+flow's one antenna round after it restarted the router from 8,810 markers,
+and its second pass ended at 16 shorts, all on Metal4 at y 1,019 um over
+the top edge of capture SRAM 0 (x 1,645 to 1,824 um), between signal wires
+and the SRAM's VDD and VSS pins. The flow's final report gave 5,008,309
+um2 of cells and macros (76% of the core).
+
 11 Not Done
 ===========
 
