@@ -87,15 +87,20 @@ ci:
 # scripts. Every part runs, and the target fails if any part failed.
 .PHONY: signoff signoff-tile signoff-top
 
+# Results are named relative to the project, since a run's report lists
+# only the project's files among its inputs, and the top's levels check
+# finds the tile's run by its GDS there.
+relative = $(patsubst $(CURDIR)/%,%,$(1))
+
 signoff-tile: tile-eco
-	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES) -D results=$(TILE_ECO_RESULTS)
+	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES) -D results=$(call relative,$(TILE_ECO_RESULTS))
 
 # The top is built against the tile after its ECO, and its own ECO reads
 # the tile's sign-off extraction, so it follows the tile's whole run.
 signoff-top: signoff-tile
 	$(MAKE) --no-print-directory top-eco TOP_TILE_SOURCE=6_final TOP_TILE_VARIANT=eco3
-	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) -D results=$(TOP_ECO_RESULTS) \
-	    -D tile=$(TILE_ECO_RESULTS)
+	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) -D results=$(call relative,$(TOP_ECO_RESULTS)) \
+	    -D tile=$(call relative,$(TILE_ECO_RESULTS))
 
 # The own scripts read the ECO variants and the whole runs' extraction.
 SIGNOFF_CHECKS = TILE_ODB=$(TILE_ECO_RESULTS)/6_final.odb TILE_GDS=$(TILE_ECO_RESULTS)/6_final.gds \
