@@ -503,6 +503,72 @@ the top edge of capture SRAM 0 (x 1,645 to 1,824 um), between signal wires
 and the SRAM's VDD and VSS pins. The flow's final report gave 5,008,309
 um2 of cells and macros (76% of the core).
 
+The top's ECO (``make top-eco``) then ran on six to seven threads against
+the tile of the tile's third ECO round, with the tile's views written
+again from that tile's extraction of each corner. Its clock step
+(``eco_clock.tcl``) measured the tile's insertion delay at 1.403 ns (slow)
+and 0.595 ns (fast) and found the tiles' registers 0.073 to 0.312 ns
+ahead of the top's mean at slow. One stage of its chain adds about 0.245
+ns, more than the 0.12 ns it had assumed, and its first version swung
+tiles 0 and 1 between two lengths until it stopped with FLW-0985. The
+step now measures each side's stage delay, tries no length twice and keeps
+the best, and it left the tiles -0.073 to +0.080 ns from the top's mean
+with 0 to 2 stages. The repair then took setup from -1.187 ns to -0.704
+ns at its own estimate (45 endpoints, to ``u_gain_port5.sram_address``),
+inserted 48 hold buffers and SRAM pin buffers, and rerouted 924 nets. With
+the router bounded at four rounds it stood at 956 markers after three, so
+the bound is now 24: the route ended at 21 markers after 34 minutes.
+
+The whole sign-off run on the ECO's result (eight threads, 26 min) read:
+
+.. code-block:: text
+
+   OPEN  slack     setup/func/slow -1.0509 ns, u_set_loader.holdoff[1] to
+                   u_gain_port5.sram_address[2]; 39 of 9624 endpoints
+   OPEN  routing   8 shorts at the top edge of capture SRAM 0, x 1,674 to 1,746 um
+   OPEN  lvs       1 short (VDD, VSS and net5710)
+   OPEN  drc       M5.b 1, V4.b 3 at (1745.7, 1019.9)
+   OPEN  antenna   8 nets
+   FAIL  clocks    slew/typ 506.7 ps at u_capture.data_a[2]/CLK; 18 of 3283 pins
+   PASS  electrical (every SRAM pin within its slew and capacitance), equiv, gatesim
+         (20 of 20), bench, coverage, mutants, crossings, grid, ir, power, macros
+
+The SRAM pin misses of top_route_3 and 4 are gone with the port fences,
+and the capture and core access read paths now pass. The worst path is new:
+the set loader drives the port registers of all six gain SRAMs in one
+cycle, and gain SRAM 5 stands 3.5 mm from it. The clock slew miss is a
+leaf of the capture clock of line A whose six registers spread over 980
+um; the top's ECO has no clock leaf repair. In that run the levels check
+found no run of the tile on its GDS, because the tile's results were named
+by an absolute path, which a run's report does not list among its inputs;
+``make signoff`` now names both levels' results relative to the project.
+A second run, started together with the tile's run under relative names,
+failed levels the same way, since the tile's folder was emptied and not
+yet written when it began; with the tile's run finished, levels passes
+(``--only levels``). The recorded run is a third, whole run after it, and
+its other checks read as in the first.
+
+The project's own scripts on the same databases and extraction:
+
+.. code-block:: text
+
+   flat_timing func slow setup -1.051 ns (39 endpoints), hold +0.230 ns
+   flat_timing func fast setup +1.406 ns, hold +0.028 ns
+   clock_skew top slow OUT offset from the top's mean -0.068 to +0.128 ns (limit 0.300)
+   clock_skew top fast OUT offset +0.067 to +0.128 ns; tile insertion 1.41 ns slow
+   check_latency 6 cycles, every line; check_tone_fanout 864 registers, 2 tiles each
+   check_utilization 5 channels of 30.24 um; check_topmetal2 none at either level
+
+Flat hold now passes at both corners, where top_route_3 missed by 0.266 ns
+at the tone input registers. In mode ``shift`` flat timing passes at slow
+(setup +0.210 ns, hold +0.230 ns) and fast (setup +4.670 ns). The top's
+own register tree still spreads over 1.000 ns at slow.
+
+.. image:: img/top_route_5.png
+
+The picture shows top_route_5 after its ECO, with the per-tile capture
+registers beside their tiles.
+
 11 Not Done
 ===========
 

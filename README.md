@@ -16,46 +16,52 @@ and placed six times, and the top level `xtc_top`.
 
 ## Status
 
-The block is **not signed off**. **RTL freeze is declared** at commit
-4585f44: the RTL of both levels, the bench and the outline below are
-fixed, and the rest of the work is physical. Both levels have a GDS and a
-whole sign-off run recorded in `runs/signoff.csv` (written by `signoff run
---record`): the tile from tile_route_14 (`SIGNOFF OPEN`) and the top from
-top_route_3 (`SIGNOFF OPEN`), which holds the older tile_route_6 and was
-built one capture-engine change before the freeze. top_route_4, built from
-the frozen RTL, has a whole run too, which is not the recorded one
-(`runs/top_route.rst` section 9). Every check that fails stands open in
-`signoff/pending`, the only list of open items.
+The tile `xtc_tile` is **signed off**: its whole run on tile_route_15
+after three ECO rounds ends `SIGNOFF PASS`, recorded in
+`runs/signoff.csv` by `signoff run --record`, and the project's own
+scripts pass on it. The block is **not signed off**, since the top
+`xtc_top` is not. Its whole run on top_route_5 after its ECO, recorded
+too, ends `SIGNOFF OPEN`: setup misses by 1.051 ns on a path across the
+die, 18 capture register clock pins exceed the slew limit, and shorts,
+spacing faults and 8 antenna nets remain at the top edge of capture
+SRAM 0 and on rerouted nets. **RTL freeze is declared** at commit 4585f44,
+and the RTL of both levels, the bench and the outline below have not
+changed since. Every check that fails stands open in `signoff/pending`,
+the only list of open items. The figures below come from the runs named,
+made with the flow as committed at 9bae130.
 
 The table below sets the targets against the measured figures. Function
-figures come from `signoff run --only lock,design,bench,coverage,mutants`
-at both levels on commit 4585f44's RTL and bench; layout figures from the
-runs named, all recorded in `runs/runs.rst`.
+figures come from the whole runs, whose bench, coverage and mutant checks
+run on the frozen RTL and bench; layout figures from the runs named, all
+recorded in `runs/runs.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_msps) | at least 800 MS/s | 800 | bench `test=workload` |
-| Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone; 6 in the routed netlists | bench `test=latency`, `check_latency` on top_route_3 |
+| Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone | bench `test=latency`; `check_latency` on top_route_5 after its ECO |
 | Coverage, lines and branches | 90% each | tile 100% and 100%; top 99.6% and 99.4% | coverage |
 | Mutants caught, all and control | 85%, 70% | tile 30 of 30 and 13 of 13; top 30 of 30 and 19 of 20 | mutants |
-| Gate-level bench on the final netlists | every run passes | tile 20 of 20; top 20 of 20 | gatesim, tile_route_14 and top_route_3 |
-| Tile cells at synthesis, without ABC buffers | about 17,000 | 17,061 (18,365 with them) | tile synthesis |
-| Tile utilization (placed cells over the outline) | 52% | 52.0% of 888.00 x 721.98 um; 57.8% at the end | tile_route_6, tile_route_14 |
-| Tile global route | no overflow | 0, setup +0.38 ns at the flow's estimate | tile_route_14 |
-| Tile detailed route | no violation | 9 after 33 iterations (7 shorts), in the centre of the tap area | tile_route_14 |
-| Tile DRC, the kit's decks with the extra rules | no marker | none | tile_route_14 |
-| Tile stage balance | within 1.2 ns | stage 4 7.051 ns, stage 5 1.317 ns and stage 6 1.215 ns below it (own check, sign-off extraction) | tile_route_14 |
-| Tile setup and hold, worst over modes and corners | not negative | setup -0.419 ns (func, slow, stage 4), hold +0.055 ns | tile_route_14 |
-| Top global route | no overflow | 0 | top_route_3 |
-| Top setup and hold | not negative | setup -1.747 ns (capture sample path, func, slow); output hold -0.073 ns | top_route_3 |
-| Top setup and hold, frozen RTL | not negative | capture paths +0.017 ns; setup -1.239 ns (core access read path); hold -0.012 ns (fast) | top_route_4 |
-| Flat timing across both levels (own check) | not negative | func slow setup -1.747 ns (capture), hold -0.266 ns (tone input registers) | top_route_3 |
-| Tone-bus fanout | at most two tiles a register | 864 registers, two tiles each | top_route_3 |
-| Scan shift | every chain flushes | 29 chains of the top, 17,907 flops, pass | top_route_3 |
-| Four-state reset | no unknown control output | RTL and routed netlists pass | top_route_3 |
-| Channels between tiles | at most 40 um | 30.24 um | top_route_3 |
-| TopMetal2 | none | none at either level | top_route_3 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (`runs/tile_route.rst` section 9); top SIGNOFF OPEN (`runs/top_route.rst` section 8) | tile_route_14, top_route_3 |
+| Gate-level bench on the final netlists | every run passes | tile 20 of 20; top 20 of 20 | gatesim, tile_route_15 eco3, top_route_5 eco |
+| Placed cells without fill and diodes | about 17,000 a tile, 13,000 at the top (corrected in the specification) | tile 22,656; top 22,137 before its ECO; about 158,000 in all | tile_route_15 eco3, top_route_5 |
+| Tile utilization (placed cells over the outline) | 52% | 52.0% of 888.00 x 721.98 um at placement; 56.3% at the end | tile_route_6, tile_route_15 eco3 |
+| Tile detailed route | no violation | none after 16 rounds (29 min on eight threads) | tile_route_15 |
+| Tile DRC, the kit's decks with the extra rules | no marker | none | tile_route_15 eco3 |
+| Tile antennas, the stricter deck of the IHP notes | ratio at most 200 (220 may stand) | 2 gates, up to 198.5 | tile_route_15 eco3 |
+| Tile stage balance | within 1.2 ns | stage 4 6.665 ns, stage 5 0.013 ns and stage 6 0.692 ns below it (own check, sign-off extraction) | tile_route_15 eco3 |
+| Tile setup and hold, worst over modes and corners | not negative | setup +0.080 ns, hold +0.052 ns | tile_route_15 eco3 |
+| Tile scan shift | every chain flushes | 4 chains, 2,484 flops, pass | tile_route_15 eco3 |
+| Top global route | no overflow | 0 after 18 rounds | top_route_5 |
+| Top detailed route | no violation | 21 router markers after the ECO, at the top edge of capture SRAM 0 | top_route_5 after its ECO |
+| Top setup and hold, worst over modes and corners | not negative | setup -1.051 ns (set loader to the port registers of gain SRAM 5, func, slow); hold passes | top_route_5 after its ECO |
+| SRAM pin slew and capacitance | within the kit's limits | every pin within them | top_route_5 after its ECO |
+| Flat timing across both levels (own check) | not negative | func slow setup -1.051 ns; hold +0.230 ns (slow), +0.028 ns (fast); shift passes | top_route_5 after its ECO |
+| Tile OUT registers against the top's mean clock arrival (own check) | within 0.3 ns | -0.068 to +0.128 ns (slow), +0.067 to +0.128 ns (fast) | top_route_5 after its ECO |
+| Tone-bus fanout | at most two tiles a register | 864 registers, two tiles each | top_route_5 after its ECO |
+| Top scan shift | every chain flushes | 29 chains, 18,187 flops, pass | top_route_5 after its ECO |
+| Four-state reset | no unknown control output | RTL and routed netlists pass | top_route_5 after its ECO |
+| Channels between tiles | at most 40 um | 30.24 um | top_route_5 |
+| TopMetal2 | none | none at either level | top_route_5 after its ECO |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (`runs/tile_eco.rst` section 5); top SIGNOFF OPEN (`runs/top_route.rst` section 12) | tile_route_15 eco3, top_route_5 eco |
 
 The outline is fixed at RTL freeze. The tile is 888.00 x 721.98 um
 (641,118.24 um2): its height is the tile row of 191 rows of 3.78 um, and
@@ -68,23 +74,27 @@ row of 125 um from south to north (`doc/specification.rst` section 9.1,
 `runs/top_route.rst` section 3).
 
 Closed:
-- Specification, interface specification, review table and integration notes (`doc/`).
+- Specification, interface specification, review table and integration notes (`doc/`), the notes with the pin map, budgets, clocks and resets, power hookup, DAC boundary, scan entry and the hand-off views.
 - Bit-exact model, generated arithmetic cases, RTL of both levels at full size, and the self-checking bench; each control mutant of the tile is caught.
 - Constraints of both levels in modes `func` and `shift`; early sign-off passes on both placed databases.
-- Both levels to GDS, the top with its own scan chains 24 to 28 (each ending in a port buffer), clock branches and antenna cells; the tile's views written one corner to a session.
-- The tile's detailed route converges: the committed flow reaches GDS with 9 router violations and no DRC marker (tile_route_14).
-- The capture engine registers each tile's masked sample in a register of its own; the top's gate-level bench passes on every start since the bench's resets fall after time 0.
-- A scripted ECO stage on the routed top (`make top-eco`), tried on a copy of top_route_2 (`runs/top_route.rst` section 10).
+- The tile, signed off. Its tone pins stand in bit order and its tap and select registers sit in bit columns, so the route converges in 29 minutes with no violation (`runs/tile_route.rst` section 10). Every scan chain starts at a port buffer.
+- `make tile-eco`: three rounds of repair on sign-off's extraction of every corner, each rerouted, from -0.470 ns and 45 antenna nets to +0.080 ns and none (`runs/tile_eco.rst`). The flow's own report had read 0.48 ns better than sign-off, because it reads one nominal extraction at both corners, where sign-off's slow corner has 12% more capacitance (section 1 there).
+- The top's register fences by data flow (capture registers by their tiles, SRAM port registers at their pin edges, core access beside capture SRAM 0, R1 at the centre gap), and a clock tree step that counts every register (`runs/top_route.rst` section 12).
+- `make top-eco`, with the tile clock branches balanced on extracted parasitics against the tile's extracted insertion delay (`flow/xtc_top/eco_clock.tcl`).
+- `make handoff`: abstracts, Liberty views per mode and corner, SDC, netlists, SPEF, scan chain description and manifest, with a check of the top's Liberty view against flat timing (`doc/integration.rst` section 10).
+- Power at the workload and the combined static IR drop from the top's source points to the worst tile cell (`runs/analyses.rst`, on tile_route_14 and top_route_4).
 - The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`).
 
 Open:
-- top_route_4, the top with the per-tile sample registers, the 0.55 ns slew limit and the 0.12 ns hold margin, closes the capture paths at sign-off (+0.017 ns). The placer put every per-tile sample register over tiles 3 and 4 rather than beside its tile. Its whole run shows a new setup miss on the core access register read path (-1.239 ns), SRAM input slews of up to 1.111 ns (the lower slew limit did not keep them under 0.595 ns; not traced), and 124 antenna nets, since its route ran without the repair after detailed routing. It is recorded in `runs/top_route.rst` section 9; top_route_3 stays the recorded whole run.
-- Tile setup misses by 0.419 ns in stage 4 at sign-off, where the flow's own final report reads +0.065 ns; which paths and parasitics make the 0.48 ns is not traced. Stage balance follows stage 4: at 6.93 ns or less it is within 1.2 ns of stages 5 and 6, so it needs no RTL change.
-- Tile: 7 shorts, 33 antenna nets (up to 344; the flow's repair after detailed routing is off, since it restarted the router), 13 tap register clock pins at 178 ps of slew, and scan_in[3] without a port buffer.
-- Top: the SRAM pin slew and capacitance misses, the output hold at the tile 5 DAC pins, 2 shorts, 13 antenna nets, and the tile_route_6 violations that the top holds. The top must be rebuilt against tile_route_14.
-- Flat timing misses hold at the tone input registers (-0.266 ns at slow), and the tiles' OUT registers sit 0.44 to 0.67 ns ahead of the top's mean (limit 0.3): the tree balanced the tile clock pins on placement parasitics (`runs/checks_layout.rst` section 6).
-- The top's control mutant on the crossing's response clear survives: under the specified 2:1 clocks a refused CAPTURE_CTRL write is taken by the fabric before a core reset can clear it, and 400 random reset combinations gave identical outputs with and without the mutant.
-- The stricter IHP antenna deck flags more than sign-off's antenna check: on tile_route_14 67 gates (59 over a ratio of 200, up to 336) against 33 nets, and on top_route_3's own logic 41 gates (24 over 200, up to 470) against 13 nets.
+- Top setup misses by 1.051 ns (39 endpoints) from the set loader, which is not fenced, to the port registers of gain SRAM 5, 3.5 mm away, in one cycle. The capture and core access read paths of top_route_3 and 4 now pass. A fence for the loader's registers at the centre of the SRAM row or a register stage by the SRAMs (an RTL change, justified by this path) is the next step.
+- At the top, a leaf of the capture clock of line A drives 6 registers over 980 um (506.7 ps of slew, 18 pins over 150 ps); the top's ECO has no clock leaf repair. The top's own register tree spreads over 1.000 ns at slow.
+- At the top edge of capture SRAM 0 the route leaves 8 shorts to the SRAM's supply pins, one LVS short and 4 spacing faults; the ECO's reroute leaves 8 antenna nets.
+- The stricter IHP antenna deck was not run on top_route_5.
+- The top's control mutant on the crossing's response clear (97) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant. The earlier statement that 400 random reset combinations gave identical outputs was wrong.
+- Sign-off reads its SPEF with a divider under which 54 nets of the tile's set registers, named with a slash (`u_sets.booth_code$func$/...`), are not found, so it times them without wires, while its parasitics check passes. This was seen on tile_route_14 and not checked on tile_route_15.
+- The hand-off views and the power and IR figures were made on tile_route_14 and top_route_4 and must be made again on the final databases. The Liberty views agree with flat timing within 5 ps without derates, but are optimistic at the inputs by up to 0.47 ns with the specification's 5% derates (`doc/integration.rst` section 10.3).
+- The flow's own final report still reads one nominal extraction at both corners; only the ECO stages repair on sign-off's extraction.
+- Timing-driven global placement stays off. On the tile its first timing round stopped on the reset tree net (RSZ-2008), whose 24 set register loads lay at one point; with that net held it ran, for 23% more wirelength. At the top its stall was not traced.
 
 ## Layout of the repository
 
@@ -95,8 +105,8 @@ Open:
 | `model/` | Bit-exact reference model |
 | `tb/`, `tests/` | Self-checking top-level testbench, generated arithmetic cases |
 | `constraints/` | SDC by level, mode, clock and interface |
-| `flow/` | OpenROAD-flow-scripts settings and Tcl hooks of both levels |
-| `scripts/` | The project's own checks: floorplan, constraints, stage balance, flat timing, skew, utilization, TopMetal2, fanout, latency |
+| `flow/` | OpenROAD-flow-scripts settings, Tcl hooks and ECO stages of both levels, and the hand-off target |
+| `scripts/` | The project's own checks (floorplan, constraints, stage balance, flat timing, skew, utilization, TopMetal2, fanout, latency, Liberty views), reports (placement bins, fences, cell counts), IR drop and power summaries, and the hand-off writers |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -122,13 +132,20 @@ placed database and the top's placed database, and the floorplan checks of
 both levels.
 
 Other targets: `make tile-final` carries the tile to GDS (`tile-cts`,
-`tile-grt` and `tile-route` stop earlier), `make top-final` carries the top
-to GDS (`top-place` through detailed placement), and `make cases` regenerates `tests/cases`.
-`make signoff` rebuilds both levels to GDS, runs `signoff run` on each
-and then the project's own scripts (`layout-scripts`, `sim-scripts`), and
-fails if any part failed. It runs outside CI. On eight threads
-`tile-final` takes about 3 h (2 h 23 min of it in detailed routing), the
-tile's whole sign-off run 17 min, `top-final` about 2 h on six threads and
-the top's whole run 26 min; the top's run leaves out the kit's extra DRC
-rules, as a release over 10,000 cells does. `make top-eco` repairs the
-routed top in about 10 min and writes the `eco` variant beside it.
+`tile-grt` and `tile-route` stop earlier), `make tile-eco` repairs the
+routed tile in three rounds on sign-off's extraction and writes the
+variants `eco`, `eco2` and `eco3` beside it, `make top-final` carries the
+top to GDS (`top-place` through detailed placement), `make top-eco`
+repairs the routed top and rebalances its tile clock branches, `make
+handoff` writes the views of both levels with a manifest, and `make
+cases` regenerates `tests/cases`. `make signoff` rebuilds both levels,
+the tile's ECO rounds, the top against the tile's last round and the
+top's ECO, runs `signoff run` on each level and then the project's own
+scripts (`layout-scripts`, `sim-scripts`) on the ECO variants, and fails
+if any part failed. It runs outside CI. `tile-final` took 34 min on
+eight threads (29 min of it in detailed routing), the three tile ECO
+rounds 51 min on four, the tile's whole run 17 min, `top-final` about
+1 h 35 min on five threads, the top's ECO 36 min on seven and the top's
+whole run 26 min on eight (tile_route_15, top_route_5). The top's run
+leaves out the kit's extra DRC rules, as a release over 10,000 cells
+does.
