@@ -264,6 +264,15 @@ not reach.
      - 2 (router); sign-off 1 short
      - 483,875
      - `top_route`_
+   * - top_route_5 eco
+     - GDS against tile_route_15 eco3, after its ECO
+     - -1.051 (sign-off)
+     - -19.28
+     - +0.055
+     - 0
+     - 21 (router); sign-off 8 shorts, SIGNOFF OPEN
+     - 509,534
+     - `top_route`_
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst

@@ -546,7 +546,13 @@ A second run, started together with the tile's run under relative names,
 failed levels the same way, since the tile's folder was emptied and not
 yet written when it began; with the tile's run finished, levels passes
 (``--only levels``). The recorded run is a third, whole run after it, and
-its other checks read as in the first.
+its other checks read as in the first:
+
+.. code-block:: text
+
+   PASS  levels   1 of 1 items passed
+   SIGNOFF OPEN xtc_top (not signed off): 24 passed; open: routing, antenna, drc, lvs,
+                slack, clocks
 
 The project's own scripts on the same databases and extraction:
 
