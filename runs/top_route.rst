@@ -515,7 +515,7 @@ step now measures each side's stage delay, tries no length twice and keeps
 the best, and it left the tiles -0.073 to +0.080 ns from the top's mean
 with 0 to 2 stages. The repair then took setup from -1.187 ns to -0.704
 ns at its own estimate (45 endpoints, to ``u_gain_port5.sram_address``),
-inserted 48 hold buffers and SRAM pin buffers, and rerouted 924 nets. With
+inserted 48 hold buffers besides its SRAM pin buffers, and rerouted 924 nets. With
 the router bounded at four rounds it stood at 956 markers after three, so
 the bound is now 24: the route ended at 21 markers after 34 minutes.
 

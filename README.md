@@ -145,7 +145,7 @@ scripts (`layout-scripts`, `sim-scripts`) on the ECO variants, and fails
 if any part failed. It runs outside CI. `tile-final` took 34 min on
 eight threads (29 min of it in detailed routing), the three tile ECO
 rounds 51 min on four, the tile's whole run 17 min, `top-final` about
-1 h 35 min on five threads, the top's ECO 36 min on seven and the top's
+1 h 35 min on five threads, the top's ECO about 40 min on seven and the top's
 whole run 26 min on eight (tile_route_15, top_route_5). The top's run
 leaves out the kit's extra DRC rules, as a release over 10,000 cells
 does.
