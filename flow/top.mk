@@ -52,11 +52,13 @@ top_settings = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(TOP_FLOW)/backend.mk
 
 # Each stage reruns only when the hash of its inputs' content, its settings,
 # the tools' versions and the stage before it differ from its stamp; file
-# dates are ignored. A lock keeps two runs from sharing the work folder.
+# dates are ignored. Paths are hashed relative to the project, so a
+# checkout elsewhere keeps the stamps. A lock keeps two runs from sharing
+# the work folder.
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
 	@( flock 9; \
-	hash=$$( { sha256sum $(sort $(2)); cat $(3) /dev/null; $(or $(6),true); \
+	hash=$$( { sha256sum $(sort $(2)) | sed 's|  $(XTC_ROOT)/|  |'; cat $(3) /dev/null; $(or $(6),true); \
 	           yosys -V; openroad -version; } 2>&1 | sha256sum | cut -c1-64 ); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TOP_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	    echo "top-$(1): inputs unchanged, $(notdir $(4)) kept"; \
@@ -121,24 +123,39 @@ top-final: top-route
 # ============================================================================
 # ECO on the routed top
 # ============================================================================
-# The ECO reads the finished top and writes its own variant, eco, beside it.
+# The ECO reads the finished top and writes its own variant beside it, in
+# two rounds (eco, eco2), each on the one before: each round's reroute
+# leaves some antenna nets and router markers that the next one repairs.
 # The parasitics come first in a session of their own, since extraction
-# drops the router's patches from the database that it reads.
-TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/xtc_top/eco
+# drops the router's patches from the database that it reads. Each round
+# also routes again the nets of its source's router markers.
+TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/xtc_top
+TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/xtc_top
+TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco2
 TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
                   $(TOP_FLOW)/eco_clock.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_TILE_SIGNOFF ?= $(XTC_ROOT)/build/signoff/xtc_tile
-TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco XTC_ECO_SOURCE=$(TOP_RESULTS) \
-                  XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.v \
+TOP_ECO_ORFS    = $(TOP_ORFS) XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.v \
                   XTC_TILE_SPEF_slow=$(TOP_TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                   XTC_TILE_SPEF_fast=$(TOP_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-.PHONY: top-eco
+# $(1) variant, $(2) source variant, $(3) the source's last router report
+define top_eco_round
+	mkdir -p $(TOP_VARIANTS)/$(1) && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_VARIANTS)/$(1)/ && \
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) \
+	    run RUN_SCRIPT=$(TOP_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) XTC_ECO_DRC=$(3) \
+	    run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
 
-top-eco: top-final
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
-	    mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/ && \
-	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
-	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
-	    $(TOP_ECO_ORFS) do-6_report do-gds)
+.PHONY: top-eco top-eco1
+
+top-eco1: top-final
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.sha,$(TOP_VARIANTS)/eco/6_final.gds,\
+	    $(call top_eco_round,eco,base,$(TOP_REPORTS)/base/5_route_drc.rpt))
+
+top-eco: top-eco1
+	$(call top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
+	    $(call top_eco_round,eco2,eco,$(TOP_REPORTS)/eco/6_eco_drc.rpt))

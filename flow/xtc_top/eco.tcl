@@ -129,6 +129,81 @@ global_route -start_incremental -grid_origin $grid_origin
 # balanced again here, against the tile's own extracted insertion delay.
 source $::env(XTC_TOP_FLOW)/eco_clock.tcl
 
+# clock leaves
+# The tree builder clusters the gated capture clocks' few registers by
+# count, so a leaf buffer can drive registers on both sides of a capture
+# SRAM. On top_route_5 one such leaf (capture_clk_a, x 1,636 to 2,619 um)
+# was routed round capture SRAM 0 and gave 18 clock pins 506.7 ps at
+# sign-off. Every leaf with a register clock pin over 130 ps at typical,
+# where sign-off's limit is 150 ps, is split: its registers are grouped by distance, and each group
+# farther than 100 um from the leaf buffer gets a buffer of the leaf's size
+# at its centre; a leaf with no such group takes the next buffer size.
+eco_mode func
+eco_parasitics
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -scenes typ -digits 4 $pin
+    set line [sta::redirect_string_end]
+    set slew 0.0
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [string range $line [string first " ^ " $line] end]] {
+        set slew [expr {max($slew, $value)}]
+    }
+    if {$slew <= 0.130} continue
+    dict set leaves [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name net} $leaves {
+    set driver ""
+    set sinks {}
+    foreach pin [get_pins -of_objects $net] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        if {[get_property $pin direction] eq "output"} {
+            set driver [$pin instance]
+            set driver_x [expr {$x / double($dbu)}]
+            set driver_y [expr {$y / double($dbu)}]
+        } else {
+            lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+    # single linkage at 100 um
+    set groups {}
+    foreach sink $sinks {
+        set joined {}
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach member $group {
+                if {abs([lindex $member 1] - [lindex $sink 1]) + abs([lindex $member 2] - [lindex $sink 2]) <= 100.0} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} { lappend joined {*}$group } else { lappend rest $group }
+        }
+        set groups [concat $rest [list [concat $joined [list $sink]]]]
+    }
+    set master [get_property $driver ref_name]
+    set split 0
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 100.0} continue
+        insert_buffer -load_pins [lmap member $group { lindex $member 0 }] -buffer_cell $master \
+            -location [list $x $y] -buffer_name eco_leaf_buffer -net_name eco_leaf
+        incr split
+    }
+    set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    if {!$split && [dict exists $larger $master]} {
+        replace_cell $driver [dict get $larger $master]
+    }
+    utl::report [format "eco: leaf %s, %d loads in %d groups, %d buffered%s" $net_name \
+                     [llength $sinks] [llength $groups] $split \
+                     [expr {!$split && [dict exists $larger $master] ? ", driver to [dict get $larger $master]" : ""}]]
+}
+eco_elapsed "clock leaves"
+
 # port buffers
 eco_mode func
 set dbu [$block getDbUnitsPerMicron]
@@ -198,12 +273,83 @@ foreach entry [lsort -unique $macro_pins] {
 
 # setup, both modes
 # Buffer removal is off, so that the port and SRAM buffers above stay.
+#
+# On top_route_5 the ECO's setup repair strung 32 rebuffer cells of the
+# smallest size in series within 26 um, on the set loader's path to the
+# port registers of gain SRAM 5: 3.7 ns of delay that its own estimate did
+# not see (it reported -0.704 ns, sign-off -1.051 ns). The resizer also
+# times every net that it touches without its extracted wire. Each round
+# therefore removes such chains (four or more rebuffer cells, each the one
+# load of the one before, within 100 um), reads the extraction again,
+# estimates the nets whose pins changed, and times again; a round after a
+# removal does not buffer.
+proc ::eco_remove_chains {} {
+    set block [ord::get_db_block]
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        # a chain starts at a rebuffer cell that no rebuffer cell drives
+        set head 1
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+                set head 0
+            }
+        }
+        if {!$head} continue
+        set chain [list $inst]
+        while 1 {
+            set loads {}
+            foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+            }
+            if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+            lappend chain [lindex $loads 0]
+        }
+        if {[llength $chain] < 4} continue
+        set xs [lmap cell $chain { lindex [$cell getLocation] 0 }]
+        set ys [lmap cell $chain { lindex [$cell getLocation] 1 }]
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                        / double([$block getDbUnitsPerMicron])}]
+        if {$span > 100.0} continue
+        utl::report [format "eco: chain of %d rebuffer cells from %s within %.0f um removed" \
+                         [llength $chain] [[lindex $chain 0] getName] $span]
+        lappend chained {*}[lmap cell $chain { $cell getName }]
+    }
+    # remove_buffers with no argument would remove every buffer
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}
+
+proc ::eco_repair_setup {mode} {
+    set removed [eco_remove_chains]
+    if {$removed} {
+        eco_parasitics
+        eco_estimate_changed
+    }
+    for {set round 1} {$round <= 3} {incr round} {
+        if {$round > 1 && $removed} {
+            repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -skip_buffering
+        } else {
+            repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+        }
+        set removed [eco_remove_chains]
+        eco_parasitics
+        eco_estimate_changed
+        set slack [sta::worst_slack_scene [sta::find_scene slow] max]
+        utl::report [format "eco: setup %s round %d, slow %.3f ns" $mode $round [expr {$slack * 1e9}]]
+        if {$slack >= 0.0 && !$removed} break
+    }
+}
+
 eco_estimate_changed
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+eco_repair_setup func
 eco_elapsed "setup func"
 
 eco_mode shift
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+eco_repair_setup shift
 eco_elapsed "setup shift"
 
 # hold, both modes
@@ -249,14 +395,45 @@ if {$violations} {
 }
 eco_elapsed "antenna repair"
 
-# A net is rerouted when its pins or any cell on it changed or moved. The
-# global router sees only nets that were connected since its last start, so
-# one pin of each such net is connected again after its wire is destroyed.
+# SRAM tops
+# Each SRAM's power pins run the whole height of the macro on Metal4. On
+# top_route_5 the router dropped signal wires from Metal5 by Via4 onto
+# Metal4 just inside the top edge of capture SRAM 0, where those pins are,
+# and its repair left 8 shorts with VDD and VSS and 4 spacing faults there.
+# A signal has no reason to leave Metal5 over an SRAM, so Via4 is blocked
+# over each SRAM; the grid's own vias there are in place already.
+set via4 [[ord::get_db_tech] findLayer Via4]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "xtc_tile"} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $via4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# The nets of the markers that the source's router left are routed again.
+set marker_nets {}
+set handle [open $::env(XTC_ECO_DRC)]
+foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+            dict set marker_nets $name 1
+        }
+    }
+}
+close $handle
+utl::report "eco: [dict size $marker_nets] nets in the source's router markers"
+
+# A net is rerouted when its pins or any cell on it changed or moved, or
+# when it has a router marker. The global router sees only nets that were
+# connected since its last start, so one pin of each such net is connected
+# again after its wire is destroyed.
 global_route -start_incremental -grid_origin $grid_origin
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set dirty [expr {![info exists before_pins([$net getName])] || $before_pins([$net getName]) ne [net_pins $net]}]
+    set dirty [expr {![info exists before_pins([$net getName])] || $before_pins([$net getName]) ne [net_pins $net]
+                     || [dict exists $marker_nets [$net getName]]}]
     foreach iterm [$net getITerms] {
         if {$dirty} break
         set inst  [$iterm getInst]
