@@ -31,11 +31,13 @@ TILE_FINAL_INPUTS        = $(TILE_FLOW)/backend.mk
 
 # Each stage reruns only when the hash of its inputs' content, the tools'
 # versions and the stage before it differ from its stamp; file dates are
-# ignored. A lock keeps two runs from sharing the work folder at once.
+# ignored. Paths are hashed relative to the project, so a checkout
+# elsewhere keeps the stamps. A lock keeps two runs from sharing the work
+# folder at once.
 define tile_stage
 	@mkdir -p $(TILE_STAMPS)
 	@( flock 9; \
-	hash=$$( { sha256sum $(sort $(2)); cat $(3) /dev/null; \
+	hash=$$( { sha256sum $(sort $(2)) | sed 's|  $(XTC_ROOT)/|  |'; cat $(3) /dev/null; \
 	           yosys -V; openroad -version; } 2>&1 | sha256sum | cut -c1-64 ); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(TILE_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	    echo "tile-$(1): inputs unchanged, $(notdir $(4)) kept"; \
