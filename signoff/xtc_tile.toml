@@ -58,3 +58,22 @@ input_ns  = [0.0, 3.5]
 output_ns = [0.0, 5.875]
 driver    = "sg13g2_buf_2"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views, each equal to the one that make handoff builds
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/xtc_tile/*.lef"
+built     = "build/handoff/tile/*.lef"
+
+[[rebuilt]]
+committed = "views/xtc_tile/*.lib"
+built     = "build/handoff/tile/*.lib"
+
+[[rebuilt]]
+committed = "views/xtc_tile/*.sdc"
+built     = "build/handoff/tile/*.sdc"
+
+[[rebuilt]]
+committed = "views/xtc_tile/*_scan.*"
+built     = "build/handoff/tile/*_scan.*"
