@@ -348,6 +348,76 @@ eco_estimate_changed
 eco_repair_setup func
 eco_elapsed "setup func"
 
+# useful skew
+# The set loader drives the port registers of all six gain SRAMs, and the
+# farthest of them, by gain SRAM 5, lie 2.5 mm from it; the read path to the
+# read crossing also crosses the die. These registers' own outputs have
+# over 5 ns to spare (the SRAM address pins and the crossing), so a
+# register that still misses setup after the repair gets its clock late,
+# by buffers inserted before its clock pin, one at a time until it meets
+# setup with 0.1 ns or until its outputs keep only 0.3 ns. Registers of
+# one clock net that take the same number of buffers share them.
+proc ::eco_useful_skew {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max 0.0 -sort_by_slack] {
+        lappend ends [$path pin]
+    }
+    set groups {}
+    foreach pin $ends {
+        set inst    [$pin instance]
+        set clock   [get_pins -quiet -of_objects $inst -filter "is_clock"]
+        set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+        if {[llength $clock] != 1 || [llength $outputs] == 0} continue
+        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+        dict lappend groups [get_full_name [get_nets -of_objects $clock]] [list $clock $outputs]
+    }
+    set buffers 0
+    dict for {net_name members} $groups {
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            lassign [[sta::sta_to_db_inst [[lindex $member 0] instance]] getLocation] px py
+            set x [expr {$x + $px / double($dbu) / [llength $members]}]
+            set y [expr {$y + $py / double($dbu) / [llength $members]}]
+        }
+        set clock_pins [lmap member $members { lindex $member 0 }]
+        for {set step 1} {$step <= 16} {incr step} {
+            set setup  1e3
+            set spare  1e3
+            foreach member $members {
+                lassign $member clock outputs
+                set inst [$clock instance]
+                foreach data [get_pins -of_objects $inst -filter "direction == input && !is_clock"] {
+                    set slack [get_property $data slack_max]
+                    if {$slack ne "INF"} { set setup [expr {min($setup, $slack)}] }
+                }
+                foreach output $outputs {
+                    set slack [get_property $output slack_max]
+                    if {$slack ne "INF"} { set spare [expr {min($spare, $slack)}] }
+                }
+            }
+            if {$setup >= 0.1 || $spare <= 0.3} break
+            insert_buffer -load_pins $clock_pins -buffer_cell sg13g2_buf_2 \
+                -location [list $x $y] -buffer_name eco_skew_buffer -net_name eco_skew
+            set net [get_nets -of_objects [lindex $clock_pins 0]]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            est::estimate_parasitic_net $net
+            est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
+            incr buffers
+        }
+        utl::report [format "eco: skew %s, %d registers, %d buffers, setup %.3f ns, outputs %.3f ns" \
+                         $net_name [llength $members] [expr {$step - 1}] $setup $spare]
+    }
+    return $buffers
+}
+set skew_buffers [eco_useful_skew]
+utl::report [format "eco: %d skew buffers, setup func slow %.3f ns" $skew_buffers \
+                 [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]]
+eco_elapsed "useful skew"
+
 eco_mode shift
 eco_repair_setup shift
 eco_elapsed "setup shift"
