@@ -465,20 +465,40 @@ if {$violations} {
 }
 eco_elapsed "antenna repair"
 
-# SRAM tops
+# SRAM power pins
 # Each SRAM's power pins run the whole height of the macro on Metal4. On
 # top_route_5 the router dropped signal wires from Metal5 by Via4 onto
-# Metal4 just inside the top edge of capture SRAM 0, where those pins are,
-# and its repair left 8 shorts with VDD and VSS and 4 spacing faults there.
-# A signal has no reason to leave Metal5 over an SRAM, so Via4 is blocked
-# over each SRAM; the grid's own vias there are in place already.
-set via4 [[ord::get_db_tech] findLayer Via4]
+# those pins just inside the top edge of capture SRAM 0, and its repair
+# left 8 shorts with VDD and VSS and 4 spacing faults there. Via4 is
+# blocked over each power pin of each SRAM, widened by 0.5 um on either
+# side; the grid's own vias there are in place already. Blocked over the
+# whole SRAM instead, the ECO's router stood at 126 markers after 11
+# rounds, crowded at the SRAMs' corners.
+set via4  [[ord::get_db_tech] findLayer Via4]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set widen [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set blocked 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq "xtc_tile"} continue
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $via4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    if {[$inst getOrient] ne "R0"} {
+        utl::error FLW 920 "[$inst getName] stands in [$inst getOrient]; the blockage assumes R0"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $metal4} continue
+                odb::dbObstruction_create $block $via4 \
+                    [expr {$origin_x + [$box xMin] - $widen}] [expr {$origin_y + [$box yMin]}] \
+                    [expr {$origin_x + [$box xMax] + $widen}] [expr {$origin_y + [$box yMax]}]
+                incr blocked
+            }
+        }
+    }
 }
+utl::report "eco: Via4 blocked over $blocked SRAM power pin shapes"
 
 # The nets of the markers that the source's router left are routed again.
 set marker_nets {}
