@@ -352,17 +352,21 @@ eco_elapsed "setup func"
 # The set loader drives the port registers of all six gain SRAMs, and the
 # farthest of them, by gain SRAM 5, lie 2.5 mm from it; the read path to the
 # read crossing also crosses the die. These registers' own outputs have
-# over 5 ns to spare (the SRAM address pins and the crossing), so a
-# register that still misses setup after the repair gets its clock late,
-# by buffers inserted before its clock pin, one at a time until it meets
-# setup with 0.1 ns or until its outputs keep only 0.3 ns. Registers of
-# one clock net that take the same number of buffers share them.
+# over 3 ns to spare (the SRAM address pins and the crossing), so a
+# register whose setup slack after the repair lies under the target (0.1
+# ns, or XTC_ECO_SKEW_TARGET) gets its clock late, by buffers inserted
+# before its clock pin, one at a time until it meets the target or until
+# its outputs keep only 0.3 ns. Registers of one clock net share the
+# buffers. After the reroute, the read paths into the read crossing came
+# out up to 0.55 ns worse than the ECO's estimate, which times the nets
+# that it changed on placement parasitics, so the last round aims higher.
 proc ::eco_useful_skew {} {
+    set target [expr {[info exists ::env(XTC_ECO_SKEW_TARGET)] ? $::env(XTC_ECO_SKEW_TARGET) : 0.1}]
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set ends {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max 0.0 -sort_by_slack] {
+                      -slack_max $target -sort_by_slack] {
         lappend ends [$path pin]
     }
     set groups {}
@@ -399,7 +403,7 @@ proc ::eco_useful_skew {} {
                     if {$slack ne "INF"} { set spare [expr {min($spare, $slack)}] }
                 }
             }
-            if {$setup >= 0.1 || $spare <= 0.3} break
+            if {$setup >= $target || $spare <= 0.3} break
             insert_buffer -load_pins $clock_pins -buffer_cell sg13g2_buf_2 \
                 -location [list $x $y] -buffer_name eco_skew_buffer -net_name eco_skew
             set net [get_nets -of_objects [lindex $clock_pins 0]]
