@@ -162,7 +162,10 @@ top-eco2: top-eco1
 	$(call top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco.sha,$(TOP_VARIANTS)/eco2/6_final.gds,\
 	    $(call top_eco_round,eco2,eco,$(TOP_REPORTS)/eco/6_eco_drc.rpt))
 
-# The last round aims its useful skew 0.6 ns above setup.
+# The last round aims its useful skew 0.3 ns above setup and repairs hold
+# with a margin of 0.15 ns. Aimed at 0.6 ns, a third round on top_route_5
+# put 188 skew and 164 hold buffers in and rerouted 676 nets, and its
+# router stood at 83 markers after 7 rounds in 30 minutes; it was stopped.
 top-eco: top-eco2
 	$(call top_stage,eco3,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco2.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
-	    $(call top_eco_round,eco3,eco2,$(TOP_REPORTS)/eco2/6_eco_drc.rpt,XTC_ECO_SKEW_TARGET=0.6))
+	    $(call top_eco_round,eco3,eco2,$(TOP_REPORTS)/eco2/6_eco_drc.rpt,XTC_ECO_SKEW_TARGET=0.3 XTC_ECO_HOLD_MARGIN=0.15))
