@@ -114,6 +114,68 @@ proc ::eco_estimate_changed {} {
 # ============================================================================
 remove_fillers
 
+# A port register's clock arrival is held near the mean of its clock's
+# port registers (port skew), so a leaf that clocks one is not split, only
+# its buffer enlarged: on top_route_5 the split of a fabric_clk leaf put
+# u_fabric_reset_sync.first_n 0.616 ns after that mean (limit 0.5). A port
+# register has an input that a port drives, or an output that drives a
+# port, through buffers and inverters only; scan pins do not count.
+proc ::eco_port_net {net direction depth} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} continue
+        if {$direction eq "in" && [$iterm isOutputSignal]} {
+            set next [[[$iterm getInst] findITerm A] getNet]
+        } elseif {$direction eq "out" && [$iterm isInputSignal]} {
+            set next [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
+        } else {
+            continue
+        }
+        if {$next ne "NULL" && [eco_port_net $next $direction [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
+}
+proc ::eco_port_register {inst} {
+    if {![[$inst getMaster] isSequential]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        # clock and scan pins: every scan flop's enable comes from a port
+        if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
+        if {[eco_port_net $net [expr {[$iterm isOutputSignal] ? "out" : "in"}] 8]} { return 1 }
+    }
+    return 0
+}
+
+# A leaf buffer that an earlier round put before port registers is taken
+# out, ahead of the incremental global route, which cannot follow a routed
+# net through remove_buffers (GRT-0703). The joined net is routed again.
+set undone {}
+set rejoined {}
+foreach inst [$block getInsts] {
+    if {![string match eco_leaf_buffer* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [eco_port_register [$iterm getInst]]} {
+            lappend undone [$inst getName]
+            lappend rejoined [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            break
+        }
+    }
+}
+if {[llength $undone]} {
+    remove_buffers {*}$undone
+    foreach load $rejoined {
+        set net [[[$block findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::report "eco: leaf buffers before port registers removed: [join $undone {, }]"
+}
+
+
 # Global routing keeps the grid origin and the adjustments of the flow's own
 # global route, with Metal2 to Metal5 as its layers.
 source $::env(XTC_TOP_FLOW)/plan.tcl
@@ -152,57 +214,6 @@ foreach pin [all_registers -clock_pins] {
     if {$slew <= 0.130} continue
     dict set leaves [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
 }
-# A port register's clock arrival is held near the mean of its clock's
-# port registers (port skew), so a leaf that clocks one is not split, only
-# its buffer enlarged: on top_route_5 the split of a fabric_clk leaf put
-# u_fabric_reset_sync.first_n 0.616 ns after that mean (limit 0.5). A port
-# register has an input that a port drives, or an output that drives a
-# port, through buffers and inverters only; scan pins do not count.
-proc ::eco_port_net {net direction depth} {
-    if {[llength [$net getBTerms]]} { return 1 }
-    if {$depth == 0} { return 0 }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} continue
-        if {$direction eq "in" && [$iterm isOutputSignal]} {
-            set next [[[$iterm getInst] findITerm A] getNet]
-        } elseif {$direction eq "out" && [$iterm isInputSignal]} {
-            set next [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
-        } else {
-            continue
-        }
-        if {$next ne "NULL" && [eco_port_net $next $direction [expr {$depth - 1}]]} { return 1 }
-    }
-    return 0
-}
-proc ::eco_port_register {inst} {
-    if {![[$inst getMaster] isSequential]} { return 0 }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-        # clock and scan pins: every scan flop's enable comes from a port
-        if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
-        if {[eco_port_net $net [expr {[$iterm isOutputSignal] ? "out" : "in"}] 8]} { return 1 }
-    }
-    return 0
-}
-
-# A leaf buffer that an earlier round put before port registers is taken out.
-set undone {}
-foreach inst [$block getInsts] {
-    if {![string match eco_leaf_buffer* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [eco_port_register [$iterm getInst]]} {
-            lappend undone [$inst getName]
-            break
-        }
-    }
-}
-if {[llength $undone]} {
-    remove_buffers {*}$undone
-    utl::report "eco: leaf buffers before port registers removed: [join $undone {, }]"
-}
-
 set dbu [$block getDbUnitsPerMicron]
 dict for {net_name net} $leaves {
     set driver ""
