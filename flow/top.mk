@@ -124,15 +124,14 @@ top-final: top-route
 # ECO on the routed top
 # ============================================================================
 # The ECO reads the finished top and writes its own variant beside it, in
-# three rounds (eco, eco2, eco3), each on the one before: each round's
-# reroute leaves some antenna nets and router markers that the next one
-# repairs.
+# two rounds (eco, eco2), each on the one before: each round's reroute
+# leaves some antenna nets and router markers that the next one repairs.
 # The parasitics come first in a session of their own, since extraction
 # drops the router's patches from the database that it reads. Each round
 # also routes again the nets of its source's router markers.
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/xtc_top
 TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/xtc_top
-TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco3
+TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco2
 TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
                   $(TOP_FLOW)/eco_clock.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
@@ -141,31 +140,22 @@ TOP_ECO_ORFS    = $(TOP_ORFS) XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.
                   XTC_TILE_SPEF_slow=$(TOP_TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                   XTC_TILE_SPEF_fast=$(TOP_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-# $(1) variant, $(2) source variant, $(3) the source's last router report,
-# $(4) settings of the round
+# $(1) variant, $(2) source variant, $(3) the source's last router report
 define top_eco_round
 	mkdir -p $(TOP_VARIANTS)/$(1) && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_VARIANTS)/$(1)/ && \
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) \
 	    run RUN_SCRIPT=$(TOP_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
-	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) XTC_ECO_DRC=$(3) $(4) \
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) XTC_ECO_DRC=$(3) \
 	    run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
-.PHONY: top-eco top-eco1 top-eco2
+.PHONY: top-eco top-eco1
 
 top-eco1: top-final
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.sha,$(TOP_VARIANTS)/eco/6_final.gds,\
 	    $(call top_eco_round,eco,base,$(TOP_REPORTS)/base/5_route_drc.rpt))
 
-top-eco2: top-eco1
-	$(call top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco.sha,$(TOP_VARIANTS)/eco2/6_final.gds,\
+top-eco: top-eco1
+	$(call top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
 	    $(call top_eco_round,eco2,eco,$(TOP_REPORTS)/eco/6_eco_drc.rpt))
-
-# The last round aims its useful skew 0.3 ns above setup and repairs hold
-# with a margin of 0.15 ns. Aimed at 0.6 ns, a third round on top_route_5
-# put 188 skew and 164 hold buffers in and rerouted 676 nets, and its
-# router stood at 83 markers after 7 rounds in 30 minutes; it was stopped.
-top-eco: top-eco2
-	$(call top_stage,eco3,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco2.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
-	    $(call top_eco_round,eco3,eco2,$(TOP_REPORTS)/eco2/6_eco_drc.rpt,XTC_ECO_SKEW_TARGET=0.3 XTC_ECO_HOLD_MARGIN=0.15))

@@ -114,68 +114,6 @@ proc ::eco_estimate_changed {} {
 # ============================================================================
 remove_fillers
 
-# A port register's clock arrival is held near the mean of its clock's
-# port registers (port skew), so a leaf that clocks one is not split, only
-# its buffer enlarged: on top_route_5 the split of a fabric_clk leaf put
-# u_fabric_reset_sync.first_n 0.616 ns after that mean (limit 0.5). A port
-# register has an input that a port drives, or an output that drives a
-# port, through buffers and inverters only; scan pins do not count.
-proc ::eco_port_net {net direction depth} {
-    if {[llength [$net getBTerms]]} { return 1 }
-    if {$depth == 0} { return 0 }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} continue
-        if {$direction eq "in" && [$iterm isOutputSignal]} {
-            set next [[[$iterm getInst] findITerm A] getNet]
-        } elseif {$direction eq "out" && [$iterm isInputSignal]} {
-            set next [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet]
-        } else {
-            continue
-        }
-        if {$next ne "NULL" && [eco_port_net $next $direction [expr {$depth - 1}]]} { return 1 }
-    }
-    return 0
-}
-proc ::eco_port_register {inst} {
-    if {![[$inst getMaster] isSequential]} { return 0 }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-        # clock and scan pins: every scan flop's enable comes from a port
-        if {[[$iterm getMTerm] getName] in {CLK SCE SCD}} continue
-        if {[eco_port_net $net [expr {[$iterm isOutputSignal] ? "out" : "in"}] 8]} { return 1 }
-    }
-    return 0
-}
-
-# A leaf buffer that an earlier round put before port registers is taken
-# out, ahead of the incremental global route, which cannot follow a routed
-# net through remove_buffers (GRT-0703). The joined net is routed again.
-set undone {}
-set rejoined {}
-foreach inst [$block getInsts] {
-    if {![string match eco_leaf_buffer* [$inst getName]]} continue
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [eco_port_register [$iterm getInst]]} {
-            lappend undone [$inst getName]
-            lappend rejoined [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-            break
-        }
-    }
-}
-if {[llength $undone]} {
-    remove_buffers {*}$undone
-    foreach load $rejoined {
-        set net [[[$block findInst [lindex $load 0]] findITerm [lindex $load 1]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::report "eco: leaf buffers before port registers removed: [join $undone {, }]"
-}
-
-
 # Global routing keeps the grid origin and the adjustments of the flow's own
 # global route, with Metal2 to Metal5 as its layers.
 source $::env(XTC_TOP_FLOW)/plan.tcl
@@ -248,11 +186,6 @@ dict for {net_name net} $leaves {
     }
     set master [get_property $driver ref_name]
     set split 0
-    set ports 0
-    foreach sink $sinks {
-        incr ports [eco_port_register [sta::sta_to_db_inst [[lindex $sink 0] instance]]]
-    }
-    if {$ports} { set groups {} }
     foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
@@ -265,8 +198,8 @@ dict for {net_name net} $leaves {
     if {!$split && [dict exists $larger $master]} {
         replace_cell $driver [dict get $larger $master]
     }
-    utl::report [format "eco: leaf %s, %d loads (%d port registers) in %d groups, %d buffered%s" $net_name \
-                     [llength $sinks] $ports [llength $groups] $split \
+    utl::report [format "eco: leaf %s, %d loads in %d groups, %d buffered%s" $net_name \
+                     [llength $sinks] [llength $groups] $split \
                      [expr {!$split && [dict exists $larger $master] ? ", driver to [dict get $larger $master]" : ""}]]
 }
 eco_elapsed "clock leaves"
@@ -419,22 +352,17 @@ eco_elapsed "setup func"
 # The set loader drives the port registers of all six gain SRAMs, and the
 # farthest of them, by gain SRAM 5, lie 2.5 mm from it; the read path to the
 # read crossing also crosses the die. These registers' own outputs have
-# over 3 ns to spare (the SRAM address pins and the crossing), so a
-# register whose setup slack after the repair lies under the target (0.1
-# ns, or XTC_ECO_SKEW_TARGET) gets its clock late, by buffers inserted
-# before its clock pin, one at a time until it meets the target or until
-# its outputs keep only 0.3 ns. Registers of one clock net share the
-# buffers. After the reroute, the read paths into the read crossing came
-# out up to 0.55 ns worse than the ECO's estimate, which times the nets
-# that it changed on placement parasitics, so the last round aims higher
-# (0.3 ns; at 0.6 ns the round's reroute did not converge).
+# over 5 ns to spare (the SRAM address pins and the crossing), so a
+# register that still misses setup after the repair gets its clock late,
+# by buffers inserted before its clock pin, one at a time until it meets
+# setup with 0.1 ns or until its outputs keep only 0.3 ns. Registers of
+# one clock net that take the same number of buffers share them.
 proc ::eco_useful_skew {} {
-    set target [expr {[info exists ::env(XTC_ECO_SKEW_TARGET)] ? $::env(XTC_ECO_SKEW_TARGET) : 0.1}]
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set ends {}
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                      -slack_max $target -sort_by_slack] {
+                      -slack_max 0.0 -sort_by_slack] {
         lappend ends [$path pin]
     }
     set groups {}
@@ -471,7 +399,7 @@ proc ::eco_useful_skew {} {
                     if {$slack ne "INF"} { set spare [expr {min($spare, $slack)}] }
                 }
             }
-            if {$setup >= $target || $spare <= 0.3} break
+            if {$setup >= 0.1 || $spare <= 0.3} break
             insert_buffer -load_pins $clock_pins -buffer_cell sg13g2_buf_2 \
                 -location [list $x $y] -buffer_name eco_skew_buffer -net_name eco_skew
             set net [get_nets -of_objects [lindex $clock_pins 0]]
@@ -496,14 +424,9 @@ eco_elapsed "setup shift"
 
 # hold, both modes
 eco_estimate_changed
-# The hold margin is a setting of the round (XTC_ECO_HOLD_MARGIN, 0.05 ns by
-# default). On top_route_5 the second round's tile branch chain and reroute
-# left hold at the tile's set_data pins 0.091 ns short at sign-off, where
-# the round's own estimate had met its margin.
-set hold_margin [expr {[info exists ::env(XTC_ECO_HOLD_MARGIN)] ? $::env(XTC_ECO_HOLD_MARGIN) : 0.05}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0.05
 eco_mode func
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0.05
 eco_elapsed "hold"
 
 # ============================================================================
