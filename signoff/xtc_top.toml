@@ -121,3 +121,22 @@ input_ns = [0.0, 4.9]
 output_ns = [0.0, 4.9]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views, each equal to the one that make handoff builds
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/xtc_top/*.lef"
+built     = "build/handoff/top/*.lef"
+
+[[rebuilt]]
+committed = "views/xtc_top/*.lib"
+built     = "build/handoff/top/*.lib"
+
+[[rebuilt]]
+committed = "views/xtc_top/*.sdc"
+built     = "build/handoff/top/*.sdc"
+
+[[rebuilt]]
+committed = "views/xtc_top/*_scan.*"
+built     = "build/handoff/top/*_scan.*"
