@@ -273,6 +273,24 @@ not reach.
      - 21 (router); sign-off 8 shorts, SIGNOFF OPEN
      - 509,534
      - `top_route`_
+   * - top_route_5 eco2
+     - two ECO rounds (``make top-eco``)
+     - -0.195 (sign-off)
+     - -1.06
+     - +0.050
+     - 0
+     - 17 (router); sign-off 6 shorts, 3 cut shorts, SIGNOFF OPEN
+     - 511,507
+     - `top_route`_
+   * - top_route_5, third round
+     - tried twice on eco2, stopped in detailed routing
+     - --
+     - --
+     - --
+     - 0
+     - 83 and 81 (router) after 7 and 9 rounds
+     - --
+     - `top_route`_
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst

@@ -177,7 +177,7 @@ The following were not done or not checked:
   tile.
 - The flow's final report on the ``eco`` variant still reads one nominal
   SPEF for both corners (+0.23 ns at slow), as it does on the base variant.
-- The stricter IHP antenna deck was not run on the result.
+- The stricter IHP antenna deck was run afterwards (below).
 - Read with the divider of sign-off's SPEF files, 54 nets of the set
   registers (``u_sets.booth_code$func$/...``, named with a slash) are not
   found, so sign-off times them without wires. Its parasitics check
@@ -227,5 +227,20 @@ On the same variant ``checks-tile-stages`` reads stage 4 at 6.665 ns, with
 stage 5 0.013 ns and stage 6 0.692 ns below it, and the scan shift
 simulation passes all 4 chains (2,484 flops).
 
-The 54 set register nets named with a slash were not checked again on
-this tile.
+Sign-off's timing logs on this tile show no SPEF warning, so no net
+goes unfound; the 54 slash-named nets of tile_route_14 do not recur.
+
+With the hand-off views committed under ``views/xtc_tile`` and listed
+under ``[[rebuilt]]``, the release run (``signoff run --release``, six
+threads) passed as well:
+
+.. code-block:: text
+
+   PASS  rebuilt  11 of 11 items passed
+   PASS  record   17 of 17 items passed
+   SIGNOFF PASS xtc_tile: 30 passed; not applicable: frozen, macros, levels, faults
+
+``scripts/antenna_strict.py``, the stricter antenna deck of the IHP notes,
+flags 2 gates on the GDS of ``eco3``, both at a cumulative ratio of 200.9,
+and passes (a ratio up to 220 may stand). On tile_route_14 it flags 67
+gates, 49 of them over 220 (worst 345.2), and fails.

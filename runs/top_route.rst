@@ -424,7 +424,7 @@ so neither is in the stage. DRC, LVS, equivalence and gate-level
 simulation were not run on the ECO's layout. The stage has not been run on
 top_route_3 or top_route_4.
 
-12 top_route_5: register fences by data flow
+11 top_route_5: register fences by data flow
 ============================================
 
 top_route_5 is the first top against the bit-sliced tile, built from the
@@ -575,15 +575,131 @@ own register tree still spreads over 1.000 ns at slow.
 The picture shows top_route_5 after its ECO, with the per-tile capture
 registers beside their tiles.
 
-11 Not Done
+12 top_route_5: the ECO in two rounds
+=====================================
+
+The whole run on top_route_5 after its first ECO left five open classes,
+each traced to its cause on that run's reports:
+
+- Setup -1.051 ns from ``u_set_loader.holdoff`` to the address registers
+  of gain SRAM 5. The path held 32 ``sg13g2_buf_1`` cells named
+  ``rebuffer*`` in series, all within 26 um of one another: 3.7 ns of pure
+  delay that the ECO's setup repair had strung and that its own estimate
+  did not see (it reported -0.704 ns). The same repair strung a chain of
+  32 again when it was run a second time on the same database.
+- Clock slew 506.7 ps at 18 pins: one leaf buffer of ``capture_clk_a``
+  drove six registers on both sides of capture SRAM 0, 980 um apart, and
+  its wire went round the SRAM. The tree builder clusters the gated
+  capture clocks' few registers by count, not by distance.
+- 8 shorts, 1 LVS short and 4 spacing faults at the top edge of capture
+  SRAM 0: the router had dropped signal wires from Metal5 by Via4 onto the
+  SRAM's Metal4 power pins, which run the whole height of the macro.
+- 8 antenna nets left by the ECO's own reroute.
+
+``flow/xtc_top/eco.tcl`` now has, in this order after the tile branch
+balance: a split of every clock leaf with a register clock pin over
+130 ps at typical (its registers grouped by distance, a buffer of the
+leaf's size at the centre of each group farther than 100 um from the leaf
+buffer); the setup repair in up to three rounds, each followed by the
+removal of rebuffer chains (four or more, each the only load of the one
+before, within 100 um), a new reading of the extraction and estimates of
+the changed nets, with no buffering in a round after a removal; useful
+skew for registers that still miss setup, by buffers inserted before the
+clock pin one at a time until setup is met by 0.1 ns or the register's own
+outputs keep only 0.3 ns;
+a Via4 blockage over each power pin of each SRAM, widened by 0.5 um; and
+the nets of the source's router markers routed again. ``make top-eco``
+runs two rounds, ``eco`` on the routed top and ``eco2`` on ``eco``. A first
+try of the
+blockage over the whole SRAM left the reroute at 126 markers after 11
+rounds, crowded at the north-west corners of both capture SRAMs; it was
+stopped, and the blockage narrowed to the power pins.
+
+The rounds ran on eight threads. Figures are the ECO's log lines; the
+setup "after" is its estimate, which times the nets that it changed on
+placement parasitics.
+
+=====  =================================  =============================  ============================  ===========
+Round  Start (extraction of the source)    Repairs                        Setup after, own estimate     Reroute
+=====  =================================  =============================  ============================  ===========
+eco    setup -1.187 ns, hold -0.051 ns    6 leaves split; a chain of     +0.009 ns (20 skew            1,005 nets,
+       (fast)                             32 removed; 41 hold buffers;   buffers on 8 leaves of the    47 min, 15
+                                          45 diodes for 19 nets          read crossing)                markers, 9
+                                                                                                       antenna nets
+eco2   setup -0.542 ns (read crossing),   no leaf over 130 ps; 9 hold    +0.034 ns (4 skew buffers)    187 nets,
+       hold +0.002 ns                     buffers; 16 diodes for 9 nets                                27 min, 17
+                                                                                                       markers, 5
+                                                                                                       antenna nets
+=====  =================================  =============================  ============================  ===========
+
+After the first round the read paths into the read crossing read
+-0.542 ns on the second round's extraction where the first round's own
+estimate had given +0.009 ns: the repeater chains of those paths were
+rerouted through the crowded corner west of capture SRAM 0. The router's
+markers of both rounds stand at the top edge and the north-west corner of
+capture SRAM 0 (x 1,600 to 1,750 um, y 1,016 to 1,060 um), between the
+access fence, the port band of gain SRAM 1 and the SRAM's edge; there the
+router still placed Via4 on the power pins, across the blockage.
+
+
+A third round was tried twice on ``eco2`` and stopped in detailed routing
+both times, so ``eco2`` is the final top. Its script stands at commit
+a06cb0b. Aimed 0.6 ns above setup, the round put 188 skew and 164 hold
+buffers in, changed 676 nets, and its router stood at 83 markers after 7
+rounds in 30 minutes. Aimed 0.3 ns above setup, with a hold margin of
+0.15 ns and with the leaf split kept away from port registers (and the
+first round's split at ``u_fabric_reset_sync`` undone), it changed 1,123
+nets and stood at 81 markers after 9 rounds in 31 minutes, the last round
+alone taking 9 minutes. In both, the tile branch balance added a stage of
+about 0.24 ns at the top's register root and at tiles 2 to 5.
+The hold margin answered a hold miss at ``u_tile0/set_data[34]`` that a
+sign-off run had read with the wrong tile views (``views`` left at its
+default); with the views of this top the same database passes hold.
+
+The whole sign-off run on ``eco2``, recorded (eight threads), read:
+
+.. code-block:: text
+
+   OPEN  slack     setup/func/slow -0.195 ns, u_set_loader.step[1] to
+                   u_gain_port5.sram_address[5], 17 of 9,624 endpoints;
+                   hold passes at every corner in both modes
+   OPEN  clocks    port_skew/func/slow/fabric_clk 0.616 ns (at most 0.5) at
+                   u_fabric_reset_sync.first_n; clock slew passes at every pin
+   OPEN  routing   6 shorts and 3 Via4 cut shorts with the blockage, the top
+                   edge and north-west corner of capture SRAM 0
+   OPEN  lvs       4 shorts, those of the routing row
+   OPEN  antenna   5 nets, up to a ratio of 266.6
+   PASS  drc, electrical, macros, levels, equiv, gatesim (20 of 20), bench,
+         coverage, mutants, crossings, power, ir, grid, structure
+
+Setup moved from -1.051 to -0.195 ns and the clock slew miss is gone. The
+port skew miss is new: the first round's leaf split put the fabric reset
+synchroniser's first stage behind a buffer. The DRC faults of top_route_5
+are gone, while the shorts moved a few microns west with the blockage.
+
+The project's own scripts on the same databases and extraction
+(``build/signoff_eco2``, a whole run on the same databases before the
+recorded one):
+
+.. code-block:: text
+
+   flat_timing func slow setup -0.195 ns (17 endpoints), hold +0.249 ns
+   flat_timing func fast setup +1.393 ns, hold +0.020 ns; shift passes at both corners
+   clock_skew top slow OUT offset from the top's mean +0.024 to +0.202 ns (limit 0.300)
+   clock_skew top fast OUT offset +0.064 to +0.220 ns; tile insertion 1.41 ns slow
+   clock_skew top slow fabric_clk registers 4.447 to 5.092 ns, mean 4.476 ns
+   check_latency 6 cycles, every line; check_tone_fanout 864 registers, 2 tiles each
+   check_utilization 5 channels of 30.24 um; check_topmetal2 none at either level
+   check_tile_stages stage 5 0.013 ns and stage 6 0.692 ns below stage 4
+
+.. image:: img/top_route_5_eco2.png
+
+The picture shows top_route_5 after its second ECO round.
+
+13 Not Done
 ===========
 
-The stricter antenna deck of the IHP notes was not run on any top GDS.
-Every top so far holds tile_route_6, whose own violations make most of
-the top's DRC count.
+STRICT_ANTENNA_TEXT
 
-.. image:: img/top_route.png
-
-The picture shows the routed top: the gain SRAM row at the north edge, the
-logic band with the clones over channels 0/1, 2/3 and 4/5 and the centre
-gap above clone 1, and the six tiles.
+The top's own register tree still spreads over 1.118 ns at slow (3,174
+registers, 3.976 to 5.093 ns), which the ECO does not address.

@@ -12,23 +12,27 @@ calibration; an AXI4-Lite slave on the fabric clock reaches both.
 The block is built in two levels: the line tile `xtc_tile`, hardened once
 and placed six times, and the top level `xtc_top`.
 
-![Routed tile, tile_route_14](runs/img/tile_route_14.png)
+![Routed top, top_route_5 after its second ECO round](runs/img/top_route_5_eco2.png)
 
 ## Status
 
 The tile `xtc_tile` is **signed off**: its whole run on tile_route_15
 after three ECO rounds ends `SIGNOFF PASS`, recorded in
-`runs/signoff.csv` by `signoff run --record`, and the project's own
-scripts pass on it. The block is **not signed off**, since the top
-`xtc_top` is not. Its whole run on top_route_5 after its ECO, recorded
-too, ends `SIGNOFF OPEN`: setup misses by 1.051 ns on a path across the
-die, 18 capture register clock pins exceed the slew limit, and shorts,
-spacing faults and 8 antenna nets remain at the top edge of capture
-SRAM 0 and on rerouted nets. **RTL freeze is declared** at commit 4585f44,
-and the RTL of both levels, the bench and the outline below have not
-changed since. Every check that fails stands open in `signoff/pending`,
-the only list of open items. The figures below come from the runs named,
-made with the flow as committed at 9bae130.
+`runs/signoff.csv` by `signoff run --record`, its release run
+(`signoff run --release`) ends `SIGNOFF PASS` as well, and the project's
+own scripts pass on it. The block is **not signed off**, since the top
+`xtc_top` is not. Its whole run on top_route_5 after two ECO rounds,
+recorded too, ends `SIGNOFF OPEN`: setup misses by 0.195 ns on the set
+loader's path to the address registers of gain SRAM 5, one fabric clock
+port register stands 0.616 ns from its clock's mean (limit 0.5), and 6
+shorts, 3 cut shorts, 4 LVS shorts and 5 antenna nets remain at the top
+edge of capture SRAM 0 and on rerouted nets. **RTL freeze is declared**
+at commit 4585f44, and the RTL of both levels, the bench and the outline
+below have not changed since. Every check that fails stands open in
+`signoff/pending`, the only list of open items. Release 1.0 is described
+in `doc/release_notes.rst`. The tile's figures come from the flow as
+committed at 9bae130, the top's from the flow as committed at 6aae2de,
+which the present flow equals.
 
 The table below sets the targets against the measured figures. Function
 figures come from the whole runs, whose bench, coverage and mutant checks
@@ -38,10 +42,10 @@ recorded in `runs/runs.rst`.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput (bench_msps) | at least 800 MS/s | 800 | bench `test=workload` |
-| Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone | bench `test=latency`; `check_latency` on top_route_5 after its ECO |
+| Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone | bench `test=latency`; `check_latency` on top_route_5 eco2 |
 | Coverage, lines and branches | 90% each | tile 100% and 100%; top 99.6% and 99.4% | coverage |
 | Mutants caught, all and control | 85%, 70% | tile 30 of 30 and 13 of 13; top 30 of 30 and 19 of 20 | mutants |
-| Gate-level bench on the final netlists | every run passes | tile 20 of 20; top 20 of 20 | gatesim, tile_route_15 eco3, top_route_5 eco |
+| Gate-level bench on the final netlists | every run passes | tile 20 of 20; top 20 of 20 | gatesim, tile_route_15 eco3, top_route_5 eco2 |
 | Placed cells without fill and diodes | about 17,000 a tile, 13,000 at the top (corrected in the specification) | tile 22,656; top 22,137 before its ECO; about 158,000 in all | tile_route_15 eco3, top_route_5 |
 | Tile utilization (placed cells over the outline) | 52% | 52.0% of 888.00 x 721.98 um at placement; 56.3% at the end | tile_route_6, tile_route_15 eco3 |
 | Tile detailed route | no violation | none after 16 rounds (29 min on eight threads) | tile_route_15 |
@@ -51,17 +55,17 @@ recorded in `runs/runs.rst`.
 | Tile setup and hold, worst over modes and corners | not negative | setup +0.080 ns, hold +0.052 ns | tile_route_15 eco3 |
 | Tile scan shift | every chain flushes | 4 chains, 2,484 flops, pass | tile_route_15 eco3 |
 | Top global route | no overflow | 0 after 18 rounds | top_route_5 |
-| Top detailed route | no violation | 21 router markers after the ECO, at the top edge of capture SRAM 0 | top_route_5 after its ECO |
-| Top setup and hold, worst over modes and corners | not negative | setup -1.051 ns (set loader to the port registers of gain SRAM 5, func, slow); hold passes | top_route_5 after its ECO |
-| SRAM pin slew and capacitance | within the kit's limits | every pin within them | top_route_5 after its ECO |
-| Flat timing across both levels (own check) | not negative | func slow setup -1.051 ns; hold +0.230 ns (slow), +0.028 ns (fast); shift passes | top_route_5 after its ECO |
-| Tile OUT registers against the top's mean clock arrival (own check) | within 0.3 ns | -0.068 to +0.128 ns (slow), +0.067 to +0.128 ns (fast) | top_route_5 after its ECO |
-| Tone-bus fanout | at most two tiles a register | 864 registers, two tiles each | top_route_5 after its ECO |
-| Top scan shift | every chain flushes | 29 chains, 18,187 flops, pass | top_route_5 after its ECO |
-| Four-state reset | no unknown control output | RTL and routed netlists pass | top_route_5 after its ECO |
+| Top detailed route | no violation | 17 router markers after the second ECO round, at the top edge and north-west corner of capture SRAM 0 | top_route_5 eco2 |
+| Top setup and hold, worst over modes and corners | not negative | setup -0.195 ns (set loader to the address registers of gain SRAM 5, func, slow); hold +0.050 ns | top_route_5 eco2 |
+| SRAM pin slew and capacitance | within the kit's limits | every pin within them | top_route_5 eco2 |
+| Flat timing across both levels (own check) | not negative | func slow setup -0.195 ns; hold +0.249 ns (slow), +0.020 ns (fast); shift passes | top_route_5 eco2 |
+| Tile OUT registers against the top's mean clock arrival (own check) | within 0.3 ns | +0.024 to +0.202 ns (slow), +0.064 to +0.220 ns (fast) | top_route_5 eco2 |
+| Tone-bus fanout | at most two tiles a register | 864 registers, two tiles each | top_route_5 eco2 |
+| Top scan shift | every chain flushes | SCANTOP | top_route_5 eco2 |
+| Four-state reset | no unknown control output | RESETTOP | top_route_5 eco2 |
 | Channels between tiles | at most 40 um | 30.24 um | top_route_5 |
-| TopMetal2 | none | none at either level | top_route_5 after its ECO |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (`runs/tile_eco.rst` section 5); top SIGNOFF OPEN (`runs/top_route.rst` section 12) | tile_route_15 eco3, top_route_5 eco |
+| TopMetal2 | none | none at either level | top_route_5 eco2 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS, also with `--release` (`runs/tile_eco.rst` section 5); top SIGNOFF OPEN, 25 checks passed (`runs/top_route.rst` section 12) | tile_route_15 eco3, top_route_5 eco2 |
 
 The outline is fixed at RTL freeze. The tile is 888.00 x 721.98 um
 (641,118.24 um2): its height is the tile row of 191 rows of 3.78 um, and
@@ -79,22 +83,26 @@ Closed:
 - Constraints of both levels in modes `func` and `shift`; early sign-off passes on both placed databases.
 - The tile, signed off. Its tone pins stand in bit order and its tap and select registers sit in bit columns, so the route converges in 29 minutes with no violation (`runs/tile_route.rst` section 10). Every scan chain starts at a port buffer.
 - `make tile-eco`: three rounds of repair on sign-off's extraction of every corner, each rerouted, from -0.470 ns and 45 antenna nets to +0.080 ns and none (`runs/tile_eco.rst`). The flow's own report had read 0.48 ns better than sign-off, because it reads one nominal extraction at both corners, where sign-off's slow corner has 12% more capacitance (section 1 there).
-- The top's register fences by data flow (capture registers by their tiles, SRAM port registers at their pin edges, core access beside capture SRAM 0, R1 at the centre gap), and a clock tree step that counts every register (`runs/top_route.rst` section 12).
-- `make top-eco`, with the tile clock branches balanced on extracted parasitics against the tile's extracted insertion delay (`flow/xtc_top/eco_clock.tcl`).
-- `make handoff`: abstracts, Liberty views per mode and corner, SDC, netlists, SPEF, scan chain description and manifest, with a check of the top's Liberty view against flat timing (`doc/integration.rst` section 10).
-- Power at the workload and the combined static IR drop from the top's source points to the worst tile cell (`runs/analyses.rst`, on tile_route_14 and top_route_4).
-- The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`).
+- The top's register fences by data flow (capture registers by their tiles, SRAM port registers at their pin edges, core access beside capture SRAM 0, R1 at the centre gap), and a clock tree step that counts every register (`runs/top_route.rst` section 11).
+- `make top-eco` in two rounds on sign-off's extraction: tile clock branches balanced against the tile's extracted insertion delay, capture clock leaves split by distance, rebuffer chains that the setup repair strings in series removed, useful skew for registers that still miss setup, Via4 blocked over the SRAMs' power pins, the source's marker nets rerouted (`runs/top_route.rst` section 12). Setup went from -1.051 to -0.195 ns and the clock slew miss is gone.
+- `make handoff` on the final databases of both levels: abstracts, Liberty views per mode and corner, SDC, netlists, SPEF, scan chain description and manifest. The small views are committed under `views/` and held equal to a rebuild by sign-off's rebuilt check. The top's Liberty views agree with flat timing within 6.5 ps at every port, mode and corner (`doc/integration.rst` section 10).
+- Power at the workload and the combined static IR drop from the top's source points to the worst tile cell (`runs/analyses.rst`).
+- The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`), and `scripts/antenna_strict.py` for the stricter antenna deck of the IHP notes (seen to fail on tile_route_14).
+- Sign-off's reading of the tile's SPEF: no net goes unfound on tile_route_15 or top_route_5 (no warning in either timing log), so the earlier miss of 54 slash-named nets on tile_route_14 does not recur.
 
 Open:
-- Top setup misses by 1.051 ns (39 endpoints) from the set loader, which is not fenced, to the port registers of gain SRAM 5, 3.5 mm away, in one cycle. The capture and core access read paths of top_route_3 and 4 now pass. A fence for the loader's registers at the centre of the SRAM row or a register stage by the SRAMs (an RTL change, justified by this path) is the next step.
-- At the top, a leaf of the capture clock of line A drives 6 registers over 980 um (506.7 ps of slew, 18 pins over 150 ps); the top's ECO has no clock leaf repair. The top's own register tree spreads over 1.000 ns at slow.
-- At the top edge of capture SRAM 0 the route leaves 8 shorts to the SRAM's supply pins, one LVS short and 4 spacing faults; the ECO's reroute leaves 8 antenna nets.
-- The stricter IHP antenna deck was not run on top_route_5.
-- The top's control mutant on the crossing's response clear (97) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant. The earlier statement that 400 random reset combinations gave identical outputs was wrong.
-- Sign-off reads its SPEF with a divider under which 54 nets of the tile's set registers, named with a slash (`u_sets.booth_code$func$/...`), are not found, so it times them without wires, while its parasitics check passes. This was seen on tile_route_14 and not checked on tile_route_15.
-- The hand-off views and the power and IR figures were made on tile_route_14 and top_route_4 and must be made again on the final databases. The Liberty views agree with flat timing within 5 ps without derates, but are optimistic at the inputs by up to 0.47 ns with the specification's 5% derates (`doc/integration.rst` section 10.3).
+- Top setup misses by 0.195 ns (17 endpoints) from the set loader at the die's centre to the address registers of gain SRAM 5, 2.5 mm away, in one cycle. The ECO's own estimate after useful skew read +0.034 ns, because it times the nets that it changed on placement parasitics; the reroute took that back. Two tries of a third round, aimed 0.3 and 0.6 ns above setup, did not finish detailed routing (81 and 83 markers after 30 minutes). A register stage for the load request by each gain SRAM (an RTL change, justified by this path) or a fence for the set loader's control registers is the next step.
+- Port skew on `fabric_clk` is 0.616 ns (limit 0.5) at the fabric reset synchroniser's first stage, which the first ECO round's leaf split put behind a buffer; the split does not spare port registers. A fix is written (commit a06cb0b) but not in the final flow, since its round did not finish.
+- At the top edge and north-west corner of capture SRAM 0 the route leaves 6 shorts, 3 cut shorts with the Via4 blockage and 4 LVS shorts; the router drops Via4 onto the SRAM's power pins even across the blockage. The corner between the access fence, the port band of gain SRAM 1 and that SRAM is crowded; the floorplan, not the ECO, has to relieve it.
+- 5 antenna nets (ratio up to 266.6) remain on nets that the second ECO round rerouted after its antenna repair.
+- STRICT_README
+- The top's own register tree spreads over 1.118 ns at slow.
+- The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
+- With the specification's 5% derates the Liberty views were optimistic at the inputs by up to 0.47 ns on top_route_4; this was not measured again on the final views.
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stages repair on sign-off's extraction.
 - Timing-driven global placement stays off. On the tile its first timing round stopped on the reset tree net (RSZ-2008), whose 24 set register loads lay at one point; with that net held it ran, for 23% more wirelength. At the top its stall was not traced.
+- Repeated code: `flow/xtc_tile/eco.tcl` and `flow/xtc_top/eco.tcl` share their mode, parasitics and net-snapshot blocks, and the two `eco_parasitics.tcl` their extraction of three corners. They belong in one sourced file; moving them needs a rerun of both levels' ECO rounds and whole runs, which was not done.
+- `make signoff` from an empty build folder was not run end to end on the final flow; the tile's figures come from a work folder whose flow stages were taken as made. Its expected time on eight threads is about 6 h (tile flow 34 min, tile ECO 51 min, tile whole run 17 min, top flow 1 h 35 min, top ECO about 1 h 20 min, top whole run 25 min).
 
 ## Layout of the repository
 
@@ -136,7 +144,7 @@ Other targets: `make tile-final` carries the tile to GDS (`tile-cts`,
 routed tile in three rounds on sign-off's extraction and writes the
 variants `eco`, `eco2` and `eco3` beside it, `make top-final` carries the
 top to GDS (`top-place` through detailed placement), `make top-eco`
-repairs the routed top and rebalances its tile clock branches, `make
+repairs the routed top in two rounds (`eco`, `eco2`), `make
 handoff` writes the views of both levels with a manifest, and `make
 cases` regenerates `tests/cases`. `make signoff` rebuilds both levels,
 the tile's ECO rounds, the top against the tile's last round and the
@@ -145,7 +153,8 @@ scripts (`layout-scripts`, `sim-scripts`) on the ECO variants, and fails
 if any part failed. It runs outside CI. `tile-final` took 34 min on
 eight threads (29 min of it in detailed routing), the three tile ECO
 rounds 51 min on four, the tile's whole run 17 min, `top-final` about
-1 h 35 min on five threads, the top's ECO about 40 min on seven and the top's
-whole run 26 min on eight (tile_route_15, top_route_5). The top's run
+1 h 35 min on five threads, the top's two ECO sessions 50 and 31 min on
+eight (besides their extraction, report and GDS) and the top's whole run 11 min 22 s on eight (tile_route_15,
+top_route_5). The top's run
 leaves out the kit's extra DRC rules, as a release over 10,000 cells
 does.
