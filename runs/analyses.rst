@@ -5,11 +5,12 @@ Power and IR Drop Analyses
 1 Runs
 ======
 
-The figures below are read from two whole sign-off runs, the tile's on
-tile_route_14 and the top's on top_route_4, which holds the tile of
-tile_route_6. Both tiles have the same outline, supply pins and grid.
-Nothing was rebuilt or rerun for these analyses. Two scripts read the
-runs' output folders (``build/signoff/NAME`` of each run).
+The figures below are read from the two recorded whole sign-off runs,
+the tile's on tile_route_15 after its third ECO round (eco3) and the top's
+on top_route_5 after its second ECO round (eco2), which holds that tile.
+The top's run ended open on other checks, and its power and ir checks
+passed. Nothing was rebuilt or rerun for these analyses. Two scripts read
+the runs' output folders (``build/signoff/NAME`` of each run).
 
 .. code-block:: text
 
@@ -35,24 +36,23 @@ AXI4-Lite throughout and runs one capture. The tile's activity is that of
 ==========  ========  =========  =======  =======  =======  =======
 Level       Internal  Switching  Leakage  Tiles    Total    Clock
 ==========  ========  =========  =======  =======  =======  =======
-xtc_tile    17.584    10.145     0.005    --       27.734   7.542
-xtc_top     36.978    35.661     0.010    169.790  242.439  15.833
+xtc_tile    16.944    9.838      0.0049   --       26.787   6.701
+xtc_top     37.608    36.119     0.0108   160.724  234.461  18.091
 ==========  ========  =========  =======  =======  =======  =======
 
 The clock column is the share of the total in the clock network. The
 top's internal, switching and leakage figures cover its own cells and the
-eight SRAMs (0.34 mW together). Its tiles are counted with 28.30 mW each,
-the power of tile_route_6's own run, as the check's note says:
+eight SRAMs (0.34 mW together). Its tiles are counted with 26.79 mW each,
+the power of the tile's own run on tile_route_15 eco3, as the check's note
+says:
 
 .. code-block:: text
 
    activity comes from a run without cell delays, so glitch power is left out
-   each xtc_tile counts with the 28.3 mW of its own run
+   each xtc_tile counts with the 26.79 mW of its own run
 
-tile_route_14 draws 27.73 mW, so the top's total with the present tile
-would be 3.4 mW lower. At 800 MS/s the block spends 303 pJ per output
-sample. Glitch power, the slow and fast corners and peak current were not
-computed.
+At 800 MS/s the block spends 293 pJ per output sample. Glitch power, the
+slow and fast corners and peak current were not computed.
 
 3 Static IR Drop
 ================
@@ -66,11 +66,11 @@ below.
 
 .. code-block:: text
 
-   xtc_tile  drop/VSS  0.13083 % (at most 1), 1.57 mV at u_taps.T0_tone_q[36]$_DFF_P_ (451.623, 684.482)
-   xtc_tile  drop/VDD  0.12708 % (at most 1), 1.52 mV at clkbuf_leaf_55_core_clk_regs (436.757, 687.507)
+   xtc_tile  drop/VSS  0.09075 % (at most 1), 1.09 mV at input2238 (293.725, 714.632)
+   xtc_tile  drop/VDD  0.093833 % (at most 1), 1.13 mV at u_sum.SB_rows_i[15]$_DFF_P_ (874.612, 136.571)
    xtc_tile  note      static, with ideal supplies: VSS over its 57 pin shapes on Metal5; ...
-   xtc_top   drop/VSS  0.51583 % (at most 1), 6.19 mV at wire11060 (2708.12, 903.117)
-   xtc_top   drop/VDD  0.52775 % (at most 1), 6.33 mV at clkbuf_leaf_217_core_clk_regs (2796.44, 899.187)
+   xtc_top   drop/VSS  0.3935 % (at most 1), 4.72 mV at antenna_u_tile3_1348 (2840.4, 903.42)
+   xtc_top   drop/VDD  0.51517 % (at most 1), 6.18 mV at clkbuf_5_7_1_u_capture.capture_clk_b (2816.6, 900.092)
    xtc_top   note      static, with ideal supplies: VSS over its 215 pin shapes on TopMetal1; ...
 
 Each level meets its 1.0% share. The two figures do not add up to the
@@ -95,80 +95,85 @@ square (the kit's figure, as the solver used it) and 2.20 um width, fed at
 ideal points one pitch apart, with a fixed load at every via into it. The
 loads are the via currents that the top's solver found, except over the
 tiles. There each tile's own via currents into its Metal5 straps
-(tile_route_14) are moved to the top's crossings on the same strap, split
-between the two nearest crossings as on a strap fed at both. A span
+(tile_route_15 eco3) are moved to the top's crossings on the same strap,
+split between the two nearest crossings as on a strap fed at both. A span
 between two feeds is grounded at both ends, and the ends beyond the outer
 feeds hang from one. The worst drop is taken over 16 phases of the feeds
 along the strap, at the loads over the tiles for the tile path and at any
-load for the top path. The loads add up to 199.2 mA on each rail against
-the top's 202.0 mA, the difference being the lower power of tile_route_14.
+load for the top path. The loads add up to 195.4 mA on each rail, the
+top's whole current at 1.2 V, because the top's run counts each tile at the
+power of the tile's own run.
 
-The second term is the same for all six tiles (0.478 mV on each rail),
+The second term is the same for all six tiles (0.452 mV on each rail),
 because the straps repeat exactly with the tile pitch. It would be scaled
 up if the tile drew more than the top's run counted for it, which it does
-not. The sum of maxima is an upper bound where the three worst places
-differ, and the line model leaves out the current that the Metal5 and
-Metal4 grid carries sideways between straps, so both errors are on the
-safe side.
+not, since both figures are 26.79 mW. The sum of maxima is an upper bound
+where the three worst places differ, and the line model leaves out the
+current that the Metal5 and Metal4 grid carries sideways between straps,
+so both errors are on the safe side.
 
 3.3 Results
 -----------
 
-The first loads tried were the top solver's via currents everywhere. They
-put about 12 mA on the middle strap of each tile, where the tile's own map
-spreads its 23.1 mA over twelve straps. The figures of both load sets at a
-300 um pitch are listed below, in mV.
+The first loads tried, on tile_route_14 and top_route_4, were the top
+solver's via currents everywhere. They put about 12 mA on the middle strap
+of each tile, where the tile's own map spread its 23.1 mA over twelve
+straps. That comparison was not repeated on the final runs. The figures at
+a 300 um pitch are listed below in mV, for both load sets on the earlier
+runs and for the tile's own map on the final runs.
 
-=========================================  ===============  ===============
-Term                                       Solver loads     Tile's own map
-=========================================  ===============  ===============
-VDD along TopMetal1, over tiles            4.642            1.717
-VSS along TopMetal1, over tiles            5.393            1.999
-VDD to the worst tile cell                 6.640 (0.553%)   3.715 (0.310%)
-VSS to the worst tile cell                 7.441 (0.620%)   4.047 (0.337%)
-VDD to the worst top cell                  10.981 (0.915%)  9.155 (0.763%)
-VSS to the worst top cell                  11.585 (0.965%)  8.911 (0.743%)
-=========================================  ===============  ===============
+=================================  ===============  ===============  ===============
+Term                               Solver loads     Tile's own map   Tile's own map
+                                   (top_route_4)    (top_route_4)    (top_route_5)
+=================================  ===============  ===============  ===============
+VDD along TopMetal1, over tiles    4.642            1.717            1.712
+VSS along TopMetal1, over tiles    5.393            1.999            1.987
+VDD to the worst tile cell         6.640 (0.553%)   3.715 (0.310%)   3.294 (0.275%)
+VSS to the worst tile cell         7.441 (0.620%)   4.047 (0.337%)   3.529 (0.294%)
+VDD to the worst top cell          10.981 (0.915%)  9.155 (0.763%)   8.537 (0.711%)
+VSS to the worst top cell          11.585 (0.965%)  8.911 (0.743%)   7.084 (0.590%)
+=================================  ===============  ===============  ===============
 
-The run with the tile's map printed these lines:
+On the final runs the script printed these lines:
 
 .. code-block:: text
 
-   VDD strap drop over tiles    1.717 mV at (1911.06, 54.36), 2.20 um strap, worst of 16 phases, ...
-   VDD strap drop anywhere      2.825 mV at (2752.78, 1195.00), 2.20 um strap, worst of 16 phases, ...
-   VDD top at tile terminal     0.478 mV at u_tile5, x 1.000 (tile 27.73 mW, counted 28.30 mW)
-   VDD to worst tile cell      3.715 mV, 0.310% (at most 2.00%): PASS
-   VSS to worst tile cell      4.047 mV, 0.337% (at most 2.00%): PASS
+   VDD strap drop over tiles    1.712 mV at (4665.78, 54.36), 2.20 um strap, worst of 16 phases, ...
+   VDD strap drop anywhere      2.357 mV at (2752.78, 1195.00), 2.20 um strap, worst of 16 phases, ...
+   VDD top at tile terminal     0.452 mV at u_tile5, x 1.000 (tile 26.79 mW, counted 26.79 mW)
+   VDD to worst tile cell      3.294 mV, 0.275% (at most 2.00%): PASS
+   VSS to worst tile cell      3.529 mV, 0.294% (at most 2.00%): PASS
    ir_combined: 0 failure(s)
 
-The chip's TopMetal2 pitch is not known, so the pitch was swept. The
-results are listed below in mV, VDD over VSS, with the pitch that the
-integration notes require at 300 um.
+The chip's TopMetal2 pitch is not known, so the pitch was swept on the
+final runs. The results are listed below in mV, VDD over VSS, with the
+pitch that the integration notes require at 300 um.
 
 =========  =====================  =====================  ==============
 Pitch um   Crossings to tile      Crossings to top       Verdict
 =========  =====================  =====================  ==============
-1,210      27.48 / 27.89          38.82 / 39.77          fails 2%
-800        11.22 / 12.54          22.17 / 22.32          top share over
-600        7.86 / 8.87            16.39 / 16.32          top share over
-400        5.01 / 5.57            11.22 / 11.04          pass
-300        3.72 / 4.05            9.16 / 8.91            pass
-200        2.68 / 2.84            7.69 / 7.40            pass
-100        2.10 / 2.20            6.73 / 6.48            pass
+1,210      25.24 / 25.98          35.90 / 35.85          fails 2%
+800        11.30 / 12.93          20.11 / 19.14          top share over
+600        7.68 / 8.71            14.94 / 13.72          top share over
+400        4.67 / 5.08            10.30 / 8.96           pass
+300        3.29 / 3.53            8.54 / 7.08            pass
+200        2.25 / 2.32            7.27 / 5.73            pass
+100        1.67 / 1.69            6.47 / 4.95            pass
 =========  =====================  =====================  ==============
 
 A pitch of 1,210 um leaves one crossing per strap, as when the chip feeds
 the block from one edge only. From 600 um the top's part exceeds its
 1.0% share (12 mV) although the block stays within 2%. At 300 um the top's
-part is 9.16 mV, which leaves 2.8 mV of its share, and the block's worst
-cell sees 0.76% of the supply.
+part is 8.54 mV, which leaves 3.5 mV of its share, and the block's worst
+cell sees 0.71% of the supply.
 
 3.4 Seen to fail
 ----------------
 
-A scratch copy of the tile's report with its VDD drop raised from 1.52 to
-22.52 mV made the combination fail, and a top folder without its
-instance power made it stop:
+On the earlier runs (tile_route_14 and top_route_4), a scratch copy of the
+tile's report with its VDD drop raised from 1.52 to 22.52 mV made the
+combination fail, and a top folder without its instance power made it
+stop:
 
 .. code-block:: text
 
@@ -180,15 +185,15 @@ instance power made it stop:
    ir_combined: 1 failure(s)
 
 ``power_summary.py`` stopped with exit 1 on a folder without a report.
-The scratch copies are not kept.
+The scratch copies are not kept, and the test was not repeated on the
+final runs.
 
 4 Not Done
 ==========
 
 Power and IR drop were computed at the typical corner only, as sign-off
 does, and without glitch power. Dynamic drop and current density were not
-judged. The top's run holds tile_route_6, so its own figures carry that
-tile's 28.3 mW. The drop along TopMetal1 is an estimate from a line model,
-and the crossing pitch is a requirement on the chip rather than a
-measured figure. The chip's own grid up to the crossings and the TopVia2
-arrays are outside the block's limit and were not modelled.
+judged. The drop along TopMetal1 is an estimate from a line model, and the
+crossing pitch is a requirement on the chip rather than a measured figure.
+The chip's own grid up to the crossings and the TopVia2 arrays are outside
+the block's limit and were not modelled.
