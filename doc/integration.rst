@@ -400,7 +400,8 @@ and the scan description. The sign-off configuration of each level lists
 them as rebuilt views, so its rebuilt check fails when a committed view
 differs from the one that ``make handoff`` builds. The recorded runs named
 in section 1 were made before that listing and report the check as not
-applicable. The GDS, the netlists and the SPEF are not committed. They are
+applicable. The release runs of both levels, made after it, pass the
+check on all 11 views of each level. The GDS, the netlists and the SPEF are not committed. They are
 rebuilt by ``make handoff`` and named by their SHA-256 checksums in the
 release notes (Amiens-XTC Release 1.0, section 3).
 

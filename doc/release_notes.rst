@@ -31,7 +31,9 @@ xtc_tile    whole run, tile_route_15 eco3     SIGNOFF PASS, 28 checks passed    
 xtc_tile    ``--release``                     SIGNOFF PASS, 30 checks passed              not recorded
 xtc_top     whole run, top_route_5 eco2       SIGNOFF OPEN, 25 checks passed; open:       runs/signoff.csv
                                               routing, antenna, lvs, slack, clocks
-xtc_top     ``--release``                     TOP_RELEASE_VERDICT                         not recorded
+xtc_top     ``--release``                     SIGNOFF FAIL, 27 checks passed (rebuilt     not recorded
+                                              among them); failed: routing, antenna,
+                                              lvs, slack, clocks
 ==========  ================================  ==========================================  ===============
 
 3 Views

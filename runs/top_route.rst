@@ -691,6 +691,8 @@ recorded one):
    check_latency 6 cycles, every line; check_tone_fanout 864 registers, 2 tiles each
    check_utilization 5 channels of 30.24 um; check_topmetal2 none at either level
    check_tile_stages stage 5 0.013 ns and stage 6 0.692 ns below stage 4
+   scan-shift top 29 chains, 18,187 flops, 3,269 shift cycles, all pass
+   reset-xstate RTL and gate level, core-first and fabric-first, pass
 
 .. image:: img/top_route_5_eco2.png
 
