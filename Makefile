@@ -92,13 +92,24 @@ ci:
 # finds the tile's run by its GDS there.
 relative = $(patsubst $(CURDIR)/%,%,$(1))
 
+# The committed views are written from the extraction of the sign-off run,
+# and the whole run holds them equal to their rebuild, so the extraction
+# comes first in a run of its own and the views after it. Extraction
+# repeats exactly but for the SPEF's date line.
 signoff-tile: tile-eco
+	$(SIGNOFF) run signoff/xtc_tile.toml --only parasitics -j $(NUM_CORES) \
+	    -D results=$(call relative,$(TILE_ECO_RESULTS))
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-tile HANDOFF_TILE_RESULTS=$(TILE_ECO_RESULTS)
 	$(SIGNOFF) run signoff/xtc_tile.toml -j $(NUM_CORES) -D results=$(call relative,$(TILE_ECO_RESULTS))
 
 # The top is built against the tile after its ECO, and its own ECO reads
 # the tile's sign-off extraction, so it follows the tile's whole run.
 signoff-top: signoff-tile
 	$(MAKE) --no-print-directory top-eco TOP_TILE_SOURCE=6_final TOP_TILE_VARIANT=eco3
+	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -j $(NUM_CORES) \
+	    -D results=$(call relative,$(TOP_ECO_RESULTS)) -D tile=$(call relative,$(TILE_ECO_RESULTS))
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-top \
+	    HANDOFF_TILE_RESULTS=$(TILE_ECO_RESULTS) HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS)
 	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) -D results=$(call relative,$(TOP_ECO_RESULTS)) \
 	    -D tile=$(call relative,$(TILE_ECO_RESULTS))
 

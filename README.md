@@ -149,7 +149,8 @@ repairs the routed top in two rounds (`eco`, `eco2`), `make
 handoff` writes the views of both levels with a manifest, and `make
 cases` regenerates `tests/cases`. `make signoff` rebuilds both levels,
 the tile's ECO rounds, the top against the tile's last round and the
-top's ECO, runs `signoff run` on each level and then the project's own
+top's ECO, runs on each level `signoff run --only parasitics`, the
+level's hand-off views and the whole `signoff run`, and then the project's own
 scripts (`layout-scripts`, `sim-scripts`) on the ECO variants, and fails
 if any part failed. It runs outside CI. `tile-final` took 34 min on
 eight threads (29 min of it in detailed routing), the three tile ECO
