@@ -116,7 +116,11 @@ antenna     5 nets over the ratio of 200, up to 266.6
 The items below pass sign-off or lie outside it, and are listed in the
 README with their reasons.
 
-- STRICT_RELEASE
+- The stricter antenna deck of the IHP notes flags 82 gates on the top's
+  GDS, 50 of them over a ratio of 220 (worst 548.3), 60 of the 82 at tile
+  inputs driven by the top's wires. Sign-off's antenna check does not see
+  those, since the tile's LEF carries no antenna gate areas. On the tile
+  alone the deck passes.
 - The top's control mutant on the crossing's response clear survives,
   because the interface specification allows the mutant's SLVERR.
 - The top's own register tree spreads over 1.118 ns at slow.

@@ -125,16 +125,16 @@ registers (tile pin plus the tile's internal latency from its slow view,
 core crossing registers. The arrivals after the tree (slow, placement
 parasitics) are listed below.
 
-=============================  ==========  ==========
-Pins                           Arrival ns  Lead ns
-=============================  ==========  ==========
+=============================  ==============  ==============
+Pins                           Arrival ns      Lead ns
+=============================  ==============  ==============
 Tile clock pins                1.853 to 1.880  --
-Tile registers (pin + view)    3.480       --
-Top core registers (mean)      3.466       --
+Tile registers (pin + view)    3.480           --
+Top core registers (mean)      3.466           --
 SRAM clock pins                2.854 to 3.104  0.418 to 0.595
-Fabric registers (mean)        3.502       --
-Core crossing registers        3.442       --
-=============================  ==========  ==========
+Fabric registers (mean)        3.502           --
+Core crossing registers        3.442           --
+=============================  ==============  ==============
 
 Repair after the tree ended at WNS +0.011 ns with 509 hold buffers, and
 repair at global route at +0.012 ns with 23 more.
@@ -701,7 +701,14 @@ The picture shows top_route_5 after its second ECO round.
 13 Not Done
 ===========
 
-STRICT_ANTENNA_TEXT
+``scripts/antenna_strict.py``, the stricter antenna deck of the IHP notes,
+ran on the GDS of ``eco2`` and fails. It flags 82 gates, 50 of them over
+a ratio of 220 (worst 548.3). 60 gates lie in the tiles just below their
+north edge (40 over 220, worst 548.3); these are tile inputs driven by
+the top's wires, which sign-off's antenna check does not see, since the
+tile's LEF has no antenna gate areas. 22 lie in the top's own logic (10
+over 220, worst 358.3). Antenna gate areas on the tile abstract's input
+pins, so that the top's repair sees those gates, are the next step.
 
 The top's own register tree still spreads over 1.118 ns at slow (3,174
 registers, 3.976 to 5.093 ns), which the ECO does not address.

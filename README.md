@@ -95,7 +95,7 @@ Open:
 - Port skew on `fabric_clk` is 0.616 ns (limit 0.5) at the fabric reset synchroniser's first stage, which the first ECO round's leaf split put behind a buffer; the split does not spare port registers. A fix is written (commit a06cb0b) but not in the final flow, since its round did not finish.
 - At the top edge and north-west corner of capture SRAM 0 the route leaves 6 shorts, 3 cut shorts with the Via4 blockage and 4 LVS shorts; the router drops Via4 onto the SRAM's power pins even across the blockage. The corner between the access fence, the port band of gain SRAM 1 and that SRAM is crowded; the floorplan, not the ECO, has to relieve it.
 - 5 antenna nets (ratio up to 266.6) remain on nets that the second ECO round rerouted after its antenna repair.
-- STRICT_README
+- The stricter antenna deck of the IHP notes (`scripts/antenna_strict.py`) fails on the top: 82 gates, 50 over a ratio of 220 (worst 548.3). 60 of them are tile inputs just inside the tiles' north edge, driven by the top's wires, which sign-off does not see because the tile's LEF carries no antenna gate areas; 22 are in the top's own logic (`runs/top_route.rst` section 13). On the tile alone it passes (2 gates at 200.9).
 - The top's own register tree spreads over 1.118 ns at slow.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
 - With the specification's 5% derates the Liberty views were optimistic at the inputs by up to 0.47 ns on top_route_4; this was not measured again on the final views.
