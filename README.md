@@ -102,7 +102,7 @@ Open:
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stages repair on sign-off's extraction.
 - Timing-driven global placement stays off. On the tile its first timing round stopped on the reset tree net (RSZ-2008), whose 24 set register loads lay at one point; with that net held it ran, for 23% more wirelength. At the top its stall was not traced.
 - Repeated code: `flow/xtc_tile/eco.tcl` and `flow/xtc_top/eco.tcl` share their mode, parasitics and net-snapshot blocks, and the two `eco_parasitics.tcl` their extraction of three corners. They belong in one sourced file; moving them needs a rerun of both levels' ECO rounds and whole runs, which was not done.
-- `make signoff` from an empty build folder was not run end to end on the final flow; the tile's figures come from a work folder whose flow stages were taken as made. Its expected time on eight threads is about 6 h (tile flow 34 min, tile ECO 51 min, tile whole run 17 min, top flow 1 h 35 min, top ECO about 1 h 20 min, top whole run 25 min).
+- `make signoff` from an empty build folder was not run end to end on the final flow; the tile's figures come from a work folder whose flow stages were taken as made. From the stage times under Use below it would take about 5 h. A rebuild's SPEF files differ from the release's only in their date line, so their checksums in the release notes will not repeat.
 
 ## Layout of the repository
 
