@@ -44,7 +44,10 @@ with a manifest (``scripts/handoff/manifest.py``). The LEF, Liberty, SDC
 and scan views are committed under ``views/`` and sign-off's rebuilt
 check holds them equal to a rebuild. The GDS, netlists and SPEF are
 rebuilt by the target and named here by checksum. The table is copied from
-the manifest of this release.
+the manifest of this release. The top's SPEF files were copied from a whole
+run on the same database just before the recorded one. Extraction repeats
+exactly, but the SPEF's date line differs from run to run, so a rebuild's
+SPEF checksums will differ.
 
 ============================  ==========  ================================================================  =========
 File                               Bytes  SHA-256                                                           Committed

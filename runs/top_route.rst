@@ -623,8 +623,8 @@ placement parasitics.
 Round  Start (extraction of the source)    Repairs                        Setup after, own estimate     Reroute
 =====  =================================  =============================  ============================  ===========
 eco    setup -1.187 ns, hold -0.051 ns    6 leaves split; a chain of     +0.009 ns (20 skew            1,005 nets,
-       (fast)                             32 removed; 41 hold buffers;   buffers on 8 leaves of the    47 min, 15
-                                          45 diodes for 19 nets          read crossing)                markers, 9
+       (fast)                             32 removed; 41 hold buffers;   buffers on 8 clock leaves)    47 min, 15
+                                          45 diodes for 19 nets                                        markers, 9
                                                                                                        antenna nets
 eco2   setup -0.542 ns (read crossing),   no leaf over 130 ps; 9 hold    +0.034 ns (4 skew buffers)    187 nets,
        hold +0.002 ns                     buffers; 16 diodes for 9 nets                                27 min, 17
@@ -634,8 +634,8 @@ eco2   setup -0.542 ns (read crossing),   no leaf over 130 ps; 9 hold    +0.034 
 
 After the first round the read paths into the read crossing read
 -0.542 ns on the second round's extraction where the first round's own
-estimate had given +0.009 ns: the repeater chains of those paths were
-rerouted through the crowded corner west of capture SRAM 0. The router's
+estimate had given +0.009 ns. The ECO times the nets that it changed on
+placement parasitics, and where their routes went was not traced. The router's
 markers of both rounds stand at the top edge and the north-west corner of
 capture SRAM 0 (x 1,600 to 1,750 um, y 1,016 to 1,060 um), between the
 access fence, the port band of gain SRAM 1 and the SRAM's edge; there the
