@@ -130,7 +130,7 @@ tile-ci: tile-check-constraints tile-check-floorplan
 # ECO on the routed tile
 # ============================================================================
 # The ECO reads the finished tile and writes its own variant beside it, in
-# three rounds (eco, eco2, eco3), each on the one before: on tile_route_15
+# three repair rounds (eco, eco2, eco3), each on the one before: on tile_route_15
 # the reroute of the first round's changes took back 0.08 ns of its setup
 # repair and left 8 antenna nets. The parasitics come first in a session of
 # their own, since extraction drops the router's patches from the database
@@ -138,7 +138,7 @@ tile-ci: tile-check-constraints tile-check-floorplan
 TILE_ECO_INPUTS  = $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_parasitics.tcl $(TILE_FLOW)/fastroute.tcl \
                    $(TILE_FLOW)/global_route.tcl $(wildcard $(XTC_ROOT)/constraints/xtc_tile_*.sdc)
 TILE_VARIANTS    = $(TILE_WORK)/results/ihp-sg13g2/xtc_tile
-TILE_ECO_RESULTS = $(TILE_VARIANTS)/eco3
+TILE_ECO_RESULTS = $(TILE_VARIANTS)/eco4
 
 # one round: variant, source variant
 define tile_eco_round
@@ -150,7 +150,7 @@ define tile_eco_round
 	$(TILE_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
-.PHONY: tile-eco tile-eco1 tile-eco2
+.PHONY: tile-eco tile-eco1 tile-eco2 tile-eco3
 
 tile-eco1: tile-final
 	$(call tile_stage,eco,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/final.sha,$(TILE_VARIANTS)/eco/6_final.gds,\
@@ -160,6 +160,19 @@ tile-eco2: tile-eco1
 	$(call tile_stage,eco2,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/eco.sha,$(TILE_VARIANTS)/eco2/6_final.gds,\
 	    $(call tile_eco_round,eco2,eco))
 
-tile-eco: tile-eco2
-	$(call tile_stage,eco3,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/eco2.sha,$(TILE_ECO_RESULTS)/6_final.gds,\
+tile-eco3: tile-eco2
+	$(call tile_stage,eco3,$(TILE_ECO_INPUTS),$(TILE_STAMPS)/eco2.sha,$(TILE_VARIANTS)/eco3/6_final.gds,\
 	    $(call tile_eco_round,eco3,eco2))
+
+# A fourth round puts a diode beside each gate behind a tile input, so that
+# the top's wires cannot break the antenna rule inside the tile. It changes
+# no logic and reroutes only the input nets.
+TILE_DIODE_INPUTS = $(TILE_FLOW)/eco_diodes.tcl $(TILE_FLOW)/eco_parasitics.tcl $(TILE_FLOW)/fastroute.tcl \
+                    $(TILE_FLOW)/global_route.tcl
+
+tile-eco: tile-eco3
+	$(call tile_stage,eco4,$(TILE_DIODE_INPUTS),$(TILE_STAMPS)/eco3.sha,$(TILE_ECO_RESULTS)/6_final.gds,\
+	    mkdir -p $(TILE_VARIANTS)/eco4 && cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_VARIANTS)/eco4/ && \
+	    $(TILE_ORFS) FLOW_VARIANT=eco4 XTC_TILE_FLOW=$(TILE_FLOW) XTC_ECO_SOURCE=$(TILE_VARIANTS)/eco3 \
+	        run RUN_SCRIPT=$(TILE_FLOW)/eco_diodes.tcl RUN_LOG_NAME_STEM=6_eco && \
+	    $(TILE_ORFS) FLOW_VARIANT=eco4 do-6_report do-gds)
