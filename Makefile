@@ -104,14 +104,19 @@ signoff-tile: tile-eco
 
 # The top is built against the tile after its ECO, and its own ECO reads
 # the tile's sign-off extraction, so it follows the tile's whole run.
+# The top is built against the tile's views after its third repair round and
+# signed off with the final tile (after its diode round), whose pins and
+# logic are the same; see flow/top.mk.
+TOP_TILE_MAKE = TOP_TILE_SOURCE=6_final TOP_TILE_VARIANT=eco3 TOP_TILE_FINAL_VARIANT=eco4
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-eco TOP_TILE_SOURCE=6_final TOP_TILE_VARIANT=eco3
+	$(MAKE) --no-print-directory top-merge $(TOP_TILE_MAKE)
 	$(SIGNOFF) run signoff/xtc_top.toml --only parasitics -j $(NUM_CORES) \
-	    -D results=$(call relative,$(TOP_ECO_RESULTS)) -D tile=$(call relative,$(TILE_ECO_RESULTS))
+	    -D results=$(call relative,$(TOP_ECO_RESULTS)) -D tile=$(call relative,$(TILE_ECO_RESULTS)) \
+	    -D views=$(call relative,$(TOP_TILE_FINAL_VIEWS))
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-top \
 	    HANDOFF_TILE_RESULTS=$(TILE_ECO_RESULTS) HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS)
 	$(SIGNOFF) run signoff/xtc_top.toml -j $(NUM_CORES) -D results=$(call relative,$(TOP_ECO_RESULTS)) \
-	    -D tile=$(call relative,$(TILE_ECO_RESULTS))
+	    -D tile=$(call relative,$(TILE_ECO_RESULTS)) -D views=$(call relative,$(TOP_TILE_FINAL_VIEWS))
 
 # The own scripts read the ECO variants and the whole runs' extraction.
 SIGNOFF_CHECKS = TILE_ODB=$(TILE_ECO_RESULTS)/6_final.odb TILE_GDS=$(TILE_ECO_RESULTS)/6_final.gds \

@@ -12,8 +12,8 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 # ----------------------------------------------------------------------------
 # The finished database of each level and the --out folder of its whole
 # sign-off run, whose extraction the views carry.
-HANDOFF_TILE_RESULTS ?= $(HANDOFF_ROOT)/build/xtc_tile/results/ihp-sg13g2/xtc_tile/eco3
-HANDOFF_TOP_RESULTS  ?= $(HANDOFF_ROOT)/build/xtc_top/results/ihp-sg13g2/xtc_top/eco2
+HANDOFF_TILE_RESULTS ?= $(HANDOFF_ROOT)/build/xtc_tile/results/ihp-sg13g2/xtc_tile/eco4
+HANDOFF_TOP_RESULTS  ?= $(HANDOFF_ROOT)/build/xtc_top/results/ihp-sg13g2/xtc_top/eco3
 HANDOFF_TILE_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/xtc_tile
 HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/xtc_top
 

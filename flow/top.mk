@@ -27,6 +27,16 @@ TOP_TILE_SPEF     = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).spef
 TOP_TILE_GDS      = $(TOP_TILE_RESULTS)/6_final.gds
 TOP_TILE_VIEWS    = $(TOP_WORK)/tile_views
 
+# The tile's last round (diodes beside the gates behind its inputs) changes
+# neither its pins nor its logic, so the top keeps the views that it was
+# built against (TOP_TILE_VARIANT); only the top's final layout and its
+# sign-off take the final tile (TOP_TILE_FINAL_VARIANT): the last top
+# round's GDS is merged again with the final tile's, and sign-off reads
+# views written from the final tile.
+TOP_TILE_FINAL_VARIANT ?= $(TOP_TILE_VARIANT)
+TOP_TILE_FINAL_RESULTS  = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/$(TOP_TILE_FINAL_VARIANT)
+TOP_TILE_FINAL_VIEWS    = $(TOP_WORK)/tile_views_final
+
 # stage inputs
 TOP_VIEW_INPUTS      = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
                        $(wildcard $(TOP_TILE_RESULTS)/6_eco_final_*.spef) \
@@ -76,7 +86,7 @@ TOP_VIEW_SESSION = VIEW_DIR=$(TOP_TILE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platform
                    TILE_SDC=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc TILE_SPEF=$$spef \
                    openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-tile-views top-tile-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 # The views come from the tile's placed database, which tile.mk builds.
 top-tile-views: tile-place
@@ -86,6 +96,20 @@ top-tile-views: tile-place
 	        spef=$(TOP_TILE_RESULTS)/6_eco_final_$$corner.spef; \
 	        test -f $$spef || spef=$(TOP_TILE_SPEF); \
 	        VIEW_CORNER=$$corner $(TOP_VIEW_SESSION) > $(TOP_WORK)/logs/tile_views_$$corner.log 2>&1 || exit 1; \
+	    done)
+
+# The same views of the final tile, for the top's sign-off and hand-off
+top-tile-final-views:
+	$(call top_stage,tile_final_views,$(TOP_TILE_FINAL_RESULTS)/6_final.odb $(TOP_TILE_FINAL_RESULTS)/6_final.sdc \
+	        $(wildcard $(TOP_TILE_FINAL_RESULTS)/6_eco_final_*.spef) $(TOP_FLOW)/tile_views.tcl,,\
+	    $(TOP_TILE_FINAL_VIEWS)/xtc_tile.lef,\
+	    mkdir -p $(TOP_WORK)/logs && \
+	    for corner in slow typ fast; do \
+	        spef=$(TOP_TILE_FINAL_RESULTS)/6_eco_final_$$corner.spef; \
+	        VIEW_CORNER=$$corner VIEW_DIR=$(TOP_TILE_FINAL_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	            TILE_ODB=$(TOP_TILE_FINAL_RESULTS)/6_final.odb TILE_SDC=$(TOP_TILE_FINAL_RESULTS)/6_final.sdc \
+	            TILE_SPEF=$$spef openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl \
+	            > $(TOP_WORK)/logs/tile_final_views_$$corner.log 2>&1 || exit 1; \
 	    done)
 
 top-synth: top-tile-views
@@ -124,14 +148,16 @@ top-final: top-route
 # ECO on the routed top
 # ============================================================================
 # The ECO reads the finished top and writes its own variant beside it, in
-# two rounds (eco, eco2), each on the one before: each round's reroute
-# leaves some antenna nets and router markers that the next one repairs.
+# three rounds (eco, eco2, eco3), each on the one before: each round's
+# reroute leaves some antenna nets and router markers that the next one
+# repairs. The third round (eco_final.tcl) adds no logic: it moves clock
+# pins on the tree and routes the markers' neighbourhood again.
 # The parasitics come first in a session of their own, since extraction
 # drops the router's patches from the database that it reads. Each round
 # also routes again the nets of its source's router markers.
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/xtc_top
 TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/xtc_top
-TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco2
+TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco3
 TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
                   $(TOP_FLOW)/eco_clock.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
@@ -140,22 +166,37 @@ TOP_ECO_ORFS    = $(TOP_ORFS) XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.
                   XTC_TILE_SPEF_slow=$(TOP_TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                   XTC_TILE_SPEF_fast=$(TOP_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-# $(1) variant, $(2) source variant, $(3) the source's last router report
+TOP_ECO3_INPUTS = $(TOP_FLOW)/eco_final.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
+                  $(TOP_FLOW)/plan.tcl $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
+
+# $(1) variant, $(2) source variant, $(3) the source's last router report,
+# $(4) the round's script
 define top_eco_round
 	mkdir -p $(TOP_VARIANTS)/$(1) && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_VARIANTS)/$(1)/ && \
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) \
 	    run RUN_SCRIPT=$(TOP_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) XTC_ECO_DRC=$(3) \
-	    run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	    run RUN_SCRIPT=$(TOP_FLOW)/$(or $(4),eco.tcl) RUN_LOG_NAME_STEM=6_eco && \
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
-.PHONY: top-eco top-eco1
+.PHONY: top-eco top-eco1 top-eco2
 
 top-eco1: top-final
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.sha,$(TOP_VARIANTS)/eco/6_final.gds,\
 	    $(call top_eco_round,eco,base,$(TOP_REPORTS)/base/5_route_drc.rpt))
 
-top-eco: top-eco1
-	$(call top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
+top-eco2: top-eco1
+	$(call top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco.sha,$(TOP_VARIANTS)/eco2/6_final.gds,\
 	    $(call top_eco_round,eco2,eco,$(TOP_REPORTS)/eco/6_eco_drc.rpt))
+
+top-eco: top-eco2
+	$(call top_stage,eco3,$(TOP_ECO3_INPUTS),$(TOP_STAMPS)/eco2.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
+	    $(call top_eco_round,eco3,eco2,$(TOP_REPORTS)/eco2/6_eco_drc.rpt,eco_final.tcl))
+
+# The last round's layout merged again with the final tile's
+.PHONY: top-merge
+top-merge: top-eco top-tile-final-views
+	$(call top_stage,merge,$(TOP_TILE_FINAL_RESULTS)/6_final.gds,$(TOP_STAMPS)/eco3.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
+	    rm -f $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds && \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco3 XTC_TILE_GDS=$(TOP_TILE_FINAL_RESULTS)/6_final.gds do-gds)
