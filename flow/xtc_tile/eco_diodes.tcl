@@ -82,7 +82,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Every diode stands within 40 um of its gate, or the round stops. The rows
-# by the tile's pins are full, so on tile_route_15 the legalizer moved 157
+# by the tile's pins are full, so on tile_route_15 the legalizer moved 158
 # of the 364 diodes 10 to 40 um away; the route between a diode and its
 # gate then runs on the lower metals, as the tile's other short nets do,
 # and the stricter deck on the top's GDS is the judge of it.

@@ -2,8 +2,6 @@
 # eco_final.tcl : last ECO round on the routed top (eco3, on eco2)
 # ============================================================================
 # A small round that adds no logic and no repair buffers. It
-#  0. clears three rows of logic above an SRAM's top edge where the source's
-#     router left its markers, and blocks them for placement;
 #  1. moves the clock pin of each port register that stands more than
 #     0.4 ns from its clock's mean arrival onto the nearby net of the same
 #     clock whose arrival is nearest the mean (port skew, limit 0.5 ns);
@@ -258,91 +256,6 @@ proc ::eco_register_pins {inst_name} {
 }
 
 # ============================================================================
-# 0. Rows cleared along an SRAM's top edge at the source's router markers
-# ============================================================================
-# On top_route_5 every router marker of eco and eco2 stood at the top edge
-# of capture SRAM 0 near its north-west corner. There, nets that run on
-# Metal5 over the SRAM turn north to cells in the first rows above its
-# edge; with those rows full of repeaters and port-band logic, the router
-# dropped Via4 inside the SRAM and shorted Metal4 with its power pins. Three
-# rows above the edge, 40 um either side of the markers, are cleared of
-# logic (clock tree cells stay) and kept clear by a placement blockage, so
-# that the nets can turn down outside the SRAM. The cells go to the nearest
-# free sites north of the rows.
-set marker_points {}
-set handle [open $::env(XTC_ECO_DRC)]
-foreach line [split [read $handle] \n] {
-    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        lappend marker_points [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-    }
-}
-close $handle
-set cleared {}
-foreach sram [$block getInsts] {
-    set master [$sram getMaster]
-    if {![$master isBlock] || [$master getName] eq "xtc_tile"} continue
-    set box [$sram getBBox]
-    set top [expr {[$box yMax] / double($dbu)}]
-    set xs {}
-    foreach point $marker_points {
-        lassign $point x y
-        if {abs($y - $top) <= 5.0 && $x >= [$box xMin] / double($dbu) && $x <= [$box xMax] / double($dbu)} {
-            lappend xs $x
-        }
-    }
-    if {![llength $xs]} continue
-    set west  [expr {[tcl::mathfunc::min {*}$xs] - 40.0}]
-    set east  [expr {[tcl::mathfunc::max {*}$xs] + 40.0}]
-    set north [expr {$top + 3 * $plan::row}]
-    set moved 0
-    set kept_spans {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-        set cell [$inst getBBox]
-        if {[$cell xMax] <= $west * $dbu || [$cell xMin] >= $east * $dbu
-            || [$cell yMax] <= $top * $dbu || [$cell yMin] >= $north * $dbu} continue
-        if {[regexp {^(clkbuf|clkload|delaybuf|eco_leaf_buffer|eco_skew_buffer)} [$inst getName]]} {
-            lappend kept_spans [list [$cell xMin] [$cell xMax]]
-            continue
-        }
-        $inst setLocation [$cell xMin] [expr {round($north * $dbu)}]
-        lappend cleared [$inst getName]
-        incr moved
-    }
-    # The blockage leaves out the columns of the clock cells that stay, since
-    # a cell inside a placement blockage fails the placement check.
-    set from [expr {round($west * $dbu)}]
-    set spans 0
-    foreach span [lsort -integer -index 0 $kept_spans] {
-        lassign $span span_west span_east
-        if {$span_west > $from} {
-            odb::dbBlockage_create $block $from [expr {round($top * $dbu)}] $span_west [expr {round($north * $dbu)}]
-            incr spans
-        }
-        set from [expr {max($from, $span_east)}]
-    }
-    if {$from < round($east * $dbu)} {
-        odb::dbBlockage_create $block $from [expr {round($top * $dbu)}] [expr {round($east * $dbu)}] \
-            [expr {round($north * $dbu)}]
-        incr spans
-    }
-    utl::report [format "eco: %s: rows x %.1f to %.1f um, y %.1f to %.1f um cleared, %d cells moved north, %d clock cells kept, %d blockages" \
-                     [$sram getName] $west $east $top $north $moved [llength $kept_spans] $spans]
-}
-set cleared_nets {}
-foreach name $cleared {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set cleared_nets [$net getName] 1 }
-    }
-}
-foreach name [dict keys $cleared_nets] {
-    est::estimate_parasitic_net [sta::find_net $name]
-}
-eco_report "after the rows were cleared"
-eco_elapsed "rows cleared"
-
-# ============================================================================
 # 1. Port registers
 # ============================================================================
 # Sign-off holds the registers on port paths within 0.5 ns of their
@@ -515,8 +428,36 @@ eco_elapsed "port registers"
 # 0.1 ns of setup on the paths into the register, 0.05 ns of hold on those
 # from it, its clock slew under 130 ps at typical (sign-off's limit is
 # 150 ps) and the design's worst and total slack, the least earlier that
-# brings its own paths to 0.1 ns is taken, else the one that helps most.
+# brings its own paths to 0.1 ns is taken, else the one that helps most. A
+# net whose slew at the moved pin would pass 130 ps may take the next size
+# of its buffer (the net keeps its parasitics; the buffer is legalized and
+# its nets routed again).
 # Both modes are checked once every move is made.
+# One trial move of a clock pin, undone again: the slacks at the register,
+# its clock slew, and whether the design keeps its worst and total slack.
+proc ::eco_try_move {clock_iterm net inputs outputs pin_name global} {
+    set previous [eco_move_clock $clock_iterm $net]
+    set trial [dict create setup [eco_worst $inputs max] out [eco_worst $outputs max] \
+                   hold [eco_worst $outputs min] slew [eco_clock_slew $pin_name] \
+                   kept [eco_global_kept $global]]
+    eco_move_clock $clock_iterm $previous
+    return $trial
+}
+
+# The next size of a net's buffer driver; returns the old master, or "".
+# The net keeps its parasitics: only the driver's pin capacitance changes.
+proc ::eco_upsize {net} {
+    set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![dict exists $larger $master]} { return "" }
+    replace_cell [$driver getName] [dict get $larger $master]
+    return $master
+}
+proc ::eco_downsize {net master} {
+    replace_cell [[[$net getFirstOutput] getInst] getName] $master
+}
+
 proc ::eco_failing_starts {} {
     set starts {}
     foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 4 \
@@ -579,33 +520,44 @@ foreach name $starts {
         if {$arrival ne "" && $arrival < $now} { lappend candidates [list [expr {$now - $arrival}] $net leaf] }
     }
 
-    # the least earlier that brings the paths out to 0.1 ns, else the best
+    # the least earlier that brings the paths out to 0.1 ns, else the best;
+    # a net whose slew is over the limit may take a larger driver
     set best ""
     set best_out $before
     foreach candidate [lsort -real -index 0 $candidates] {
         lassign $candidate gain net kind
         if {$gain > $room - 0.1} continue
-        set global   [eco_global]
-        set previous [eco_move_clock $clock_iterm $net]
-        set setup [eco_worst $inputs max]
-        set out   [eco_worst $outputs max]
-        set hold  [eco_worst $outputs min]
-        set slew  [eco_clock_slew $pin_name]
-        set kept  [eco_global_kept $global]
-        eco_move_clock $clock_iterm $previous
-        if {$setup < 0.1 || $hold < 0.05 || $slew > 0.13 || !$kept} {
-            utl::report [format "eco: %s not onto %s (%s, %.3f ns earlier): setup in %.3f, hold out %.3f, slew %.3f ns%s" \
-                             $name [$net getName] $kind $gain $setup $hold $slew [expr {$kept ? "" : ", design worse"}]]
-            continue
+        set global [eco_global]
+        set trial  [eco_try_move $clock_iterm $net $inputs $outputs $pin_name $global]
+        set upsized ""
+        if {[dict get $trial slew] > 0.13 && [dict get $trial setup] >= 0.1 && [dict get $trial hold] >= 0.05} {
+            set upsized [eco_upsize $net]
+            if {$upsized ne ""} {
+                set trial [eco_try_move $clock_iterm $net $inputs $outputs $pin_name $global]
+                eco_downsize $net $upsized
+            }
         }
-        if {$out > $best_out} {
-            set best $candidate
-            set best_out $out
+        dict with trial {
+            if {$setup < 0.1 || $hold < 0.05 || $slew > 0.13 || !$kept} {
+                utl::report [format "eco: %s not onto %s (%s, %.3f ns earlier%s): setup in %.3f, hold out %.3f, slew %.3f ns%s" \
+                                 $name [$net getName] $kind $gain [expr {$upsized ne "" ? ", driver larger" : ""}] \
+                                 $setup $hold $slew [expr {$kept ? "" : ", design worse"}]]
+                continue
+            }
+            if {$out > $best_out} {
+                set best [list $gain $net $kind $upsized]
+                set best_out $out
+            }
         }
-        if {$out >= 0.1} break
+        if {$best_out >= 0.1} break
     }
     if {$best ne ""} {
-        lassign $best gain net kind
+        lassign $best gain net kind upsized
+        if {$upsized ne ""} {
+            set from [[[[$net getFirstOutput] getInst] getMaster] getName]
+            eco_upsize $net
+            set kind "$kind, driver $from to [[[[$net getFirstOutput] getInst] getMaster] getName]"
+        }
         eco_move_clock $clock_iterm $net
         incr moved_starts
         lappend moves [list $name $clock_iterm $home]
@@ -728,8 +680,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_p
 eco_elapsed "clock pins"
 
 # ============================================================================
-# 3. Antennas on the routed wires, and legalization of the diodes and of
-#    the cells moved out of the cleared rows
+# 3. Antennas on the routed wires, and legalization of the diodes
 # ============================================================================
 set violations [check_antennas]
 utl::report "eco: $violations nets over the antenna ratio before the route"
@@ -761,6 +712,10 @@ eco_elapsed "antenna repair"
 # well (16 nets besides the 9 of the markers): the router then stood at 66
 # markers after five rounds, against 17 at the end of eco2, all at the
 # north-west corner of capture SRAM 0, so only the marker nets are rerouted.
+# A try that cleared three rows of logic above that SRAM's top edge, 40 um
+# either side of the markers (66 cells moved north, 157 nets rerouted),
+# stood at 132 markers after 15 rounds, all at the same corner, and was
+# stopped.
 set marker_nets {}
 set handle [open $::env(XTC_ECO_DRC)]
 foreach line [split [read $handle] \n] {
@@ -773,6 +728,14 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 utl::report "eco: [dict size $marker_nets] nets in the source's router markers"
+
+# Every short that the router left at capture SRAM 0 on eco2 and on the
+# first runs of this round had the same form: a Via4 from a Metal5 track
+# 3 um inside the SRAM's top edge, and Metal4 from there across the edge to
+# a cell above it, on one of the SRAM's Metal4 power pins. A try that also
+# blocked Metal4 and Via4 in the top 4 um of that SRAM, 40 um either side
+# of the markers, stood at 66 markers after six rounds, the router now
+# crossing the blockage itself, and was stopped.
 
 global_route -start_incremental -grid_origin $grid_origin
 set rerouted 0
