@@ -199,6 +199,15 @@ not reach.
      - 0 (router); SIGNOFF PASS
      - 360,726
      - `tile_eco`_
+   * - tile_route_15 eco4
+     - GDS after a fourth round, diodes at the 363 inputs
+     - +0.079 (sign-off)
+     - 0
+     - +0.054
+     - 0
+     - 0 (router); SIGNOFF PASS, also with ``--release``
+     - 362,708
+     - `tile_eco`_
    * - top_place_1
      - placed
      - -15.4
@@ -290,6 +299,24 @@ not reach.
      - 0
      - 83 and 81 (router) after 7 and 9 rounds
      - --
+     - `top_route`_
+   * - top_route_5 eco3, try 5
+     - third round (clock pins moved), against tile_route_15 eco4
+     - -0.043 (sign-off)
+     - -0.10
+     - +0.042
+     - 0
+     - 13 (router); sign-off 4 shorts, 3 cut shorts, SIGNOFF OPEN
+     - 511,550
+     - `top_route`_
+   * - top_route_5 eco3, try 7
+     - third round with driver upsizing (``make top-eco``), against tile_route_15 eco4
+     - +0.005 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - 23 (router); sign-off 6 shorts, 5 cut shorts, SIGNOFF OPEN
+     - 511,594
      - `top_route`_
 
 .. _tile_place: tile_place.rst

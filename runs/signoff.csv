@@ -17,16 +17,16 @@ xtc_tile,wire_length_um,1.89845e+06
 xtc_top,bench_msps,800
 xtc_top,bench_traffic_end_ns,82013
 xtc_top,bench_traffic_start_ns,18638
-xtc_top,cell_area_um2,511507
+xtc_top,cell_area_um2,511594
 xtc_top,core_area_um2,6.56888e+06
 xtc_top,die_area_um2,6.61045e+06
-xtc_top,excepted_endpoints,2818
+xtc_top,excepted_endpoints,2820
 xtc_top,exceptions,6
-xtc_top,hold_slack_ns,0.049753
+xtc_top,hold_slack_ns,0.0518
 xtc_top,max_delays_ns,7.5
 xtc_top,period_ns,7.5
-xtc_top,power_mw,234.461
-xtc_top,setup_slack_ns,-0.195435
+xtc_top,power_mw,234.771
+xtc_top,setup_slack_ns,0.004786
 xtc_top,synth_cells,6954
-xtc_top,timed_endpoints,19776
-xtc_top,wire_length_um,5.19715e+06
+xtc_top,timed_endpoints,19777
+xtc_top,wire_length_um,5.19741e+06

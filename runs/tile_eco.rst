@@ -244,3 +244,57 @@ threads) passed as well:
 flags 2 gates on the GDS of ``eco3``, both at a cumulative ratio of 200.9,
 and passes (a ratio up to 220 may stand). On tile_route_14 it flags 67
 gates, 49 of them over 220 (worst 345.2), and fails.
+
+6 A Fourth Round: Diodes at the Inputs
+======================================
+
+The stricter antenna deck of the IHP notes flagged 60 gates just inside
+the tiles' north edges in the top's GDS (top_route_5 eco2, worst
+cumulative ratio 548.3, from 477 on Metal3 alone). Each is the gate behind
+a tile input: the top's wire reaches the input on Metal2 or Metal4 after a
+long run on Metal3, and the top's own diode beside the tile edge joins the
+net only where the top's router chose, there on Metal4. Sign-off cannot
+see these gates, since the tile's abstract carries no antenna gate area,
+and the kit's deck passes them.
+
+``flow/xtc_tile/eco_diodes.tcl`` (``make tile-eco``, variant ``eco4`` on
+``eco3``) puts an ``sg13g2_antennanp`` beside each gate that a tile input
+drives, legalizes the diodes with every other cell locked, routes the
+input nets again, and extracts the result for the top's views of the
+tile. No logic changes. On tile_route_15 (two threads, 6 min):
+
+.. code-block:: text
+
+   eco: 364 diodes on 363 input nets
+   eco: 158 diodes stand 10 to 40 um from their gates
+   eco: 363 nets to reroute
+   router: 0 markers after 5 rounds; check_antennas 0 nets
+
+The rows by the tile's pins are full, so the legalizer moved 158 diodes
+10 to 40 um from their gates; the round stops if one stands farther. The
+stricter deck on the top's GDS is the judge of whether each diode joins
+its gate below the top's wire.
+
+The whole sign-off run on ``eco4`` (``--record``, three threads, 19 min)
+passed every check, with the views rebuilt from ``eco4`` and committed:
+
+.. code-block:: text
+
+   PASS  slack (setup +0.0789 ns, hold +0.0541 ns), antenna, routing, lvs, drc,
+         equiv, gatesim, rebuilt and the rest
+   SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, levels, faults, record
+
+Since every input net was routed again, the inputs' capacitance in the
+views (pin and wire inside the tile) moved by -24.7 to +35.1 fF, +2.8 fF on
+average over the pins of the slow view (``set_data[18]`` the most). On the
+GDS of ``eco4`` alone the stricter deck flags the same 2 gates as on
+``eco3`` (200.9) and passes.
+
+The release run on ``eco4`` (``signoff run --release``, two threads,
+17 min) passed too:
+
+.. code-block:: text
+
+   PASS  rebuilt  11 of 11 items
+   PASS  record   17 of 17 items
+   SIGNOFF PASS xtc_tile: 30 passed; not applicable: frozen, macros, levels, faults

@@ -615,7 +615,7 @@ blockage over the whole SRAM left the reroute at 126 markers after 11
 rounds, crowded at the north-west corners of both capture SRAMs; it was
 stopped, and the blockage narrowed to the power pins.
 
-The rounds ran on eight threads. Figures are the ECO's log lines; the
+The rounds ran on seven threads (recorded here before as eight, which the logs do not bear out). Figures are the ECO's log lines; the
 setup "after" is its estimate, which times the nets that it changed on
 placement parasitics.
 
@@ -698,7 +698,162 @@ recorded one):
 
 The picture shows top_route_5 after its second ECO round.
 
-13 Not Done
+13 top_route_5: a third round that moves clock pins
+=====================================================
+
+The whole run on ``eco2`` left setup at -0.195 ns (the set loader's
+``step[1]`` to gain SRAM 5's address registers, and ``read_address[13]``
+to the read crossing's response registers), a port skew of 0.616 ns at
+``u_fabric_reset_sync.first_n``, and 6 shorts, 3 cut shorts and 5 antenna
+nets at the north-west corner of capture SRAM 0. The second round had
+already used late capture by skew buffers on the address registers, and
+its setup repair had no more to give on placement parasitics (its
+estimate read +0.034 ns, sign-off -0.195 ns). Both launching registers sat
+late on the register tree: ``step[1]`` at 4.357 ns at slow, its capture
+registers at 3.925 ns.
+
+``flow/xtc_top/eco_final.tcl`` (``make top-eco``, round ``eco3`` on
+``eco2``) adds no logic and no repair buffers. It moves clock pins on the
+built tree, each move timed on the source's extraction with the two clock
+nets estimated, and kept only when the register's other paths keep their
+setup (0.1 ns) and hold (0.05 ns), its clock pin's slew stays under 130 ps
+at typical, and the design keeps its worst setup, its total negative slack
+and its worst hold:
+
+- each register on a port path more than 0.4 ns from its clock's mean
+  goes to the nearby net of the same clock root nearest the mean;
+- each register that launches a path under 0.05 ns goes to an earlier net:
+  the input net of its leaf buffer or of a buffer further up its branch,
+  or a nearby earlier leaf; where the slew at the moved pin would pass
+  130 ps, the net's buffer may take the next size;
+- each register that still ends such a path goes to a nearby later leaf,
+  in two passes;
+- both modes are checked once every move is made;
+- diodes on the antenna nets of the routed wires; then the changed nets
+  and the source's marker nets are routed again.
+
+Runs of the round on ``eco2`` (six or seven threads), in order:
+
+====  ===============================================  ==================  =================================
+Try   Change                                           Setup, own estimate  Router, end
+====  ===============================================  ==================  =================================
+1     first script: clock gates counted as registers;  hold -2.694 ns       66 markers after 5 rounds,
+      nets with a pin within 8 um of a marker rerouted                      stopped
+2     flip-flops only; design-wide checks              -0.126 ns            stopped in routing
+3     nearby earlier leaves, two passes of late        -0.129 ns            14 markers after 16 rounds,
+      capture                                                               stopped
+4     total negative slack kept; rows above the SRAM   -0.031 ns            132 markers after 15 rounds,
+      edge cleared of 66 cells                                              stopped
+5     as 4 without the cleared rows (``eco3``)         -0.031 ns            13 markers after 24 rounds
+6     as 5 with Metal4 and Via4 blocked in the SRAM's  +0.064 ns            66 markers after 6 rounds,
+      top 4 um; driver upsizing                                             stopped
+7     as 5 with driver upsizing (``eco3d``)            +0.064 ns            XX markers after 24 rounds
+====  ===============================================  ==================  =================================
+
+The first script took a clock gate (``u_capture.u_gate_capture_b``) for a
+port register and moved its clock pin 2.6 ns later, which its own hold
+check could not see, since a clock gate's output has no data slack; the
+estimate read -2.694 ns of hold and the run was stopped. The moves are
+since limited to flip-flops, and each is judged against the whole design.
+In try 3 a move off a leaf made the leaf lighter and took 90 ps from a
+register left on it; the design's total negative slack is since kept too.
+
+The whole sign-off run on try 5 (``eco3``, recorded, six threads, 13 min),
+against the final tile (tile_route_15 ``eco4``, its views and its GDS
+merged into the top's):
+
+.. code-block:: text
+
+   OPEN  slack     setup/func/slow -0.043 ns, u_gain_port1.sram_write to
+                   u_write_crossing.response, 3 of 9,624 endpoints (-0.097 ns in all);
+                   hold passes (+0.042 ns at fast)
+   OPEN  routing   4 shorts (3 Via4 onto the SRAM's power pins, 1 on Metal5) and
+                   3 Via4 cut shorts with the blockage, all at the north-west corner
+                   of capture SRAM 0
+   OPEN  lvs       3 shorts, those of the routing row
+   PASS  clocks    port skew 0.273 ns (limit 0.5), clock slew 119 ps at most
+   PASS  antenna   no net over the ratio
+   PASS  drc, electrical, macros, levels, equiv, gatesim (20 of 20), bench,
+         coverage, mutants, crossings, power, ir, grid, rebuilt
+   SIGNOFF FAIL    26 passed; the two rows for clocks and antenna in
+                   signoff/pending failed because nothing failed under them
+
+The ECO's estimate after its moves had read -0.031 ns at
+``read_address[13]`` to ``response[10]``; after the reroute that path read
+-0.018 ns, and ``sram_write``, whose early launch the estimate had refused
+for a slew of 136 ps at the moved pin, -0.043 ns. Try 7 lets such a net
+take the next size of its buffer.
+
+Try 7 is the committed round. Its moves, from its log:
+
+.. code-block:: text
+
+   eco: port register u_fabric_reset_sync.first_n from eco_leaf18553 to
+        clknet_4_15__leaf_fabric_clk, 0.616 to 0.025 ns from the mean
+   eco: u_set_loader.step[1] to clknet_5_24_2_core_clk_regs (up 2), 0.357 ns earlier:
+        setup out -0.195 to 0.163 ns
+   eco: u_core_access.read_address[13] to clknet_6_13_0_core_clk_regs (up 1, driver
+        sg13g2_buf_8 to sg13g2_buf_16), 0.190 ns earlier: setup out -0.135 to 0.035 ns
+   eco: u_set_loader.holdoff[1] up 1, 0.168 ns earlier: setup out -0.097 to 0.041 ns
+   eco: u_gain_port1.sram_write up 1 (driver sg13g2_buf_8 to sg13g2_buf_16), 0.223 ns
+        earlier: setup out -0.008 to 0.273 ns
+   eco: u_gain_port5.sram_address[1,2,5,7] 0.176 to 0.233 ns later, u_read_crossing.response[17,23]
+        0.020 and 0.237 ns later
+   eco: func slow setup +0.064 ns, fast hold +0.050 ns (own estimate); 33 nets rerouted
+
+The whole sign-off run on it (recorded, five threads, 13 min 40 s) against the
+final tile:
+
+.. code-block:: text
+
+   PASS  slack     setup +0.0048 ns (u_capture.state[1] to u_capture.sram_b_address[4],
+                   func, slow), hold +0.0518 ns (fast)
+   PASS  clocks    port skew 0.274 ns (limit 0.5), clock slew 119 ps at most
+   PASS  antenna, drc, electrical, macros, levels, equiv, gatesim (20 of 20), bench,
+         coverage, mutants, crossings, power, ir, grid, rebuilt
+   OPEN  routing   6 shorts: 5 Via4 from a Metal5 track onto an SRAM's Metal4 power
+                   pin, 4 inside capture SRAM 0's top edge (x 1,640 to 1,695 um,
+                   y 1,019 um) and 1 inside gain SRAM 2's bottom edge (2,048, 1,082),
+                   and 1 Metal5 short of two signal nets at (1,632, 1,022);
+                   5 Via4 cut shorts with the blockage
+   OPEN  lvs       3 shorts, those of the routing row
+   SIGNOFF OPEN xtc_top (not signed off): 29 passed; open: routing, lvs
+
+The project's own scripts on the same databases and extraction:
+
+.. code-block:: text
+
+   flat_timing func slow setup +0.005 ns, hold +0.209 ns; fast setup +1.392 ns, hold +0.023 ns
+   flat_timing shift slow setup +0.210 ns, fast hold +0.023 ns
+   clock_skew top slow OUT offset from the top's mean +0.023 to +0.194 ns (limit 0.300)
+   clock_skew top fast OUT offset +0.062 to +0.216 ns; tile insertion 1.41 ns slow
+   clock_skew top slow fabric_clk registers 4.467 to 4.657 ns, mean 4.482 ns
+   clock_skew top slow core_clk top registers 3.818 to 5.248 ns (1.430 ns)
+   check_latency 6 cycles, every line; check_tone_fanout 864 registers, 2 tiles each
+   check_utilization 5 channels of 30.24 um; check_topmetal2 none at either level
+   check_tile_stages stage 5 0.013 ns and stage 6 0.692 ns below stage 4
+   scan-shift tile 4 chains, 2,484 flops; top 29 chains, 18,187 flops; all pass
+   reset-xstate RTL and gate level, core-first and fabric-first, pass
+
+The top's own register tree now spreads over 1.430 ns at slow, where the
+second round left 1.118 ns: the moves pull launching registers earlier
+and capture registers later on purpose, and each was judged on the paths
+that it touches.
+
+``scripts/antenna_strict.py`` on the GDS of this round flags 24 gates, 6
+over a ratio of 220 (worst 362.1), against 82 and 50 on ``eco2``. The 6
+are the gates behind three tile inputs (``tone_q[59]``, ``set_data[50]``
+and ``set_data[56]``) whose diode stands 8.6 to 39.8 um away and joins
+them only above Metal2 (ratios of 153.8 to 260.8 on Metal2 alone). Of the
+other 18, 4 lie behind two more tile inputs (203.0 and 203.1), 2 inside
+tile 0 (200.9, as on the tile alone) and 12 in the top's own logic (200.4
+to 204.0).
+
+.. image:: img/top_route_5_eco3.png
+
+The picture shows top_route_5 after its third ECO round.
+
+14 Not Done
 ===========
 
 ``scripts/antenna_strict.py``, the stricter antenna deck of the IHP notes,
