@@ -15,10 +15,10 @@ SRAMs along the north edge above them.
 
 The block routes on Metal1 to Metal5 and carries its power grid on Metal5
 and TopMetal1. TopMetal2 is left to the chip. Pin positions and layout
-figures in this document come from top_route_5 after its second ECO round
-(eco2) and from the recorded whole sign-off run on it, which holds the tile
-of tile_route_15 after its third ECO round (eco3). Tile figures come from
-tile_route_15 eco3 and its recorded whole sign-off run. Both runs are
+figures in this document come from top_route_5 after its third ECO round
+(eco3) and from the recorded whole sign-off run on it, which holds the tile
+of tile_route_15 after its fourth ECO round (eco4). Tile figures come from
+tile_route_15 eco4 and its recorded whole sign-off run. Both runs are
 recorded in the run records. The few figures that still rest on an earlier
 run name that run where they appear.
 
@@ -159,17 +159,17 @@ until the mean clock arrival, and its capturing registers may need an
 output held no longer than that arrival.
 
 The worst slack at each interface in the recorded sign-off run of
-top_route_5 eco2 is listed below, setup over hold, in ns. The tiles are
+top_route_5 eco3 is listed below, setup over hold, in ns. The tiles are
 timed there by their Liberty views.
 
 ==========================  =================  =================  =================
 Interface                   slow 1.08 V 125 C  typ 1.20 V 25 C    fast 1.32 V -40 C
 ==========================  =================  =================  =================
-Tone bus and set select in  +1.531 / +0.509    +2.460 / +0.287    +2.970 / +0.166
-AXI4-Lite in                +1.068 / +0.366    +3.735 / +0.217    +5.438 / +0.118
-AXI4-Lite out               +6.189 / +0.716    +6.845 / +0.410    +7.190 / +0.246
-``dac_align`` in            +0.099 / +0.819    +0.992 / +0.489    +1.485 / +0.295
-``dac_data`` out            +0.643 / +0.569    +1.256 / +0.363    +1.604 / +0.254
+Tone bus and set select in  +1.535 / +0.504    +2.461 / +0.285    +2.970 / +0.166
+AXI4-Lite in                +1.070 / +0.362    +3.752 / +0.202    +5.451 / +0.107
+AXI4-Lite out               +6.189 / +0.720    +6.828 / +0.429    +7.187 / +0.260
+``dac_align`` in            +0.094 / +0.825    +0.988 / +0.493    +1.482 / +0.298
+``dac_data`` out            +0.644 / +0.568    +1.257 / +0.362    +1.606 / +0.253
 ==========================  =================  =================  =================
 
 4 Clocks
@@ -192,15 +192,15 @@ Clock           func      shift     Setup uncertainty    Hold uncertainty
 The budgets of section 3 count from the mean clock arrival at the block's
 registers. The chip's registers on the other side of each port must
 therefore see their clock at that arrival, which is listed below from the
-pin of each clock (top_route_5 eco2). The top's tree allows for the tile's
-own insertion delay at the tile clock pins, 1.74 ns at slow in
-tile_route_15 eco3.
+pin of each clock (top_route_5 eco3). The top's tree allows for the tile's
+own insertion delay at the tile clock pins, 1.75 ns at slow in
+tile_route_15 eco4.
 
 ==============  =======  =======  =======
 Mean arrival    slow ns  typ ns   fast ns
 ==============  =======  =======  =======
-``core_clk``    4.238    2.629    1.736
-``fabric_clk``  4.476    2.884    2.017
+``core_clk``    4.242    2.632    1.739
+``fabric_clk``  4.482    2.889    2.022
 ==============  =======  =======  =======
 
 5 Resets
@@ -273,12 +273,12 @@ supply at the workload power of section 6.3.
 Part                                           VDD         VSS         Limit
 =============================================  ==========  ==========  ======
 Tile, pins to worst cell (tile_route_15)       1.13        1.09        12
-Top, pins to worst cell (top_route_5)          6.18        4.72        12
+Top, pins to worst cell (top_route_5)          6.21        4.75        12
 Top, pins to tile supply terminal              0.45        0.45        --
 Along TopMetal1 over the tiles (estimate)      1.71        1.99        --
-Along TopMetal1 anywhere (estimate)            2.36        2.36        --
+Along TopMetal1 anywhere (estimate)            2.36        2.37        --
 Crossings to the worst tile cell               3.29        3.53        24
-Crossings to the worst top cell                8.54        7.08        24
+Crossings to the worst top cell                8.57        7.12        24
 =============================================  ==========  ==========  ======
 
 The drop along the straps is estimated by ``scripts/ir_combined.py`` from
@@ -288,8 +288,8 @@ and IR Drop Analyses, section 3.
 6.3 Current
 -----------
 
-The block draws 234.5 mW at the typical corner on the bench's sustained
-workload, 195 mA from each rail, with each tile counted at 26.8 mW. Peak
+The block draws 234.8 mW at the typical corner on the bench's sustained
+workload, 196 mA from each rail, with each tile counted at 26.8 mW. Peak
 and corner-dependent currents were not computed.
 
 7 DAC Boundary
@@ -303,7 +303,7 @@ tone bus at core edge ``p`` is latched by the DAC at edge ``p + 6``.
 
 The chip has 4.9 ns from the die pin to the DAC latch, covering the wire
 through the guard ring, the latch setup time and the latch clock's offset
-from the block's mean ``core_clk`` arrival. In top_route_5 eco2 each word
+from the block's mean ``core_clk`` arrival. In top_route_5 eco3 each word
 is settled at the pin 1.73 ns after the mean arrival at slow. The budget's
 minimum output delay of 0 ns means that the DAC latch may need the data no
 longer than the mean arrival, and the block holds it 0.25 ns beyond that at
@@ -320,7 +320,7 @@ the capture starts with the DAC word latched at the edge at which
 The block is full scan with 29 chains. Chains 0 to 23 run through the tiles
 (tile L's chain c is chain 4L + c), chains 24 to 27 are the top's
 ``core_clk`` chains and chain 28 is its ``fabric_clk`` chain. Their lengths
-in top_route_5 eco2 are listed below.
+in top_route_5 eco3 are listed below.
 
 =============  ======  ============  ==============
 Chains         Count   Flops each    Clock
@@ -399,11 +399,10 @@ abstract, the Liberty view of each mode and corner, the SDC of each mode
 and the scan description. The sign-off configuration of each level lists
 them as rebuilt views, so its rebuilt check fails when a committed view
 differs from the one that ``make handoff`` builds. The recorded runs named
-in section 1 were made before that listing and report the check as not
-applicable. The release runs of both levels, made after it, pass the
-check on all 11 views of each level. The GDS, the netlists and the SPEF are not committed. They are
-rebuilt by ``make handoff`` and named by their SHA-256 checksums in the
-release notes (Amiens-XTC Release 1.0, section 3).
+in section 1 pass that check on all 11 views of each level. The GDS, the
+netlists and the SPEF are not committed. They are rebuilt by
+``make handoff`` and named by their SHA-256 checksums in the release notes
+(Amiens-XTC Release 1.0, section 3).
 
 10.1 Abstracts
 --------------
@@ -440,16 +439,16 @@ synchronizers stands only in the SDC.
 ``scripts/check_liberty_model.tcl`` compares every top port's setup and
 hold slack from the view with flat timing, with the budgets at the clock
 pin and without drivers or derates, and fails above 20 ps. On the views of
-top_route_5 eco2 (with the netlist of tile_route_15 eco3 in the flat read)
+top_route_5 eco3 (with the netlist of tile_route_15 eco4 in the flat read)
 the worst differences were as listed below, in ps (mode ``func``). Mode
-``shift`` gave the same figures within 0.1 ps.
+``shift`` gave the same figures.
 
 ========  ===========  ==========  ============  ===========
 Corner    Input setup  Input hold  Output setup  Output hold
 ========  ===========  ==========  ============  ===========
-slow      0.0          0.0         +4.9          -4.4
-typ       0.0          0.0         +5.0          -5.4
-fast      0.0          0.0         +5.7          -6.5
+slow      0.0          0.0         +5.3          -4.7
+typ       0.0          0.0         +4.9          -6.2
+fast      0.0          0.0         +6.8          -7.1
 ========  ===========  ==========  ============  ===========
 
 Note that the arcs were characterized at a sharp input edge and without
@@ -457,7 +456,7 @@ derates. Timed with the specification's 5% derates, the views of
 top_route_4 were optimistic at the inputs by up to 0.47 ns of setup and
 0.27 ns of hold at slow (0.18 and 0.11 ns at fast), and their outputs still
 agreed within 5 ps. That comparison has not been repeated on the views of
-top_route_5 eco2. A slow edge at a clock pin moves every arc. The block
+top_route_5 eco3. A slow edge at a clock pin moves every arc. The block
 must therefore be signed off in the chip from its netlists and parasitics,
 and the views serve for planning.
 

@@ -6,11 +6,12 @@ Power and IR Drop Analyses
 ======
 
 The figures below are read from the two recorded whole sign-off runs,
-the tile's on tile_route_15 after its third ECO round (eco3) and the top's
-on top_route_5 after its second ECO round (eco2), which holds that tile.
-The top's run ended open on other checks, and its power and ir checks
-passed. Nothing was rebuilt or rerun for these analyses. Two scripts read
-the runs' output folders (``build/signoff/NAME`` of each run).
+the tile's on tile_route_15 after its fourth ECO round (eco4) and the
+top's on top_route_5 after its third ECO round (eco3), which holds that
+tile. The top's run ended open on routing and LVS, and its power and ir
+checks passed. Nothing was rebuilt or rerun for these analyses. Two
+scripts read the runs' output folders (``build/signoff/NAME`` of each
+run).
 
 .. code-block:: text
 
@@ -36,14 +37,14 @@ AXI4-Lite throughout and runs one capture. The tile's activity is that of
 ==========  ========  =========  =======  =======  =======  =======
 Level       Internal  Switching  Leakage  Tiles    Total    Clock
 ==========  ========  =========  =======  =======  =======  =======
-xtc_tile    16.944    9.838      0.0049   --       26.787   6.701
-xtc_top     37.608    36.119     0.0108   160.724  234.461  18.091
+xtc_tile    16.944    9.842      0.0049   --       26.791   6.702
+xtc_top     37.630    36.384     0.0108   160.746  234.771  18.116
 ==========  ========  =========  =======  =======  =======  =======
 
 The clock column is the share of the total in the clock network. The
 top's internal, switching and leakage figures cover its own cells and the
 eight SRAMs (0.34 mW together). Its tiles are counted with 26.79 mW each,
-the power of the tile's own run on tile_route_15 eco3, as the check's note
+the power of the tile's own run on tile_route_15 eco4, as the check's note
 says:
 
 .. code-block:: text
@@ -66,11 +67,11 @@ below.
 
 .. code-block:: text
 
-   xtc_tile  drop/VSS  0.09075 % (at most 1), 1.09 mV at input2238 (293.725, 714.632)
+   xtc_tile  drop/VSS  0.090917 % (at most 1), 1.09 mV at eco_input_diode_116 (295.44, 714.42)
    xtc_tile  drop/VDD  0.093833 % (at most 1), 1.13 mV at u_sum.SB_rows_i[15]$_DFF_P_ (874.612, 136.571)
    xtc_tile  note      static, with ideal supplies: VSS over its 57 pin shapes on Metal5; ...
-   xtc_top   drop/VSS  0.3935 % (at most 1), 4.72 mV at antenna_u_tile3_1348 (2840.4, 903.42)
-   xtc_top   drop/VDD  0.51517 % (at most 1), 6.18 mV at clkbuf_5_7_1_u_capture.capture_clk_b (2816.6, 900.092)
+   xtc_top   drop/VSS  0.39567 % (at most 1), 4.75 mV at antenna_u_tile3_1348 (2840.4, 903.42)
+   xtc_top   drop/VDD  0.51733 % (at most 1), 6.21 mV at clkbuf_leaf_280_core_clk_regs (2810.36, 900.092)
    xtc_top   note      static, with ideal supplies: VSS over its 215 pin shapes on TopMetal1; ...
 
 Each level meets its 1.0% share. The two figures do not add up to the
@@ -95,12 +96,12 @@ square (the kit's figure, as the solver used it) and 2.20 um width, fed at
 ideal points one pitch apart, with a fixed load at every via into it. The
 loads are the via currents that the top's solver found, except over the
 tiles. There each tile's own via currents into its Metal5 straps
-(tile_route_15 eco3) are moved to the top's crossings on the same strap,
+(tile_route_15 eco4) are moved to the top's crossings on the same strap,
 split between the two nearest crossings as on a strap fed at both. A span
 between two feeds is grounded at both ends, and the ends beyond the outer
 feeds hang from one. The worst drop is taken over 16 phases of the feeds
 along the strap, at the loads over the tiles for the tile path and at any
-load for the top path. The loads add up to 195.4 mA on each rail, the
+load for the top path. The loads add up to 195.6 mA on each rail, the
 top's whole current at 1.2 V, because the top's run counts each tile at the
 power of the tile's own run.
 
@@ -128,10 +129,10 @@ Term                               Solver loads     Tile's own map   Tile's own 
 =================================  ===============  ===============  ===============
 VDD along TopMetal1, over tiles    4.642            1.717            1.712
 VSS along TopMetal1, over tiles    5.393            1.999            1.987
-VDD to the worst tile cell         6.640 (0.553%)   3.715 (0.310%)   3.294 (0.275%)
+VDD to the worst tile cell         6.640 (0.553%)   3.715 (0.310%)   3.294 (0.274%)
 VSS to the worst tile cell         7.441 (0.620%)   4.047 (0.337%)   3.529 (0.294%)
-VDD to the worst top cell          10.981 (0.915%)  9.155 (0.763%)   8.537 (0.711%)
-VSS to the worst top cell          11.585 (0.965%)  8.911 (0.743%)   7.084 (0.590%)
+VDD to the worst top cell          10.981 (0.915%)  9.155 (0.763%)   8.568 (0.714%)
+VSS to the worst top cell          11.585 (0.965%)  8.911 (0.743%)   7.115 (0.593%)
 =================================  ===============  ===============  ===============
 
 On the final runs the script printed these lines:
@@ -139,9 +140,9 @@ On the final runs the script printed these lines:
 .. code-block:: text
 
    VDD strap drop over tiles    1.712 mV at (4665.78, 54.36), 2.20 um strap, worst of 16 phases, ...
-   VDD strap drop anywhere      2.357 mV at (2752.78, 1195.00), 2.20 um strap, worst of 16 phases, ...
+   VDD strap drop anywhere      2.358 mV at (2752.78, 1195.00), 2.20 um strap, worst of 16 phases, ...
    VDD top at tile terminal     0.452 mV at u_tile5, x 1.000 (tile 26.79 mW, counted 26.79 mW)
-   VDD to worst tile cell      3.294 mV, 0.275% (at most 2.00%): PASS
+   VDD to worst tile cell      3.294 mV, 0.274% (at most 2.00%): PASS
    VSS to worst tile cell      3.529 mV, 0.294% (at most 2.00%): PASS
    ir_combined: 0 failure(s)
 
@@ -152,19 +153,19 @@ pitch that the integration notes require at 300 um.
 =========  =====================  =====================  ==============
 Pitch um   Crossings to tile      Crossings to top       Verdict
 =========  =====================  =====================  ==============
-1,210      25.24 / 25.98          35.90 / 35.85          fails 2%
-800        11.30 / 12.93          20.11 / 19.14          top share over
-600        7.68 / 8.71            14.94 / 13.72          top share over
-400        4.67 / 5.08            10.30 / 8.96           pass
-300        3.29 / 3.53            8.54 / 7.08            pass
-200        2.25 / 2.32            7.27 / 5.73            pass
-100        1.67 / 1.69            6.47 / 4.95            pass
+1,210      25.29 / 26.00          35.99 / 35.94          fails 2%
+800        11.30 / 12.93          20.17 / 19.20          top share over
+600        7.68 / 8.71            14.98 / 13.77          top share over
+400        4.67 / 5.08            10.34 / 8.99           pass
+300        3.29 / 3.53            8.57 / 7.12            pass
+200        2.24 / 2.32            7.30 / 5.76            pass
+100        1.67 / 1.69            6.50 / 4.97            pass
 =========  =====================  =====================  ==============
 
 A pitch of 1,210 um leaves one crossing per strap, as when the chip feeds
 the block from one edge only. From 600 um the top's part exceeds its
 1.0% share (12 mV) although the block stays within 2%. At 300 um the top's
-part is 8.54 mV, which leaves 3.5 mV of its share, and the block's worst
+part is 8.57 mV, which leaves 3.4 mV of its share, and the block's worst
 cell sees 0.71% of the supply.
 
 3.4 Seen to fail
