@@ -452,11 +452,11 @@ fast      0.0          0.0         +6.8          -7.1
 ========  ===========  ==========  ============  ===========
 
 Note that the arcs were characterized at a sharp input edge and without
-derates. Timed with the specification's 5% derates, the views of
-top_route_4 were optimistic at the inputs by up to 0.47 ns of setup and
-0.27 ns of hold at slow (0.18 and 0.11 ns at fast), and their outputs still
-agreed within 5 ps. That comparison has not been repeated on the views of
-top_route_5 eco3. A slow edge at a clock pin moves every arc. The block
+derates. Timed with the specification's 5% derates on both sides
+(``XTC_KEEP_DERATES=1``), the views of top_route_5 eco3 are optimistic at
+the inputs by up to 0.495 ns of setup and 0.319 ns of hold at slow (0.203
+and 0.142 ns at fast), and their outputs still agree within 7.1 ps. A slow
+edge at a clock pin moves every arc. The block
 must therefore be signed off in the chip from its netlists and parasitics,
 and the views serve for planning.
 

@@ -8,15 +8,17 @@ Amiens-XTC Release 1.0
 Release 1.0 of the Amiens-XTC drive crosstalk cancellation network is
 the line tile ``xtc_tile`` and the top level ``xtc_top`` on IHP SG13G2 at
 133.33 MHz. The RTL is frozen at commit 4585f44. The layouts were made by
-the flow as committed at 9bae130 (tile, tile_route_15 after three ECO
-rounds) and at 6aae2de (top, top_route_5 after two ECO rounds), which the
-flow of this release equals; the views and records below were made from
-those layouts at commit 0034251.
+the flow as committed at 9514a93: the tile is tile_route_15 after four ECO
+rounds (the fourth puts a diode beside each gate behind an input), the top
+is top_route_5 after three ECO rounds, against that tile. The views and
+records below were made from those layouts at commit 7222da4.
 
-The tile is signed off. The top is not: five checks of its whole run stay
-open, each listed in section 4. The block can be integrated for floorplan,
+The tile is signed off. The top is not: two checks of its whole run stay
+open, routing and LVS, both from shorts that the router left at the
+corner of capture SRAM 0 (section 4). Every other check of the top passes,
+setup and hold among them. The block can be integrated for floorplan,
 power and timing studies of the chip, but its top level must not be taped
-out before those items are closed.
+out before those shorts are removed.
 
 2 Sign-off Runs
 ===============
@@ -27,13 +29,13 @@ release runs apply the release bars, under which an open item fails.
 ==========  ================================  ==========================================  ===============
 Level       Run                               Verdict                                     Record
 ==========  ================================  ==========================================  ===============
-xtc_tile    whole run, tile_route_15 eco3     SIGNOFF PASS, 28 checks passed              runs/signoff.csv
+xtc_tile    whole run, tile_route_15 eco4     SIGNOFF PASS, 29 checks passed              runs/signoff.csv
 xtc_tile    ``--release``                     SIGNOFF PASS, 30 checks passed              not recorded
-xtc_top     whole run, top_route_5 eco2       SIGNOFF OPEN, 25 checks passed; open:       runs/signoff.csv
-                                              routing, antenna, lvs, slack, clocks
-xtc_top     ``--release``                     SIGNOFF FAIL, 27 checks passed (rebuilt     not recorded
-                                              among them); failed: routing, antenna,
-                                              lvs, slack, clocks
+xtc_top     whole run, top_route_5 eco3       SIGNOFF OPEN, 29 checks passed; open:       runs/signoff.csv
+                                              routing, lvs
+xtc_top     ``--release``                     SIGNOFF FAIL, 30 checks passed (rebuilt     not recorded
+                                              and record among them); failed: routing,
+                                              lvs
 ==========  ================================  ==========================================  ===============
 
 3 Views
@@ -44,53 +46,52 @@ with a manifest (``scripts/handoff/manifest.py``). The LEF, Liberty, SDC
 and scan views are committed under ``views/`` and sign-off's rebuilt
 check holds them equal to a rebuild. The GDS, netlists and SPEF are
 rebuilt by the target and named here by checksum. The table is copied from
-the manifest of this release. The top's SPEF files were copied from a whole
-run on the same database just before the recorded one. Extraction repeats
-exactly, but the SPEF's date line differs from run to run, so a rebuild's
-SPEF checksums will differ.
+the manifest of this release, whose SPEF files are copies of the recorded
+whole runs' extraction. Extraction repeats exactly, but the SPEF's date
+line differs from run to run, so a rebuild's SPEF checksums will differ.
 
 ============================  ==========  ================================================================  =========
 File                               Bytes  SHA-256                                                           Committed
 ============================  ==========  ================================================================  =========
-tile/xtc_tile.gds               30972232  4de5adf2dcb8ca69ca11b5a3efa02a76cdaab48c15b7ac781e4be39e40ccaea8  no
+tile/xtc_tile.gds               31119274  a45d1bc983c7810c40595f5cf9b231cf1224e6b1449d132870230810b7f3c1c0  no
 tile/xtc_tile.lef                  72892  a9996db588c5aedb353d84fd9ffea82516a10fc65cbfa1c8413bd1b761f5a57d  yes
-tile/xtc_tile.pg.v               7762884  3035a1b51d65b1185915fc5b6ca83974cc7b9245bdf915f4eababef6b0e7a407  no
-tile/xtc_tile.v                  2632837  1644b23d06ba650c3587936724fa9521bc5ee4cbecc67c75cdc1a81d26a13af1  no
-tile/xtc_tile_fast.spef         26654519  d5341a777de0e44fc78ff5da6cc99666fa8d41eee7250e8c819959cc79e202bb  no
-tile/xtc_tile_func.sdc            187565  b958bb739854a42e944cf76ea0d34da93e11aef5545771f75c3f8b0217bc6c15  yes
-tile/xtc_tile_func_fast.lib       269968  895202c662807c553dfcd7574c1d0c83bac23df86836afbb9233966b73e0c221  yes
-tile/xtc_tile_func_slow.lib       269966  8a6edf29a7ed6806d8b329df87f9f3fd29097cbd4a54602cede273075a495031  yes
-tile/xtc_tile_func_typ.lib        269966  4af1cef08f4caab9a4da2ab9ea48c639f3ecd1e68683a0b5eeff0615dd901f13  yes
+tile/xtc_tile.pg.v               7761841  437ecd48603f3aee382791c75433094972282568ef6fbac7470a76a788130abf  no
+tile/xtc_tile.v                  2653280  1f5a116560d5aa3bd84eb0aaae6072e7c32b3a1f899640ce5d7dd9a8382b5e4c  no
+tile/xtc_tile_fast.spef         26801151  1621455d856d4fe1d9e57a192f15c0cb2e768c22000208752da8120d6d19396a  no
+tile/xtc_tile_func.sdc            189269  4b983d74f6989fc82ab246d145f1a929c9a8cfd7666a3bfc055686fdda729879  yes
+tile/xtc_tile_func_fast.lib       269968  f79fdac329bf08728bf6385c7333160a2798ece94d98e4c6c048a7b21a2143d5  yes
+tile/xtc_tile_func_slow.lib       269963  e763bb0e9a37af05b4deee606082fc27985634ead21a06a4a63e6543f38e5e67  yes
+tile/xtc_tile_func_typ.lib        269965  c26a698c06f29eee6a6268144e4a731354792c362a66a3f2675911a69fe3ae34  yes
 tile/xtc_tile_scan.json            98650  2dbfc65e3b98492c773b3d399e63a3666347d65e2c8b1b63183b2e89a8ef2bbe  yes
 tile/xtc_tile_scan.stil           116041  f14f6a51dec47f366f1b044df443710d8378a94953bf23db9c9e1b7fb793bbc9  yes
-tile/xtc_tile_shift.sdc           187569  f466b0fd5d01b2cb3ffc66512ae2c2a7d77589c2a7a9b4bacebe40f86f0249b6  yes
-tile/xtc_tile_shift_fast.lib      269969  2ddc2ae79e49459bd8bce471e4e092dd0b047d812dec8ef574332211c09b9ab0  yes
-tile/xtc_tile_shift_slow.lib      269967  563b930b642c0f70351cf519f12035087342f6d94cbc5275cc2503c29df10b14  yes
-tile/xtc_tile_shift_typ.lib       269967  0615b024090663f7567af394a0a0cd0c465f9f68f5a558b4749a58af263aa325  yes
-tile/xtc_tile_slow.spef         26654519  b6fe00f5385cdb1d1c4d0cd18bb489a9bf116af9f5fcc227b4a964c133791531  no
-tile/xtc_tile_typ.spef          26654516  41b6812311d2155bccbf7909e945762d7c442e356384c639f104c4cdbb1973db  no
-top/xtc_top.gds                 87077766  0de089358f353dddca0639f80bb2b1a7add4f20171957cf3de435a5035ac8599  no
+tile/xtc_tile_shift.sdc           189273  2eb9faed336dfe8e5c065b8a7704f5af43073003b48383c88dfe1a1e45326a4b  yes
+tile/xtc_tile_shift_fast.lib      269969  c2942f8d475d33cdc6ad97af130ffd4654d72f22153555b907e2e5392687f202  yes
+tile/xtc_tile_shift_slow.lib      269964  710bfed62abadefd63a13d53fd1e788d8a55335d614bb341115cf2dbbc3160ff  yes
+tile/xtc_tile_shift_typ.lib       269966  862272747568823805784fad0c81106fcc00758b6ac7c92233355238823a449b  yes
+tile/xtc_tile_slow.spef         26801151  d300067b1cdde8992b5e743c87c31d123cbcaf1403e39438033332b3b102526e  no
+tile/xtc_tile_typ.spef          26801148  ed1822c56d512f19efc810922d8a027461a5635d4584d1060f03d80344acc940  no
+top/xtc_top.gds                 87297330  cf3e68e9c6bb190fa109455a9b7f2cda71d6ccbd092da62420e279a44a2182e8  no
 top/xtc_top.lef                   138902  ff6957f0069cd5ddfa0505dc87992300ff58a1ae1c4a101ebac9cd94f9af37d0  yes
-top/xtc_top.pg.v                23692259  3a10f8d3462a1cb216811b82fe2ccf7cc97ed7555e4f6cd92f62922976e6b60c  no
-top/xtc_top.v                    2856671  2eb340a6818d0d3b5c6f2d3f4538929535c19cf374a11b2f51302e4d66f3dca0  no
-top/xtc_top_fast.spef           37979306  cc1e15fad71174eda6669ca2e23e8214dacbdd0d18d3c9ce008bc11f91fa51bf  no
-top/xtc_top_func.sdc              305274  f65197529c3903430eaa6eb7474a3909b99d47621ee74a28a712c15ea613dc49  yes
-top/xtc_top_func_fast.lib         485159  7003151b5a31f2a2bbbedffd438427a8f006ae64793ec90f90e3df5be97e043e  yes
-top/xtc_top_func_slow.lib         485119  c89b4313428598d6dda16704c93c8148030052ef8eb519fa2999244775e80401  yes
-top/xtc_top_func_typ.lib          485133  66e71b5047d82468e7e60f02c354103a85ae68b36a1e2b7f0a46f52a69c80921  yes
+top/xtc_top.pg.v                23691392  23e5a7c1287d7028f5f8df65aa86fab4d5c619e7e7544c56bd1e8f699d2e0158  no
+top/xtc_top.v                    2856978  4421ad0547a31f6414000eb2eac8598a22e4c9fffc58ad97116a04bdb3b8f90b  no
+top/xtc_top_fast.spef           38050132  b0602b25cb8b3e6ad097aebecb5145dfa712122d68a1edc3f35dbdb44545dba6  no
+top/xtc_top_func.sdc              305274  c6bc14126231728d51d108f6486f7e97b16bc416b84a12740dc1ffa2876a88ab  yes
+top/xtc_top_func_fast.lib         485159  974d447e72e0eca02fc97a726fb2a0d184fe2a9e671b74bcccadec2186bfb0c5  yes
+top/xtc_top_func_slow.lib         485119  02c44ca9e6531d357b5e32b2744d5270732cb05f3e748b00b69d237f6ff35608  yes
+top/xtc_top_func_typ.lib          485134  b06134992d14b19c60aff256721003773f6ddd697b10cc90eabcfb28bdd62b83  yes
 top/xtc_top_scan.json             847799  8d81c756b5ef99b4658aa80b4fb23efa805eb83e95af32aea1e21f79b3aa40f8  yes
 top/xtc_top_scan.stil             975805  d5f0ce78c2680b832e1a523e9be492530612afa4fadca36d9ece4b924f106443  yes
-top/xtc_top_shift.sdc             305278  07e7d6fa1db1b7d9450f836afca87530a424081ea0c5d2bf9ea17233644af898  yes
-top/xtc_top_shift_fast.lib        485307  73154313031608768fe875b3991386d65ac5055be256eae0c6199b89993d7260  yes
-top/xtc_top_shift_slow.lib        485266  603525a6f460a363094140592458ef02db2fb7b1be70ceebdca0693efebe39f2  yes
-top/xtc_top_shift_typ.lib         485281  880cce96c557867ef3e91562648390e68b2358892377055edc4e245d7396841f  yes
-top/xtc_top_slow.spef           37979306  fcc01a73eab5250b9524f8bb75ea74c8f4ee9023ef83452a155688b362aa861e  no
-top/xtc_top_typ.spef            37979303  8a4a8fad81771dc497b4913fd71e27b0c962105584cc9a5574f71c66c2da9ccb  no
+top/xtc_top_shift.sdc             305278  8a58b14c05c8034c85d5e583c7b004a7c18e456711b383d123176949f46514ff  yes
+top/xtc_top_shift_fast.lib        485307  c52c595d44254b85591595046181bc9812e3dfe3886a7206afd2167585c040f2  yes
+top/xtc_top_shift_slow.lib        485266  a3edbdc3608dab38ac79054e3f5f5eaed12bb851154ccd5883ae5412f5a0c000  yes
+top/xtc_top_shift_typ.lib         485282  b96374697e3963bab78254586e366d81bdb53ecbe8928da3b9435ee45d4a5abe  yes
+top/xtc_top_slow.spef           38050132  0e4e90a389883b56ffa21f8c62c32736219f72908ca021d95ad83aa79ac9fcb3  no
+top/xtc_top_typ.spef            38050129  ba49caaf37eb83fcfb8c339881a6623d09ac8e846c1555d72054ccbff3c11b93  no
 ============================  ==========  ================================================================  =========
 
 The manifest's own check found the tile in the top's GDS equal to the
-handed-off tile (285,279 instances, no layer differs). The top's Liberty
-views agree with flat timing of the routed top within 6.5 ps at every
+handed-off tile (286,181 instances, no layer differs). The top's Liberty
+views agree with flat timing of the routed top within 7.1 ps at every
 port, in both modes and at every corner.
 
 4 Open Items
@@ -98,19 +99,17 @@ port, in both modes and at every corner.
 
 The following items fail in the top's whole run and stand in
 ``signoff/pending``. Each is described with its cause in
-``runs/top_route.rst`` section 12.
+``runs/top_route.rst`` sections 12 and 13.
 
 ==========  ====================================================================
 Check       Miss
 ==========  ====================================================================
-slack       setup -0.195 ns in ``func`` at slow, 17 of 9,624 endpoints, from
-            the set loader to the address registers of gain SRAM 5
-clocks      port skew 0.616 ns on ``fabric_clk`` (limit 0.5 ns) at the fabric
-            reset synchroniser's first stage
-routing     6 shorts and 3 cut shorts at the top edge and north-west corner of
-            capture SRAM 0
-lvs         4 shorts, those of the routing row
-antenna     5 nets over the ratio of 200, up to 266.6
+routing     6 shorts and 5 Via4 cut shorts: 5 of the shorts are Via4 dropped
+            from Metal5 onto an SRAM's Metal4 power pin, 4 just inside the top
+            edge of capture SRAM 0 near its north-west corner and 1 just inside
+            the bottom edge of gain SRAM 2; one is a Metal5 short of two signal
+            nets at the same corner of capture SRAM 0
+lvs         3 shorts, those of the routing row
 ==========  ====================================================================
 
 5 Known Weaknesses
@@ -119,16 +118,25 @@ antenna     5 nets over the ratio of 200, up to 266.6
 The items below pass sign-off or lie outside it, and are listed in the
 README with their reasons.
 
-- The stricter antenna deck of the IHP notes flags 82 gates on the top's
-  GDS, 50 of them over a ratio of 220 (worst 548.3), 60 of the 82 at tile
-  inputs driven by the top's wires. Sign-off's antenna check does not see
-  those, since the tile's LEF carries no antenna gate areas. On the tile
-  alone the deck passes.
+- The stricter antenna deck of the IHP notes flags 24 gates on the top's
+  GDS, 6 of them over a ratio of 220 (worst 362.1): the gates behind three
+  tile inputs whose diode stands 8.6 to 39.8 um away inside the tile. Before
+  the tile's diodes it flagged 82, 50 over 220. Sign-off's antenna check
+  passes at both levels, and on the tile alone the stricter deck passes.
 - The top's control mutant on the crossing's response clear survives,
   because the interface specification allows the mutant's SLVERR.
-- The top's own register tree spreads over 1.118 ns at slow.
-- With the specification's 5% derates the Liberty views were optimistic at
-  the inputs by up to 0.47 ns on an earlier top; this was not measured on
-  the views of this release.
-- ``make signoff`` from an empty build folder was not run end to end on the
-  flow of this release.
+- The top's own register tree spreads over 1.430 ns at slow, on purpose:
+  the third ECO round moved launching registers earlier and capture
+  registers later.
+- With the specification's 5% derates kept on both sides, the top's
+  Liberty views are optimistic at the inputs by up to 0.495 ns of setup and
+  0.319 ns of hold at slow (0.203 and 0.142 ns at fast), while their
+  outputs agree within 7.1 ps. The views serve for planning; the block must
+  be signed off in the chip from its netlists and parasitics.
+- ``make signoff`` from an empty build folder was run on a clean clone of
+  commit d7b152b, the flow before the tile's fourth and the top's third
+  ECO round. Its tile repeated the recorded figures of that flow exactly
+  (1 h 59 min on six threads); its top was still in detailed routing
+  when this release was written, so the top was not reproduced from
+  empty, and the present flow has not been run from an empty build
+  folder.

@@ -734,21 +734,23 @@ and its worst hold:
 
 Runs of the round on ``eco2`` (six or seven threads), in order:
 
-====  ===============================================  ==================  =================================
-Try   Change                                           Setup, own estimate  Router, end
-====  ===============================================  ==================  =================================
-1     first script: clock gates counted as registers;  hold -2.694 ns       66 markers after 5 rounds,
-      nets with a pin within 8 um of a marker rerouted                      stopped
-2     flip-flops only; design-wide checks              -0.126 ns            stopped in routing
-3     nearby earlier leaves, two passes of late        -0.129 ns            14 markers after 16 rounds,
-      capture                                                               stopped
-4     total negative slack kept; rows above the SRAM   -0.031 ns            132 markers after 15 rounds,
-      edge cleared of 66 cells                                              stopped
-5     as 4 without the cleared rows (``eco3``)         -0.031 ns            13 markers after 24 rounds
-6     as 5 with Metal4 and Via4 blocked in the SRAM's  +0.064 ns            66 markers after 6 rounds,
-      top 4 um; driver upsizing                                             stopped
-7     as 5 with driver upsizing (``eco3d``)            +0.064 ns            XX markers after 24 rounds
-====  ===============================================  ==================  =================================
+====  ================================================  ====================  ==============================
+Try   Change                                            Setup, own estimate   Router, end
+====  ================================================  ====================  ==============================
+1     first script: clock gates counted as registers;   hold -2.694 ns        66 markers after 5 rounds,
+      nets with a pin within 8 um of a marker rerouted                        stopped
+2     flip-flops only; design-wide checks               -0.126 ns             stopped in routing
+3     nearby earlier leaves, two passes of late         -0.129 ns             14 markers after 16 rounds,
+      capture                                                                 stopped
+4     total negative slack kept; rows above the SRAM    -0.031 ns             132 markers after 15 rounds,
+      edge cleared of 66 cells                                                stopped
+5     as 4 without the cleared rows (work variant       -0.031 ns             13 markers after 24 rounds
+      ``eco3``)
+6     as 5 with Metal4 and Via4 blocked in the SRAM's   +0.064 ns             66 markers after 6 rounds,
+      top 4 um; driver upsizing                                               stopped
+7     as 5 with driver upsizing (work variant           +0.064 ns             23 markers after 24 rounds
+      ``eco3d``, the committed round)
+====  ================================================  ====================  ==============================
 
 The first script took a clock gate (``u_capture.u_gate_capture_b``) for a
 port register and moved its clock pin 2.6 ns later, which its own hold
@@ -856,14 +858,20 @@ The picture shows top_route_5 after its third ECO round.
 14 Not Done
 ===========
 
-``scripts/antenna_strict.py``, the stricter antenna deck of the IHP notes,
-ran on the GDS of ``eco2`` and fails. It flags 82 gates, 50 of them over
-a ratio of 220 (worst 548.3). 60 gates lie in the tiles just below their
-north edge (40 over 220, worst 548.3); these are tile inputs driven by
-the top's wires, which sign-off's antenna check does not see, since the
-tile's LEF has no antenna gate areas. 22 lie in the top's own logic (10
-over 220, worst 358.3). Antenna gate areas on the tile abstract's input
-pins, so that the top's repair sees those gates, are the next step.
+The shorts at capture SRAM 0 are not removed. Every reroute in place left
+markers at the same corner, where the access fence, the port band of gain
+SRAM 1 and the SRAM's edge meet; the floorplan has to give the nets that
+turn down there more room, which needs the top to be placed and routed
+again.
 
-The top's own register tree still spreads over 1.118 ns at slow (3,174
-registers, 3.976 to 5.093 ns), which the ECO does not address.
+``scripts/antenna_strict.py`` on ``eco2`` had flagged 82 gates, 50 of
+them over a ratio of 220 (worst 548.3), 60 of them behind tile inputs
+that sign-off's antenna check does not see, since the tile's LEF has no
+antenna gate areas. The tile's diode round brought that to the 24 gates
+and 6 over 220 of section 13. The three inputs left need their diode
+beside the gate, or a route that joins it below Metal3; antenna gate and
+diffusion areas on the tile abstract's input pins, so that sign-off and
+the top's repair see those gates, were not written either.
+
+The top's own register tree spreads over 1.430 ns at slow (3,174
+registers, 3.818 to 5.248 ns), widened on purpose by the third round.

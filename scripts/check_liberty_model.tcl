@@ -67,6 +67,14 @@ close $handle
 regsub -all {\\\n\s*} $text { } text
 set statements [split $text "\n"]
 
+# XTC_KEEP_DERATES=1 keeps the mode's derates on both sides, to measure how
+# far the view's arcs, derated whole, stray from flat timing derated cell by
+# cell; the bound is not meant for that comparison.
+set dropped {set_driving_cell|set_timing_derate|current_design}
+if {[info exists ::env(XTC_KEEP_DERATES)] && $::env(XTC_KEEP_DERATES) eq "1"} {
+    set dropped {set_driving_cell|current_design}
+}
+
 # A maximum delay that ignores clock latency (the asynchronous resets) has
 # no arc in the view, which times those ports against the clock edge at its
 # pin. Both sides time them so, from an input delay of zero on every clock.
@@ -74,7 +82,7 @@ set clocks {}
 set kept {}
 set unbounded {}
 foreach statement $statements {
-    if {[regexp {^\s*(set_driving_cell|set_timing_derate|current_design)\M} $statement]} continue
+    if {[regexp "^\\s*($dropped)\\M" $statement]} continue
     if {[regexp {^create_clock -name (\S+)} $statement -> clock]} { lappend clocks $clock }
     if {[regexp {^set_max_delay -ignore_clock_latency\s+-from (.*) \S+$} $statement -> from]} {
         lappend unbounded $from
