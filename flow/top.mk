@@ -81,36 +81,30 @@ endef
 # One openroad session per corner: with several corners loaded, every view
 # would get the slow clock-to-output. A tile after its ECO has an extraction
 # of each corner as sign-off makes it, which the views of that corner read.
-TOP_VIEW_SESSION = VIEW_DIR=$(TOP_TILE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-                   TILE_ODB=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
-                   TILE_SDC=$(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc TILE_SPEF=$$spef \
-                   openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl
+# $(1) views folder, $(2) tile results, $(3) tile database stem, $(4) log name
+top_views = mkdir -p $(TOP_WORK)/logs && \
+	for corner in slow typ fast; do \
+	    spef=$(2)/6_eco_final_$$corner.spef; \
+	    test -f $$spef || spef=$(2)/$(3).spef; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(1) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	        TILE_ODB=$(2)/$(3).odb TILE_SDC=$(2)/$(3).sdc TILE_SPEF=$$spef \
+	        openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl \
+	        > $(TOP_WORK)/logs/$(4)_$$corner.log 2>&1 || exit 1; \
+	done
 
 .PHONY: top-tile-views top-tile-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 # The views come from the tile's placed database, which tile.mk builds.
 top-tile-views: tile-place
 	$(call top_stage,tile_views,$(TOP_VIEW_INPUTS),,$(TOP_TILE_VIEWS)/xtc_tile.lef,\
-	    mkdir -p $(TOP_WORK)/logs && \
-	    for corner in slow typ fast; do \
-	        spef=$(TOP_TILE_RESULTS)/6_eco_final_$$corner.spef; \
-	        test -f $$spef || spef=$(TOP_TILE_SPEF); \
-	        VIEW_CORNER=$$corner $(TOP_VIEW_SESSION) > $(TOP_WORK)/logs/tile_views_$$corner.log 2>&1 || exit 1; \
-	    done)
+	    $(call top_views,$(TOP_TILE_VIEWS),$(TOP_TILE_RESULTS),$(TOP_TILE_SOURCE),tile_views))
 
 # The same views of the final tile, for the top's sign-off and hand-off
 top-tile-final-views:
 	$(call top_stage,tile_final_views,$(TOP_TILE_FINAL_RESULTS)/6_final.odb $(TOP_TILE_FINAL_RESULTS)/6_final.sdc \
 	        $(wildcard $(TOP_TILE_FINAL_RESULTS)/6_eco_final_*.spef) $(TOP_FLOW)/tile_views.tcl,,\
 	    $(TOP_TILE_FINAL_VIEWS)/xtc_tile.lef,\
-	    mkdir -p $(TOP_WORK)/logs && \
-	    for corner in slow typ fast; do \
-	        spef=$(TOP_TILE_FINAL_RESULTS)/6_eco_final_$$corner.spef; \
-	        VIEW_CORNER=$$corner VIEW_DIR=$(TOP_TILE_FINAL_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	            TILE_ODB=$(TOP_TILE_FINAL_RESULTS)/6_final.odb TILE_SDC=$(TOP_TILE_FINAL_RESULTS)/6_final.sdc \
-	            TILE_SPEF=$$spef openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl \
-	            > $(TOP_WORK)/logs/tile_final_views_$$corner.log 2>&1 || exit 1; \
-	    done)
+	    $(call top_views,$(TOP_TILE_FINAL_VIEWS),$(TOP_TILE_FINAL_RESULTS),6_final,tile_final_views))
 
 top-synth: top-tile-views
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_STAMPS)/tile_views.sha,$(TOP_RESULTS)/1_synth.odb,\
@@ -151,7 +145,8 @@ top-final: top-route
 # three rounds (eco, eco2, eco3), each on the one before: each round's
 # reroute leaves some antenna nets and router markers that the next one
 # repairs. The third round (eco_final.tcl) adds no logic: it moves clock
-# pins on the tree and routes the markers' neighbourhood again.
+# pins on the tree, sizes up two clock buffers and routes again the nets
+# that changed and those of the source's markers.
 # The parasitics come first in a session of their own, since extraction
 # drops the router's patches from the database that it reads. Each round
 # also routes again the nets of its source's router markers.
