@@ -136,7 +136,8 @@ README with their reasons.
 - ``make signoff`` from an empty build folder was run on a clean clone of
   commit d7b152b, the flow before the tile's fourth and the top's third
   ECO round. Its tile repeated the recorded figures of that flow exactly
-  (1 h 59 min on six threads); its top was still in detailed routing
-  when this release was written, so the top was not reproduced from
-  empty, and the present flow has not been run from an empty build
-  folder.
+  (1 h 59 min on six threads). Its top reached GDS after 4 h 18 min, but
+  its detailed route ended at 11 router markers where top_route_5 had
+  ended at 16 (six threads against five then); the rebuild was stopped in
+  the top's first ECO round. The top was not reproduced from empty, and
+  the present flow has not been run from an empty build folder.

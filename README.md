@@ -89,7 +89,7 @@ Closed:
 - `make handoff` on the final databases of both levels: abstracts, Liberty views per mode and corner, SDC, netlists, SPEF, scan chain description and manifest. The small views are committed under `views/` and held equal to a rebuild by sign-off's rebuilt check (`doc/integration.rst` section 10).
 - Power at the workload and the combined static IR drop from the top's source points to the worst tile cell (`runs/analyses.rst`).
 - The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`), and `scripts/antenna_strict.py` for the stricter antenna deck of the IHP notes (seen to fail on tile_route_14). All pass on the final databases but the stricter antenna deck at the top.
-- `make signoff` from an empty build folder, on a clean clone of commit d7b152b (six threads): the tile's flow, its three ECO rounds and its whole run took 1 h 59 min and repeated the recorded figures exactly (setup +0.07973 ns, hold +0.051704 ns, cell area 360,726.31 um2, wire length 1,894,749 um, `SIGNOFF PASS`). Its top was still in detailed routing, which had begun 2 h 21 min into the rebuild, when this record was written, so the top was not reproduced from empty.
+- `make signoff` from an empty build folder, on a clean clone of commit d7b152b (six threads): the tile's flow, its three ECO rounds and its whole run took 1 h 59 min and repeated the recorded figures exactly (setup +0.07973 ns, hold +0.051704 ns, cell area 360,726.31 um2, wire length 1,894,749 um, `SIGNOFF PASS`). Its top reached GDS 4 h 18 min into the rebuild, but its detailed route ended at 11 router markers where top_route_5 had ended at 16 (six threads against five then), so its database is not the recorded one; the rebuild was stopped in the top's first ECO round, before the stop of the session, so the top was not reproduced from empty.
 
 Open:
 - The top's route leaves 6 shorts and 5 Via4 cut shorts with the blockage, and LVS reads 3 shorts. Five shorts are Via4 dropped from a Metal5 track onto an SRAM's Metal4 power pin, 4 just inside the top edge of capture SRAM 0 (x 1,640 to 1,695 um) and 1 just inside the bottom edge of gain SRAM 2; the sixth is a Metal5 short between two signal nets at capture SRAM 0's north-west corner. The corner between the access fence, the port band of gain SRAM 1 and that SRAM is crowded. The ECO rerouted it six ways (marker nets alone, with the nets of their neighbourhood, with three rows of logic cleared above the SRAM's edge, with Metal4 and Via4 blocked inside it, with the Via4 blockage over the whole SRAM, and over its power pins only), each leaving 13 to 132 markers there (`runs/top_route.rst` sections 12 and 13). Relief has to come from the floorplan: the access fence and the port band of gain SRAM 1 meet that corner, and no reroute in place found room for the nets that turn down there.
@@ -99,7 +99,7 @@ Open:
 - With the specification's 5% derates kept on both sides (`XTC_KEEP_DERATES=1` for `scripts/check_liberty_model.tcl`), the top's Liberty views of top_route_5 eco3 are optimistic at the inputs by up to 0.495 ns of setup and 0.319 ns of hold at slow (0.203 and 0.142 ns at fast), while their outputs agree within 7.1 ps. The likely cause, not traced on a path: a view's arc is derated whole, where flat timing derates the data path late and the clock path inside the block early. The views serve for planning; the block must be signed off in the chip from its netlists and parasitics.
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stages repair on sign-off's extraction.
 - Timing-driven global placement stays off. On the tile its first timing round stopped on the reset tree net (RSZ-2008), whose 24 set register loads lay at one point; with that net held it ran, for 23% more wirelength. At the top its stall was not traced.
-- Repeated code: `flow/xtc_tile/eco.tcl`, `flow/xtc_top/eco.tcl` and `flow/xtc_top/eco_final.tcl` share their mode, parasitics and net-snapshot blocks, and the two `eco_parasitics.tcl` their extraction of three corners. They belong in one sourced file; moving them needs a rerun of every ECO round and whole run, which was not done.
+- Repeated code: `flow/xtc_tile/eco.tcl`, `flow/xtc_top/eco.tcl` and `flow/xtc_top/eco_final.tcl` share their mode, parasitics, net-snapshot and reroute blocks, `flow/xtc_tile/eco_diodes.tcl` repeats the tile ECO's route, fill and write tail, `eco_final.tcl` repeats `eco_clock.tcl`'s clock arrival procedure and, within itself, the trial of a clock pin move in its early-launch and late-capture steps, and the two `eco_parasitics.tcl` share their extraction of three corners. They belong in one sourced file; moving them needs a rerun of every ECO round and whole run, which was not done.
 - The final databases were made in a work folder whose earlier stages came from the flow as committed then, with each new round run on them: the tile's fourth round on two threads, the top's third round on six as variant `eco3d` of that folder (`make top-eco` names it `eco3`). The present flow, with the tile's fourth and the top's third round, has not been run from an empty build folder. A rebuild's SPEF files differ from the release's in their date line, so their checksums in the release notes will not repeat.
 
 ## Layout of the repository
