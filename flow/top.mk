@@ -10,10 +10,10 @@ TOP_THREADS ?= 6
 TOP_FLOW     = $(XTC_ROOT)/flow/xtc_top
 TOP_STAMPS   = $(TOP_WORK)/stamps
 TOP_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/xtc_top/base
-TOP_ORFS     = $(MAKE) --no-print-directory -C $(XTC_ROOT) -f $(FLOW_HOME)/Makefile \
+TOP_ORFS_CALL = $(MAKE) --no-print-directory -C $(XTC_ROOT) -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
-               NUM_CORES=$(TOP_THREADS) XTC_TOP_RTL="$(XTC_TOP_RTL)" \
-               XTC_TILE_VIEWS=$(TOP_TILE_VIEWS) XTC_TILE_GDS=$(TOP_TILE_GDS)
+               NUM_CORES=$(TOP_THREADS) XTC_TOP_RTL="$(XTC_TOP_RTL)"
+TOP_ORFS     = $(TOP_ORFS_CALL) XTC_TILE_VIEWS=$(TOP_TILE_VIEWS) XTC_TILE_GDS=$(TOP_TILE_GDS)
 
 # The tile is read from its own flow's database, never written here. Its
 # views come from TOP_TILE_SOURCE (with its SPEF once that is 6_final); its
@@ -36,6 +36,19 @@ TOP_TILE_VIEWS    = $(TOP_WORK)/tile_views
 TOP_TILE_FINAL_VARIANT ?= $(TOP_TILE_VARIANT)
 TOP_TILE_FINAL_RESULTS  = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/$(TOP_TILE_FINAL_VARIANT)
 TOP_TILE_FINAL_VIEWS    = $(TOP_WORK)/tile_views_final
+
+# The top's stages up to its GDS may be built against an early tile (its
+# global route, TOP_TILE_SOURCE = 5_1_grt, so that the top starts while the
+# tile is still routed), and its ECO rounds against the routed tile after
+# its repair rounds (TOP_ECO_TILE_VARIANT, views in tile_views_eco, layout
+# merged from it). The stage that reads the early tile names the tile
+# target that makes it (TOP_TILE_STAGE). By default both are the same tile.
+TOP_TILE_STAGE        ?= tile-place
+TOP_ECO_TILE_VARIANT  ?= $(TOP_TILE_VARIANT)
+TOP_ECO_TILE_SOURCE   ?= $(TOP_TILE_SOURCE)
+TOP_ECO_TILE_RESULTS   = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/$(TOP_ECO_TILE_VARIANT)
+TOP_ECO_TILE_GDS       = $(TOP_ECO_TILE_RESULTS)/6_final.gds
+TOP_ECO_TILE_VIEWS     = $(TOP_WORK)/tile_views_eco
 
 # stage inputs
 TOP_VIEW_INPUTS      = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
@@ -92,12 +105,22 @@ top_views = mkdir -p $(TOP_WORK)/logs && \
 	        > $(TOP_WORK)/logs/$(4)_$$corner.log 2>&1 || exit 1; \
 	done
 
-.PHONY: top-tile-views top-tile-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-tile-views top-tile-eco-views top-tile-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
-# The views come from the tile's placed database, which tile.mk builds.
-top-tile-views: tile-place
+# The views come from the tile's database TOP_TILE_SOURCE, which tile.mk
+# builds (TOP_TILE_STAGE).
+top-tile-views: $(TOP_TILE_STAGE)
 	$(call top_stage,tile_views,$(TOP_VIEW_INPUTS),,$(TOP_TILE_VIEWS)/xtc_tile.lef,\
 	    $(call top_views,$(TOP_TILE_VIEWS),$(TOP_TILE_RESULTS),$(TOP_TILE_SOURCE),tile_views))
+
+# The views of the tile that the ECO rounds read. Its rounds must have run
+# (tile-eco3 or the variant named); the stage fails on a missing database.
+top-tile-eco-views:
+	$(call top_stage,tile_eco_views,$(TOP_ECO_TILE_RESULTS)/$(TOP_ECO_TILE_SOURCE).odb \
+	        $(TOP_ECO_TILE_RESULTS)/$(TOP_ECO_TILE_SOURCE).sdc \
+	        $(wildcard $(TOP_ECO_TILE_RESULTS)/6_eco_final_*.spef) $(TOP_FLOW)/tile_views.tcl,,\
+	    $(TOP_ECO_TILE_VIEWS)/xtc_tile.lef,\
+	    $(call top_views,$(TOP_ECO_TILE_VIEWS),$(TOP_ECO_TILE_RESULTS),$(TOP_ECO_TILE_SOURCE),tile_eco_views))
 
 # The same views of the final tile, for the top's sign-off and hand-off
 top-tile-final-views:
@@ -157,7 +180,8 @@ TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)
                   $(TOP_FLOW)/eco_clock.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_TILE_SIGNOFF ?= $(XTC_ROOT)/build/signoff/xtc_tile
-TOP_ECO_ORFS    = $(TOP_ORFS) XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.v \
+TOP_ECO_ORFS    = $(TOP_ORFS_CALL) XTC_TILE_VIEWS=$(TOP_ECO_TILE_VIEWS) XTC_TILE_GDS=$(TOP_ECO_TILE_GDS) \
+                  XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.v \
                   XTC_TILE_SPEF_slow=$(TOP_TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                   XTC_TILE_SPEF_fast=$(TOP_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
@@ -177,8 +201,8 @@ endef
 
 .PHONY: top-eco top-eco1 top-eco2
 
-top-eco1: top-final
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.sha,$(TOP_VARIANTS)/eco/6_final.gds,\
+top-eco1: top-final top-tile-eco-views
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.sha $(TOP_STAMPS)/tile_eco_views.sha,$(TOP_VARIANTS)/eco/6_final.gds,\
 	    $(call top_eco_round,eco,base,$(TOP_REPORTS)/base/5_route_drc.rpt))
 
 top-eco2: top-eco1
@@ -194,4 +218,5 @@ top-eco: top-eco2
 top-merge: top-eco top-tile-final-views
 	$(call top_stage,merge,$(TOP_TILE_FINAL_RESULTS)/6_final.gds,$(TOP_STAMPS)/eco3.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
 	    rm -f $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds && \
-	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco3 XTC_TILE_GDS=$(TOP_TILE_FINAL_RESULTS)/6_final.gds do-gds)
+	    $(TOP_ORFS_CALL) XTC_TILE_VIEWS=$(TOP_ECO_TILE_VIEWS) XTC_TILE_GDS=$(TOP_TILE_FINAL_RESULTS)/6_final.gds \
+	        FLOW_VARIANT=eco3 do-gds)
