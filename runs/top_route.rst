@@ -864,6 +864,18 @@ SRAM 1 and the SRAM's edge meet; the floorplan has to give the nets that
 turn down there more room, which needs the top to be placed and routed
 again.
 
+One more reroute in place was tried on the final database, outside the
+flow (``flow/xtc_top/trials/band_blockage.tcl``, two threads, its paths
+then written into the script): Metal5 and Via4 blocked in a band of 10 um
+under each capture SRAM's top edge and over each gain SRAM's bottom edge,
+where the shorts' Metal5 tracks run, and the 47 nets with Metal5 or Via4
+in those bands or in the source's markers routed again. The router went
+from 1,686 markers to 100 after 20 rounds and stayed there; 85 of the 100
+stood within 100 x 50 um of the north-west corner of capture SRAM 0
+(x 1,600 to 1,700 um, y 1,000 to 1,050 um). It was stopped. Closing the
+Metal5 tracks inside the SRAM's edge moves the nets into the same corner
+without giving them room, which points again at the floorplan.
+
 ``scripts/antenna_strict.py`` on ``eco2`` had flagged 82 gates, 50 of
 them over a ratio of 220 (worst 548.3), 60 of them behind tile inputs
 that sign-off's antenna check does not see, since the tile's LEF has no
