@@ -870,9 +870,10 @@ then written into the script): Metal5 and Via4 blocked in a band of 10 um
 under each capture SRAM's top edge and over each gain SRAM's bottom edge,
 where the shorts' Metal5 tracks run, and the 47 nets with Metal5 or Via4
 in those bands or in the source's markers routed again. The router went
-from 1,686 markers to 100 after 20 rounds and stayed there; 85 of the 100
-stood within 100 x 50 um of the north-west corner of capture SRAM 0
-(x 1,600 to 1,700 um, y 1,000 to 1,050 um). It was stopped. Closing the
+from 1,686 markers after its first round to 100 after 14 and stayed
+there, and was stopped in its sixteenth. In its report after 12 rounds,
+85 of the 102 markers stood within 100 x 50 um of the north-west corner
+of capture SRAM 0 (x 1,600 to 1,700 um, y 1,000 to 1,050 um). Closing the
 Metal5 tracks inside the SRAM's edge moves the nets into the same corner
 without giving them room, which points again at the floorplan.
 
