@@ -11,7 +11,9 @@ the line tile ``xtc_tile`` and the top level ``xtc_top`` on IHP SG13G2 at
 the flow as committed at 9514a93: the tile is tile_route_15 after four ECO
 rounds (the fourth puts a diode beside each gate behind an input), the top
 is top_route_5 after three ECO rounds, against that tile. The views and
-records below were made from those layouts at commit 7222da4.
+records below were made from those layouts at commit 7222da4. ``make
+signoff`` on a clean clone of commit 013840c rebuilt both layouts from an
+empty build folder and repeated their sign-off figures (section 6).
 
 The tile is signed off. The top is not: two checks of its whole run stay
 open, routing and LVS, both from shorts that the router left at the
@@ -133,11 +135,42 @@ README with their reasons.
   0.319 ns of hold at slow (0.203 and 0.142 ns at fast), while their
   outputs agree within 7.1 ps. The views serve for planning; the block must
   be signed off in the chip from its netlists and parasitics.
-- ``make signoff`` from an empty build folder was run on a clean clone of
-  commit d7b152b, the flow before the tile's fourth and the top's third
-  ECO round. Its tile repeated the recorded figures of that flow exactly
-  (1 h 59 min on six threads). Its top reached GDS after 4 h 18 min, but
-  its detailed route ended at 11 router markers where top_route_5 had
-  ended at 16 (six threads against five then); the rebuild was stopped in
-  the top's first ECO round. The top was not reproduced from empty, and
-  the present flow has not been run from an empty build folder.
+- The tile's netlists and SPEF carry the checkout's folder in the names
+  of 54 wires that synthesis made from a function of the set registers
+  (for example ``u_sets.booth_code$func$/FOLDER/rtl/xtc_set_regs.v:114...``),
+  and the GDS of both levels carries those names too. A rebuild in another
+  folder therefore gives other checksums for those files, though the
+  netlists and SPEF are equal once the folder is replaced, the GDS show no
+  difference under ``strmxor``, and every figure of sign-off is the same
+  (section 6). The top's own netlists and
+  its Liberty, LEF, SDC and scan views repeat byte for byte.
+
+6 Rebuild from an Empty Build Folder
+====================================
+
+``make signoff`` ran on a clean clone of commit 013840c with an empty
+build folder, the tile's chain on six threads beside the top's on seven,
+and took 15,701 s (4 h 22 min); it ended with status 0 (``runs/runs.rst``
+section 2). It rebuilt both levels as the recorded databases were built,
+and every stage's metrics, every router count and every ECO round's log
+lines equal those of tile_route_15 and top_route_5. The whole runs gave
+the recorded figures but for the RTL simulation's run time:
+
+=========  =====================================================================
+Level      Whole run of the rebuild
+=========  =====================================================================
+xtc_tile   SIGNOFF PASS, 29 checks passed; setup +0.078891 ns, hold +0.054128 ns;
+           ``--release`` SIGNOFF PASS with the record check passed (17 of 17)
+xtc_top    SIGNOFF OPEN, 29 checks passed, open routing and lvs; setup
+           +0.004786 ns, hold +0.0518 ns; ``--release`` SIGNOFF FAIL on routing
+           and lvs only, with the record check passed (18 of 18)
+=========  =====================================================================
+
+The project's layout scripts gave the same lines as on the recorded
+databases, and scan shift and four-state reset passed. Of the views, the
+top's netlists, Liberty, LEF, SDC and scan views and the tile's LEF,
+Liberty, SDC and scan views repeat byte for byte; the SPEF files differ in
+their date line, and the tile's netlists and SPEF and the GDS of both
+levels in the checkout's folder that 54 wire names carry (section 5).
+KLayout's ``strmxor`` found no difference between the rebuild's GDS and
+the release's, for the tile (flat) and for the top (hierarchical mode).

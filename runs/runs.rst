@@ -324,3 +324,57 @@ not reach.
 .. _tile_route: tile_route.rst
 .. _top_route: top_route.rst
 .. _tile_eco: tile_eco.rst
+
+2 Rebuild from an Empty Build Folder
+====================================
+
+``make signoff`` ran on a clean clone of commit 013840c with an empty
+build folder, the tile's chain on six threads beside the top's on seven
+(15 cores), from 09:19:44 to 13:41:25 UTC on 26 December 2026, 15,701 s
+(4 h 22 min) in all. The steps' ends, from ``build/logs/signoff_steps.log``:
+
+.. code-block:: text
+
+   09:24:53  tile-grt               tile to global route
+   10:54:33  tile-eco3              tile to GDS and its first three ECO rounds
+   10:55:07  tile-eco3-extraction   sign-off extraction of the tile after its third round
+   11:05:08  top-route              top to detailed route, against the tile's global route
+   11:09:07  tile-eco               the tile's diode round
+   11:21:55  signoff-tile           extraction, views and whole run of the tile
+   12:38:19  top-eco2               top GDS and its first two ECO rounds
+   13:12:57  top-merge              third round, merged with the final tile
+   13:29:45  signoff-top            extraction, views and whole run of the top
+   13:35:33  layout-scripts         the project's layout scripts on both levels
+   13:41:25  sim-scripts            scan shift and four-state reset; make signoff ended, status 0
+
+Every stage's metrics (the flow's JSON files of each stage and round, 39
+of them) equal those of tile_route_15 and
+top_route_5 to the last figure, but for run times; the router's marker
+counts of every round and the ECO rounds' log lines are the same. The
+recorded runs were made on eight threads (tile) and five to seven (top),
+so the results do not depend on the thread count. The tile's whole run
+gave the recorded figures (setup +0.078891 ns, hold +0.054128 ns, cell
+area 362,707.632 um2, wire length 1,898,452.105 um) but for the RTL
+simulation's run time,
+and ``SIGNOFF PASS``; its ``--release`` run (three threads, 703 s, not
+recorded) ended ``SIGNOFF PASS`` with the record check passed (17 of 17
+items). The top's whole run gave the recorded
+figures (setup +0.004786 ns, hold +0.0518 ns, cell area 511,593.6672 um2,
+wire length 5,197,405.355 um) but for the RTL simulation's run time, and
+``SIGNOFF OPEN``, 29 checks passed, routing and lvs open with the same 6
+shorts, 5 cut shorts and 3 LVS shorts; its ``--release`` run (four
+threads, 1,031 s, not recorded) ended ``SIGNOFF FAIL`` on routing and lvs
+only, with the record check passed (18 of 18 items). In the clone the
+lock check had nothing to compare and stood not applicable.
+
+``strmxor`` found no difference between the rebuild's GDS and the
+release's, for the tile (flat) and for the top (hierarchical mode). The checksums of the GDS and the netlists differ, since 54
+wire names made by synthesis carry the checkout's folder (release notes
+section 5); the netlists are equal once the folder is replaced.
+
+An earlier rebuild, of commit d7b152b, had built the top against the
+tile's views after its third ECO round from the start, where top_route_5
+had been built against the tile's global route; its top differed from
+the floorplan's power estimate on and ended detailed routing at 11
+markers, not 16. ``make signoff`` since builds the top as top_route_5 was
+built (``TOP_TILE_MAKE`` in the Makefile).

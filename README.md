@@ -32,7 +32,10 @@ the outline below have not changed since. Every check that fails stands
 open in `signoff/pending`, the only list of open items. Release 1.0 is
 described in `doc/release_notes.rst`. The figures of both levels come from
 the flow as committed at 9514a93, run in the work folder as described in
-`runs/tile_eco.rst` section 6 and `runs/top_route.rst` section 13.
+`runs/tile_eco.rst` section 6 and `runs/top_route.rst` section 13; `make
+signoff` from an empty build folder on a clean clone of commit 013840c
+rebuilt both levels and repeated those figures exactly in 4 h 22 min
+(`runs/runs.rst` section 2).
 
 The table below sets the targets against the measured figures. Function
 figures come from the whole runs, whose bench, coverage and mutant checks
@@ -89,7 +92,7 @@ Closed:
 - `make handoff` on the final databases of both levels: abstracts, Liberty views per mode and corner, SDC, netlists, SPEF, scan chain description and manifest. The small views are committed under `views/` and held equal to a rebuild by sign-off's rebuilt check (`doc/integration.rst` section 10).
 - Power at the workload and the combined static IR drop from the top's source points to the worst tile cell (`runs/analyses.rst`).
 - The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`), and `scripts/antenna_strict.py` for the stricter antenna deck of the IHP notes (seen to fail on tile_route_14). All pass on the final databases but the stricter antenna deck at the top.
-- `make signoff` from an empty build folder, on a clean clone of commit d7b152b (six threads): the tile's flow, its three ECO rounds and its whole run took 1 h 59 min and repeated the recorded figures exactly (setup +0.07973 ns, hold +0.051704 ns, cell area 360,726.31 um2, wire length 1,894,749 um, `SIGNOFF PASS`). Its top reached GDS 4 h 18 min into the rebuild, but its detailed route ended at 11 router markers where top_route_5 had ended at 16 (six threads against five then), so its database is not the recorded one; the rebuild was stopped in the top's first ECO round, before the stop of the session, so the top was not reproduced from empty.
+- `make signoff` from an empty build folder, on a clean clone of commit 013840c (the tile's chain on six threads beside the top's on seven): both levels rebuilt in 4 h 22 min, every stage's metrics and every ECO round's log lines equal to those of tile_route_15 and top_route_5, the tile's whole run `SIGNOFF PASS` and its `--release` run `SIGNOFF PASS` with the record check passed, the top's whole run `SIGNOFF OPEN` with only routing and lvs open, as recorded, and its `--release` run `SIGNOFF FAIL` on those two only, with the record check passed (`runs/runs.rst` section 2). The commits after 013840c change no file that `make signoff` reads (only documents and a routing trial script outside the flow).
 
 Open:
 - The top's route leaves 6 shorts and 5 Via4 cut shorts with the blockage, and LVS reads 3 shorts. Five shorts are Via4 dropped from a Metal5 track onto an SRAM's Metal4 power pin, 4 just inside the top edge of capture SRAM 0 (x 1,640 to 1,695 um) and 1 just inside the bottom edge of gain SRAM 2; the sixth is a Metal5 short between two signal nets at capture SRAM 0's north-west corner. The corner between the access fence, the port band of gain SRAM 1 and that SRAM is crowded. The ECO rerouted it six ways (marker nets alone, with the nets of their neighbourhood, with three rows of logic cleared above the SRAM's edge, with Metal4 and Via4 blocked inside it, with the Via4 blockage over the whole SRAM, and over its power pins only), each leaving 13 to 132 markers there (`runs/top_route.rst` sections 12 and 13). Relief has to come from the floorplan: the access fence and the port band of gain SRAM 1 meet that corner, and no reroute in place found room for the nets that turn down there.
@@ -100,7 +103,7 @@ Open:
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stages repair on sign-off's extraction.
 - Timing-driven global placement stays off. On the tile its first timing round stopped on the reset tree net (RSZ-2008), whose 24 set register loads lay at one point; with that net held it ran, for 23% more wirelength. At the top its stall was not traced.
 - Repeated code: `flow/xtc_tile/eco.tcl`, `flow/xtc_top/eco.tcl` and `flow/xtc_top/eco_final.tcl` share their mode, parasitics, net-snapshot and reroute blocks, `flow/xtc_tile/eco_diodes.tcl` repeats the tile ECO's route, fill and write tail, `eco_final.tcl` repeats `eco_clock.tcl`'s clock arrival procedure and, within itself, the trial of a clock pin move in its early-launch and late-capture steps, and the two `eco_parasitics.tcl` share their extraction of three corners. They belong in one sourced file; moving them needs a rerun of every ECO round and whole run, which was not done.
-- The final databases were made in a work folder whose earlier stages came from the flow as committed then, with each new round run on them: the tile's fourth round on two threads, the top's third round on six as variant `eco3d` of that folder (`make top-eco` names it `eco3`). The present flow, with the tile's fourth and the top's third round, has not been run from an empty build folder. A rebuild's SPEF files differ from the release's in their date line, so their checksums in the release notes will not repeat.
+- The recorded databases were made in a work folder, each round run on the stages before it (`runs/tile_eco.rst` section 6, `runs/top_route.rst` section 13), and the release's views and checksums come from them. A rebuild's SPEF files differ from the release's in their date line. The tile's netlists and SPEF and the GDS of both levels also carry the checkout's folder in 54 wire names that synthesis made from a function of the set registers, so their checksums in the release notes repeat only in a checkout of the same folder; with the folder replaced they are equal, and the GDS of both levels show no difference under `strmxor` (release notes sections 5 and 6). The committed views repeat byte for byte (sign-off's rebuilt check).
 
 ## Layout of the repository
 
@@ -147,16 +150,24 @@ placement), `make top-eco` repairs the routed top in three rounds (`eco`,
 `eco2`, `eco3`), `make top-merge` merges the last round's layout with the
 final tile's, `make handoff` writes the views of both levels with a
 manifest, and `make cases` regenerates `tests/cases`. `make signoff`
-rebuilds both levels, the tile's ECO rounds, the top against the tile's
-third round and the top's ECO, runs on each level `signoff run --only
-parasitics`, the level's hand-off views and the whole `signoff run` (the
-top's with the final tile's views), and then the project's own scripts
-(`layout-scripts`, `sim-scripts`) on the ECO variants, and fails if any
-part failed. It runs outside CI. From an empty build folder on six
-threads, the tile to its signed-off whole run took 1 h 59 min (commit
-d7b152b, three ECO rounds then). The fourth tile round took 6 min on two
-threads and the tile's whole run 19 min on three; `top-final` took about
-1 h 35 min on five threads, the top's ECO rounds 50, 31 and 33 min on seven,
-seven and six (besides their extraction, report and GDS), and the top's
-whole run 11 min on five to eight. The top's run leaves out the kit's
+rebuilds both levels as the recorded databases were built: the tile with
+its four ECO rounds; the top to its GDS against the tile's global route
+(views estimated from placement), so that it starts while the tile is
+routed; the top's first two ECO rounds against the tile after its third
+round (its views, and the netlist and SPEF of a sign-off extraction of it
+in `build/signoff/xtc_tile_eco3`); its third round; its layout merged with
+the final tile's. It runs on each level `signoff run --only parasitics`,
+the level's hand-off views and the whole `signoff run` (the top's with the
+final tile's views), and then the project's own scripts (`layout-scripts`,
+`sim-scripts`) on the ECO variants, and fails if any part failed. The
+tile's chain (six threads, `SIGNOFF_TILE_THREADS`) and the top's (seven,
+`SIGNOFF_TOP_THREADS`) run side by side; each step's end is written to
+`build/logs/signoff_steps.log`. It runs outside CI. From an empty build
+folder on a clean clone of commit 013840c it took 4 h 22 min (15,701 s),
+ended with status 0 (the top's `SIGNOFF OPEN` exits 0), and repeated
+the recorded figures of both levels exactly (`runs/runs.rst` section 2):
+the tile's whole run ended after 2 h 2 min, the top's detailed route
+after 1 h 45 min, its GDS and first two ECO rounds after 3 h 19 min, its
+third round and merge after 3 h 53 min, its whole run after 4 h 10 min,
+and the own scripts after 4 h 22 min. The top's run leaves out the kit's
 extra DRC rules, as a release over 10,000 cells does.
