@@ -402,7 +402,12 @@ differs from the one that ``make handoff`` builds. The recorded runs named
 in section 1 pass that check on all 11 views of each level. The GDS, the
 netlists and the SPEF are not committed. They are rebuilt by
 ``make handoff`` and named by their SHA-256 checksums in the release notes
-(Amiens-XTC Release 1.0, section 3).
+(Amiens-XTC Release 1.0, section 3). A rebuild repeats those checksums only
+in part: the SPEF carry the date of their extraction, and the tile's
+netlists and SPEF and the GDS of both levels carry the checkout's folder
+in 54 wire names made by synthesis (Amiens-XTC Release 1.0, sections 5
+and 6). Compare a rebuilt GDS by geometry (KLayout's ``strmxor``) and a
+netlist with the folder replaced.
 
 10.1 Abstracts
 --------------
