@@ -95,7 +95,7 @@ Closed:
 - `make signoff` from an empty build folder, on a clean clone of commit 013840c (the tile's chain on six threads beside the top's on seven): both levels rebuilt in 4 h 22 min, every stage's metrics and every ECO round's log lines equal to those of tile_route_15 and top_route_5, the tile's whole run `SIGNOFF PASS` and its `--release` run `SIGNOFF PASS` with the record check passed, the top's whole run `SIGNOFF OPEN` with only routing and lvs open, as recorded, and its `--release` run `SIGNOFF FAIL` on those two only, with the record check passed (`runs/runs.rst` section 2). The commits after 013840c change no file that `make signoff` reads (only documents and a routing trial script outside the flow).
 
 Open:
-- The top's route leaves 6 shorts and 5 Via4 cut shorts with the blockage, and LVS reads 3 shorts. Five shorts are Via4 dropped from a Metal5 track onto an SRAM's Metal4 power pin, 4 just inside the top edge of capture SRAM 0 (x 1,640 to 1,695 um) and 1 just inside the bottom edge of gain SRAM 2; the sixth is a Metal5 short between two signal nets at capture SRAM 0's north-west corner. The corner between the access fence, the port band of gain SRAM 1 and that SRAM is crowded. The ECO rerouted it six ways (marker nets alone, with the nets of their neighbourhood, with three rows of logic cleared above the SRAM's edge, with Metal4 and Via4 blocked inside it, with the Via4 blockage over the whole SRAM, and over its power pins only), each leaving 13 to 132 markers there (`runs/top_route.rst` sections 12 and 13). Relief has to come from the floorplan: the access fence and the port band of gain SRAM 1 meet that corner, and no reroute in place found room for the nets that turn down there.
+- The top's route leaves 6 shorts and 5 Via4 cut shorts with the blockage, and LVS reads 3 shorts. Five shorts are Via4 dropped from a Metal5 track onto an SRAM's Metal4 power pin, 4 just inside the top edge of capture SRAM 0 (x 1,640 to 1,695 um) and 1 just inside the bottom edge of gain SRAM 2; the sixth is a Metal5 short between two signal nets at capture SRAM 0's north-west corner. The corner between the access fence, the port band of gain SRAM 1 and that SRAM is crowded. The ECO rerouted it six ways (marker nets alone, with the nets of their neighbourhood, with three rows of logic cleared above the SRAM's edge, with Metal4 and Via4 blocked inside it, with the Via4 blockage over the whole SRAM, and over its power pins only), each leaving 13 to 132 markers there (`runs/top_route.rst` sections 12 and 13); a trial outside the flow that closed Metal5 and Via4 in 10 um bands at the SRAM edges stood at 100 markers, 85 of 102 at the same corner (section 14 there). Relief has to come from the floorplan: the access fence and the port band of gain SRAM 1 meet that corner, and no reroute in place found room for the nets that turn down there.
 - The stricter antenna deck of the IHP notes (`scripts/antenna_strict.py`) still fails on the top: 24 gates flagged, 6 over a ratio of 220 (worst 362.1), where 82 and 50 were flagged before the tile's diodes. The 6 are the gates behind three tile inputs (`tone_q[59]`, `set_data[50]`, `set_data[56]`) whose diode the legalizer placed 8.6 to 39.8 um away, so that it joins the gate only above Metal2. Of the other 18, 4 are behind two more tile inputs (203.0 and 203.1), 2 inside tile 0 (200.9, as on the tile alone) and 12 in the top's own logic (200.4 to 204.0), all under 220. Sign-off's antenna check passes at both levels.
 - The top's own register tree spreads over 1.430 ns at slow (3,174 registers, 3.818 to 5.248 ns), wider than the 1.118 ns of the second round, since the third round moved launching registers earlier and capture registers later on purpose.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
