@@ -92,9 +92,10 @@ ci:
 # finds the tile's run by its GDS there.
 relative = $(patsubst $(CURDIR)/%,%,$(1))
 
-# Thread counts of `make signoff`. The flow's results do not depend on
-# them: the tile rebuilt on six threads repeated tile_route_15, made on
-# eight, to the last figure. The tile's chain and the top's run side by side.
+# Thread counts of `make signoff`. Here the flow's results did not depend
+# on them: the rebuild from empty (runs/runs.rst section 2) repeated
+# tile_route_15 and top_route_5, made on two to eight threads, to the last
+# figure. The tile's chain and the top's run side by side.
 SIGNOFF_TILE_THREADS ?= 6
 SIGNOFF_TOP_THREADS  ?= 7
 

@@ -348,29 +348,30 @@ build folder, the tile's chain on six threads beside the top's on seven
    13:41:25  sim-scripts            scan shift and four-state reset; make signoff ended, status 0
 
 Every stage's metrics (the flow's JSON files of each stage and round, 39
-of them) equal those of tile_route_15 and
-top_route_5 to the last figure, but for run times; the router's marker
-counts of every round and the ECO rounds' log lines are the same. The
-recorded runs were made on eight threads (tile) and five to seven (top),
-so the results do not depend on the thread count. The tile's whole run
-gave the recorded figures (setup +0.078891 ns, hold +0.054128 ns, cell
-area 362,707.632 um2, wire length 1,898,452.105 um) but for the RTL
-simulation's run time,
-and ``SIGNOFF PASS``; its ``--release`` run (three threads, 703 s, not
+of them) equal those of tile_route_15 and top_route_5 to the last figure,
+but for run times; the router's marker counts of every stage and round
+and the ECO rounds' log lines are the same. The recorded runs were made on
+two to eight threads (tile) and five to seven (top), so here the results
+did not depend on the thread count. The tile's whole run gave the recorded
+figures (setup +0.078891 ns, hold +0.054128 ns, cell area 362,707.632 um2,
+wire length 1,898,452.105 um) but for the RTL simulation's run time, and
+``SIGNOFF PASS``; its ``--release`` run (three threads, 703 s, not
 recorded) ended ``SIGNOFF PASS`` with the record check passed (17 of 17
-items). The top's whole run gave the recorded
-figures (setup +0.004786 ns, hold +0.0518 ns, cell area 511,593.6672 um2,
-wire length 5,197,405.355 um) but for the RTL simulation's run time, and
-``SIGNOFF OPEN``, 29 checks passed, routing and lvs open with the same 6
-shorts, 5 cut shorts and 3 LVS shorts; its ``--release`` run (four
-threads, 1,031 s, not recorded) ended ``SIGNOFF FAIL`` on routing and lvs
-only, with the record check passed (18 of 18 items). In the clone the
-lock check had nothing to compare and stood not applicable.
+items). The top's whole run gave the recorded figures (setup +0.004786 ns,
+hold +0.0518 ns, cell area 511,593.6672 um2, wire length 5,197,405.355 um)
+but for the RTL simulation's run time, and ``SIGNOFF OPEN``, 29 checks
+passed, routing and lvs open with the same 6 shorts, 5 cut shorts and 3
+LVS shorts; its ``--release`` run (four threads, 1,031 s, not recorded)
+ended ``SIGNOFF FAIL`` on routing and lvs only, with the record check
+passed (18 of 18 items). In the clone the lock check had nothing to
+compare and stood not applicable.
 
 ``strmxor`` found no difference between the rebuild's GDS and the
-release's, for the tile (flat) and for the top (hierarchical mode). The checksums of the GDS and the netlists differ, since 54
+release's, for the tile (flat) and for the top (hierarchical mode). The
+checksums of the GDS and of the tile's netlists and SPEF differ, since 54
 wire names made by synthesis carry the checkout's folder (release notes
-section 5); the netlists are equal once the folder is replaced.
+section 5); those netlists and SPEF are equal to the release's once the
+folder is replaced and the SPEF date line left out.
 
 An earlier rebuild, of commit d7b152b, had built the top against the
 tile's views after its third ECO round from the start, where top_route_5

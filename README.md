@@ -92,7 +92,7 @@ Closed:
 - `make handoff` on the final databases of both levels: abstracts, Liberty views per mode and corner, SDC, netlists, SPEF, scan chain description and manifest. The small views are committed under `views/` and held equal to a rebuild by sign-off's rebuilt check (`doc/integration.rst` section 10).
 - Power at the workload and the combined static IR drop from the top's source points to the worst tile cell (`runs/analyses.rst`).
 - The project's own scripts for flat timing, clock skew and insertion delay, utilization and channels, TopMetal2, tone-bus fanout, stage balance, netlist latency, scan shift and four-state reset, each seen to fail on a bad input (`runs/checks_layout.rst`, `runs/checks_sim.rst`), and `scripts/antenna_strict.py` for the stricter antenna deck of the IHP notes (seen to fail on tile_route_14). All pass on the final databases but the stricter antenna deck at the top.
-- `make signoff` from an empty build folder, on a clean clone of commit 013840c (the tile's chain on six threads beside the top's on seven): both levels rebuilt in 4 h 22 min, every stage's metrics and every ECO round's log lines equal to those of tile_route_15 and top_route_5, the tile's whole run `SIGNOFF PASS` and its `--release` run `SIGNOFF PASS` with the record check passed, the top's whole run `SIGNOFF OPEN` with only routing and lvs open, as recorded, and its `--release` run `SIGNOFF FAIL` on those two only, with the record check passed (`runs/runs.rst` section 2). The commits after 013840c change no file that `make signoff` reads (only documents and a routing trial script outside the flow).
+- `make signoff` from an empty build folder, on a clean clone of commit 013840c (the tile's chain on six threads beside the top's on seven): both levels rebuilt in 4 h 22 min, every stage's metrics and every ECO round's log lines equal to those of tile_route_15 and top_route_5, the tile's whole run `SIGNOFF PASS` and its `--release` run `SIGNOFF PASS` with the record check passed, the top's whole run `SIGNOFF OPEN` with only routing and lvs open, as recorded, and its `--release` run `SIGNOFF FAIL` on those two only, with the record check passed (`runs/runs.rst` section 2). The commits after 013840c change nothing that `make signoff` runs: documents, a routing trial script outside the flow and a comment in the Makefile.
 
 Open:
 - The top's route leaves 6 shorts and 5 Via4 cut shorts with the blockage, and LVS reads 3 shorts. Five shorts are Via4 dropped from a Metal5 track onto an SRAM's Metal4 power pin, 4 just inside the top edge of capture SRAM 0 (x 1,640 to 1,695 um) and 1 just inside the bottom edge of gain SRAM 2; the sixth is a Metal5 short between two signal nets at capture SRAM 0's north-west corner. The corner between the access fence, the port band of gain SRAM 1 and that SRAM is crowded. The ECO rerouted it six ways (marker nets alone, with the nets of their neighbourhood, with three rows of logic cleared above the SRAM's edge, with Metal4 and Via4 blocked inside it, with the Via4 blockage over the whole SRAM, and over its power pins only), each leaving 13 to 132 markers there (`runs/top_route.rst` sections 12 and 13); a trial outside the flow that closed Metal5 and Via4 in 10 um bands at the SRAM edges stood at 100 markers, 85 of 102 at the same corner (section 14 there). Relief has to come from the floorplan: the access fence and the port band of gain SRAM 1 meet that corner, and no reroute in place found room for the nets that turn down there.
