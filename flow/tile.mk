@@ -17,7 +17,7 @@ TILE_ORFS    = $(MAKE) --no-print-directory -C $(XTC_ROOT) -f $(FLOW_HOME)/Makef
 TILE_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 # stage inputs
-TILE_SYNTH_INPUTS        = $(XTC_TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_FLOW)/sources.mk \
+TILE_SYNTH_INPUTS        = $(XTC_TILE_RTL) $(TILE_FLOW)/config.mk $(TILE_FLOW)/sources.mk $(TILE_FLOW)/synth_names.tcl \
                            $(wildcard $(XTC_ROOT)/constraints/xtc_tile_*.sdc)
 TILE_FLOORPLAN_INPUTS    = $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pins.tcl $(TILE_FLOW)/pdn.tcl \
                            $(TILE_FLOW)/tracks.tcl $(TILE_FLOW)/fastroute.tcl

@@ -60,10 +60,20 @@ checks_run = $(3) > $(CHECKS_WORK)/$(1).log 2>&1 || status=1; grep -E '^($(2)|FA
 FLAT_INPUTS = XTC_TOP_NETLIST=$(TOP_NETLIST) XTC_TILE_NETLIST=$(TILE_NETLIST)
 
 .PHONY: layout-scripts checks-views checks-flat-timing checks-clock-skew checks-utilization \
-        checks-topmetal2 checks-tone-fanout checks-tile-stages checks-latency
+        checks-topmetal2 checks-tone-fanout checks-tile-stages checks-latency checks-synth-folder
 
 layout-scripts: checks-flat-timing checks-clock-skew checks-utilization checks-topmetal2 \
-                checks-tone-fanout checks-tile-stages checks-latency
+                checks-tone-fanout checks-tile-stages checks-latency checks-synth-folder
+
+# ----------------------------------------------------------------------------
+# netlist names
+# ----------------------------------------------------------------------------
+# The tile synthesized from two copies of the checkout in other folders
+checks-synth-folder:
+	@mkdir -p $(CHECKS_WORK)
+	@cd $(CHECKS_ROOT); status=0; \
+	$(call checks_run,synth_folder,check_synth_folder|same,CHECK_WORK=$(CHECKS_WORK)/synth_folder scripts/check_synth_folder.sh) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # netlists and parasitics from the databases

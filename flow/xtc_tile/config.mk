@@ -29,6 +29,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # 323,000 um2 flat at four slots, with the same flops.
 export SYNTH_HIERARCHICAL     = 0
 
+# Function results are named after the source file's path: made private so
+# that no name carries the checkout's folder. Source attributes go too, so
+# the netlist is the same from any folder.
+export SYNTH_CANONICALIZE_TCL = $(XTC_FLOW)/synth_names.tcl
+export SYNTH_REPEATABLE_BUILD = 1
+
 # ----------------------------------------------------------------------------
 # floorplan
 # ----------------------------------------------------------------------------
