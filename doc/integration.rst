@@ -436,34 +436,56 @@ six tiles, and the sign-off parasitics, one corner per session, from the
 mode's SDC without its port drivers. Inputs carry setup and hold
 constraints against their clock pin, outputs carry clock-to-output delays
 over the output load, and the clock pins carry the block's insertion delay.
-The views are nominal, so they contain no on-chip variation derate and no
-clock uncertainty. ``core_rst_n`` and ``fabric_rst_n`` appear as setup arcs
-against their clocks. Their bound of one core period from the pin to the
-synchronizers stands only in the SDC.
+``core_rst_n`` and ``fabric_rst_n`` appear as setup arcs against their
+clocks. Their bound of one core period from the pin to the synchronizers
+stands only in the SDC. The views contain no clock uncertainty.
 
-``scripts/check_liberty_model.tcl`` compares every top port's setup and
-hold slack from the view with flat timing, with the budgets at the clock
-pin and without drivers or derates, and fails above 20 ps. On the views of
-top_route_5 eco3 (with the netlist of tile_route_15 eco4 in the flat read)
-the worst differences were as listed below, in ps (mode ``func``). Mode
-``shift`` gave the same figures.
+The specification's derates (0.95 early, 1.05 late) are shared between the
+views and the chip. The clock-to-output delays and the insertion delay are
+nominal, and the chip must derate them as it derates any other cell. The
+setup and hold constraints already contain the block's derates, with late
+data and early clock inside the block for setup and early data and late
+clock for hold, so the chip must not derate them again. A constraint is the
+data delay less the clock delay inside the block, and no factor applied to
+the whole constraint can stand for derates on both parts. In OpenSTA,
+``set_timing_derate -early 0.95`` and ``set_timing_derate -late 1.05``
+derate cell and net delays and leave timing checks alone, which is the
+required use, and the mode's SDC holds exactly these lines. A derate on
+timing checks (``-cell_check``) must not be set on the block's instance.
+The views of release 1.0 hold nominal constraints. Used with the derates,
+they are optimistic at the inputs by up to 0.504 ns of setup and 0.319 ns
+of hold at slow, and they must be replaced.
 
-========  ===========  ==========  ============  ===========
-Corner    Input setup  Input hold  Output setup  Output hold
-========  ===========  ==========  ============  ===========
-slow      0.0          0.0         +5.3          -4.7
-typ       0.0          0.0         +4.9          -6.2
-fast      0.0          0.0         +6.8          -7.1
-========  ===========  ==========  ============  ===========
+``scripts/check_liberty_model.tcl`` times every port of a level from its
+view, used as above, and from the flat netlists with the sign-off
+parasitics, both with the mode's derates, with the budgets at the clock
+pin and without drivers. It fails where the view's setup or hold slack
+exceeds the flat slack by more than 20 ps at any port, and it reports the
+largest difference of each sign. The worst differences are listed below in
+ps, for mode ``func``, from the views of tile_route_15 eco4 and of
+top_route_5 eco3 (with the netlist of tile_route_15 eco4 in the flat read),
+each with its sign-off extraction, as rebuilt from an empty build folder. A
+positive figure is optimistic. Mode ``shift`` gave the same figures within
+0.1 ps.
 
-Note that the arcs were characterized at a sharp input edge and without
-derates. Timed with the specification's 5% derates on both sides
-(``XTC_KEEP_DERATES=1``), the views of top_route_5 eco3 are optimistic at
-the inputs by up to 0.495 ns of setup and 0.319 ns of hold at slow (0.203
-and 0.142 ns at fast), and their outputs still agree within 7.1 ps. A slow
-edge at a clock pin moves every arc. The block
-must therefore be signed off in the chip from its netlists and parasitics,
-and the views serve for planning.
+=====  ======  ===========  ==========  ============  ===========
+Level  Corner  Input setup  Input hold  Output setup  Output hold
+=====  ======  ===========  ==========  ============  ===========
+tile   slow    0.0          0.0         -0.1 to +0.9  -0.6 to +0.1
+tile   typ     0.0          0.0         0.0 to +0.7   -0.7 to 0.0
+tile   fast    0.0          0.0         0.0 to +0.7   -0.6 to 0.0
+top    slow    0.0          0.0         -0.1 to +5.6  -4.5 to +0.2
+top    typ     0.0          0.0         0.0 to +5.1   -5.9 to 0.0
+top    fast    0.0          0.0         0.0 to +7.1   -6.7 to 0.0
+=====  ======  ===========  ==========  ============  ===========
+
+The input figures are within 0.1 ps, since the constraints are found path
+by path as flat timing finds them. The output figures are those of the
+nominal views as well, so they come from the clock-to-output tables over
+the load and not from the derates. Note that every arc is characterized at
+a sharp edge on each input and clock pin, and a slow edge at a clock pin
+moves every arc. The block must therefore be signed off in the chip from
+its netlists and parasitics, and the views serve for planning.
 
 10.4 Scan description
 ---------------------

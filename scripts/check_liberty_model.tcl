@@ -5,11 +5,12 @@
 set check_name check_liberty_model
 set failures   0
 
-# A port's slack from the view may differ from flat timing by 20 ps, under
-# half the 50 ps hold uncertainty that covers the skew between the chip's
-# clock and the block's, so that an error of the view cannot use up the hold
-# margin at a port. The view is written from the same netlists and
+# A view may be optimistic against flat timing by at most 20 ps at a port,
+# under half the 50 ps hold uncertainty that covers the skew between the
+# chip's clock and the block's, so that an error of the view cannot use up
+# the hold margin at a port. The view is written from the same netlists and
 # parasitics, and what remains is interpolation in its output-load tables.
+# Pessimism is reported and allowed.
 set bound_ps 20.0
 
 proc fail {message} {
@@ -60,19 +61,20 @@ file mkdir $work
 # ============================================================================
 # Both sides read one SDC, made from the hand-off one. Budgets count from
 # the clock edge at the port, since the view has no inner register to refer
-# to. Port drivers go, as the view's arcs have none, and so do derates,
-# which write_timing_model leaves out of the view.
+# to. Port drivers go, as the view's arcs have none. The mode's derates stay
+# on both sides, as the integration notes prescribe: flat timing gets them
+# cell by cell, and the view gets them as the chip applies them to any cell,
+# on its delay arcs and not on its setup and hold constraints.
 set text [read [set handle [open $sdc_file]]]
 close $handle
 regsub -all {\\\n\s*} $text { } text
 set statements [split $text "\n"]
-
-# XTC_KEEP_DERATES=1 keeps the mode's derates on both sides, to measure how
-# far the view's arcs, derated whole, stray from flat timing derated cell by
-# cell; the bound is not meant for that comparison.
-set dropped {set_driving_cell|set_timing_derate|current_design}
-if {[info exists ::env(XTC_KEEP_DERATES)] && $::env(XTC_KEEP_DERATES) eq "1"} {
-    set dropped {set_driving_cell|current_design}
+set dropped {set_driving_cell|current_design}
+foreach side {early late} {
+    if {![regexp -line "^set_timing_derate -$side \\S+\$" $text]} {
+        fail "$sdc_file has no set_timing_derate -$side"
+        finish
+    }
 }
 
 # A maximum delay that ignores clock latency (the asynchronous resets) has
@@ -225,8 +227,10 @@ foreach kind {{input setup} {input hold} {output setup} {output hold}} {
         fail "$kind: [llength $only_view] ports have an arc in the view and no flat path ([lrange $only_view 0 4])"
     }
 
-    set worst 0.0
-    set worst_port ""
+    set optimistic  0.0
+    set pessimistic 0.0
+    set optimistic_port  ""
+    set pessimistic_port ""
     set compared 0
     dict for {port flat_slack} $flat {
         if {![dict exists $view $port]} continue
@@ -234,22 +238,27 @@ foreach kind {{input setup} {input hold} {output setup} {output hold}} {
         set difference [expr {($view_slack - $flat_slack) * 1000.0}]
         puts $report [format "%s\t%s\t%s\t%.4f\t%.4f\t%.1f" $port {*}$kind $flat_slack $view_slack $difference]
         incr compared
-        if {abs($difference) > abs($worst)} {
-            set worst $difference
-            set worst_port $port
+        if {$difference > $optimistic} {
+            set optimistic $difference
+            set optimistic_port $port
+        }
+        if {$difference < $pessimistic} {
+            set pessimistic $difference
+            set pessimistic_port $port
         }
     }
     if {!$compared} {
         fail "$kind: no port compared"
         continue
     }
-    set at [expr {$worst_port eq "" ? "" : [format "at %s (flat %.3f ns, view %.3f ns)" $worst_port \
-        [dict get $flat $worst_port] [dict get $view $worst_port]]}]
-    puts [format "%s %-5s %-4s %-6s %-5s ports %4d  worst difference %+7.1f ps  %s" \
-        $check_name $mode $corner {*}$kind $compared $worst $at]
-    if {abs($worst) > $bound_ps} {
-        fail [format "%s %s %s: the view differs from flat timing by %+.1f ps at %s, over %.0f ps" \
-            $mode $corner $kind $worst $worst_port $bound_ps]
+    puts [format "%s %-5s %-4s %-6s %-5s ports %4d  optimistic %+7.1f ps at %-22s pessimistic %+7.1f ps at %s" \
+        $check_name $mode $corner {*}$kind $compared $optimistic \
+        [expr {$optimistic_port eq "" ? "-" : $optimistic_port}] $pessimistic \
+        [expr {$pessimistic_port eq "" ? "-" : $pessimistic_port}]]
+    if {$optimistic > $bound_ps} {
+        fail [format "%s %s %s: the view is optimistic by %.1f ps at %s (flat %.3f ns, view %.3f ns), over %.0f ps" \
+            $mode $corner $kind $optimistic $optimistic_port \
+            [dict get $flat $optimistic_port] [dict get $view $optimistic_port] $bound_ps]
     }
 }
 close $report
