@@ -75,3 +75,10 @@ if {$corner eq "typ"} {
     puts $lef [join $kept "\n"]
     close $lef
 }
+
+# The abstract carries the antenna areas of the tile's inputs, so that the
+# top's check and repair see the gates behind them.
+if {$corner eq "typ"} {
+    source [file join [file dirname [info script]] ../../scripts/handoff/lef_antenna.tcl]
+    lef_antenna::annotate [ord::get_db_block] $outputs/xtc_tile.lef
+}

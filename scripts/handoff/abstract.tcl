@@ -88,6 +88,10 @@ if {$open_layer ne ""} {
     close $lef
 }
 
+# antenna areas of the inputs
+source [file join [file dirname [info script]] lef_antenna.tcl]
+lef_antenna::annotate $block $outputs/$level_name.lef
+
 set lef [open $outputs/$level_name.lef]
 set text [read $lef]
 close $lef

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_lef.py : layers, pins and outline of a hand-off abstract
+# check_lef.py : layers, pins, antenna areas and outline of an abstract
 # ============================================================================
 import argparse
 import re
@@ -60,9 +60,15 @@ def read_lef(path, design):
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 section, pin = "pin", words[1]
-                macro["pins"][pin] = {"use": "SIGNAL", "layers": set()}
+                macro["pins"][pin] = {"use": "SIGNAL", "direction": None, "layers": set(), "antenna": []}
             elif words[0] == "USE" and section == "pin":
                 macro["pins"][pin]["use"] = words[1]
+            elif words[0] == "DIRECTION" and section == "pin":
+                macro["pins"][pin]["direction"] = words[1]
+            elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and section == "pin":
+                # value, then LAYER and its name
+                layer_name = words[3] if len(words) > 3 and words[2] == "LAYER" else None
+                macro["pins"][pin]["antenna"].append((words[0], float(words[1]), layer_name))
             elif words[0] == "OBS":
                 section = "obs"
             elif words[0] == "LAYER":
@@ -117,6 +123,33 @@ def main():
     if extra:
         failures.append(f"{len(extra)} pins that are no port: {extra[:5]}")
 
+    # Antenna areas: every input carries its gate area once, on a layer of
+    # its own shapes, so that the next level's check sees the gates behind it.
+    inputs = {name: pin for name, pin in macro["pins"].items()
+              if pin["direction"] == "INPUT" and pin["use"] not in ("POWER", "GROUND")}
+    gated = 0
+    diffusion = 0
+    ungated, repeated, misplaced = [], [], []
+    for name, pin in sorted(inputs.items()):
+        kinds = [entry[0] for entry in pin["antenna"]]
+        if kinds.count("ANTENNAGATEAREA") == 0:
+            ungated.append(name)
+        if kinds.count("ANTENNAGATEAREA") > 1 or kinds.count("ANTENNADIFFAREA") > 1:
+            repeated.append(name)
+        gated += kinds.count("ANTENNAGATEAREA") == 1
+        diffusion += kinds.count("ANTENNADIFFAREA") == 1
+        for kind, value, layer in pin["antenna"]:
+            if value < 0 or layer not in pin["layers"]:
+                misplaced.append(f"{name} {kind} {value} LAYER {layer}")
+    if ungated:
+        failures.append(f"{len(ungated)} inputs without ANTENNAGATEAREA: {ungated[:5]}")
+    if repeated:
+        failures.append(f"{len(repeated)} inputs with a repeated antenna area: {repeated[:5]}")
+    if misplaced:
+        failures.append(f"{len(misplaced)} antenna areas negative or off the pin's layers: {misplaced[:5]}")
+    if not inputs:
+        failures.append("no input pin")
+
     # supply pins
     supply_layers = set(arguments.supply_layers.split(","))
     for use in ("POWER", "GROUND"):
@@ -144,6 +177,7 @@ def main():
     supplies = sum(1 for pin in macro["pins"].values() if pin["use"] in ("POWER", "GROUND"))
     print(f"check_lef {arguments.design}: {width} x {height} um, {len(signals)} signal pins, "
           f"{supplies} supply pins on {arguments.supply_layers}, blocked {arguments.blocked}, "
+          f"{gated} of {len(inputs)} inputs with gate area, {diffusion} with diffusion area, "
           f"open {arguments.open or 'none'}: "
           f"{'FAIL' if failures else 'PASS'}")
     sys.exit(1 if failures else 0)
