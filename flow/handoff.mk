@@ -13,7 +13,7 @@ HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 # The finished database of each level and the --out folder of its whole
 # sign-off run, whose extraction the views carry.
 HANDOFF_TILE_RESULTS ?= $(HANDOFF_ROOT)/build/xtc_tile/results/ihp-sg13g2/xtc_tile/eco4
-HANDOFF_TOP_RESULTS  ?= $(HANDOFF_ROOT)/build/xtc_top/results/ihp-sg13g2/xtc_top/eco3
+HANDOFF_TOP_RESULTS  ?= $(HANDOFF_ROOT)/build/xtc_top/results/ihp-sg13g2/xtc_top/eco
 HANDOFF_TILE_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/xtc_tile
 HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/xtc_top
 
@@ -60,7 +60,7 @@ define handoff_level
 	        HANDOFF_DESIGN=$(2) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
 	            HANDOFF_TILE_DIR=$(HANDOFF_DIR)/tile $(HANDOFF_STA) scripts/handoff/timing.tcl > $$log 2>&1 \
 	            || { tail -5 $$log; exit 1; }; \
-	        grep '^timing: wrote' $$log; \
+	        grep '^timing: ' $$log; \
 	    done; \
 	done
 

@@ -16,57 +16,39 @@ TOP_ORFS_CALL = $(MAKE) --no-print-directory -C $(XTC_ROOT) -f $(FLOW_HOME)/Make
 TOP_ORFS     = $(TOP_ORFS_CALL) XTC_TILE_VIEWS=$(TOP_TILE_VIEWS) XTC_TILE_GDS=$(TOP_TILE_GDS)
 
 # The tile is read from its own flow's database, never written here. Its
-# views come from TOP_TILE_SOURCE (with its SPEF once that is 6_final); its
-# layout always comes from the routed tile, of the flow variant
-# TOP_TILE_VARIANT (eco once the tile's ECO has run).
+# views come from TOP_TILE_SOURCE of the flow variant TOP_TILE_VARIANT (with
+# the extraction of each corner that the tile's ECO writes beside it), and
+# its layout from that variant's GDS. CI builds the top against the placed
+# tile; `make signoff` against the final tile (TOP_TILE_MAKE in the
+# Makefile), so the top is placed, routed, repaired and signed off with the
+# tile that it is handed off with.
 TOP_TILE_WORK    ?= $(XTC_ROOT)/build/xtc_tile
 TOP_TILE_SOURCE  ?= 3_place
 TOP_TILE_VARIANT ?= base
+TOP_TILE_STAGE   ?= tile-place
 TOP_TILE_RESULTS  = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/$(TOP_TILE_VARIANT)
 TOP_TILE_SPEF     = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).spef
 TOP_TILE_GDS      = $(TOP_TILE_RESULTS)/6_final.gds
 TOP_TILE_VIEWS    = $(TOP_WORK)/tile_views
 
-# The tile's last round (diodes beside the gates behind its inputs) changes
-# neither its pins nor its logic, so the top keeps the views that it was
-# built against (TOP_TILE_VARIANT); only the top's final layout and its
-# sign-off take the final tile (TOP_TILE_FINAL_VARIANT): the last top
-# round's GDS is merged again with the final tile's, and sign-off reads
-# views written from the final tile.
-TOP_TILE_FINAL_VARIANT ?= $(TOP_TILE_VARIANT)
-TOP_TILE_FINAL_RESULTS  = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/$(TOP_TILE_FINAL_VARIANT)
-TOP_TILE_FINAL_VIEWS    = $(TOP_WORK)/tile_views_final
-
-# The top's stages up to its GDS may be built against an early tile (its
-# global route, TOP_TILE_SOURCE = 5_1_grt, so that the top starts while the
-# tile is still routed), and its ECO rounds against the routed tile after
-# its repair rounds (TOP_ECO_TILE_VARIANT, views in tile_views_eco, layout
-# merged from it). The stage that reads the early tile names the tile
-# target that makes it (TOP_TILE_STAGE). By default both are the same tile.
-TOP_TILE_STAGE        ?= tile-place
-TOP_ECO_TILE_VARIANT  ?= $(TOP_TILE_VARIANT)
-TOP_ECO_TILE_SOURCE   ?= $(TOP_TILE_SOURCE)
-TOP_ECO_TILE_RESULTS   = $(TOP_TILE_WORK)/results/ihp-sg13g2/xtc_tile/$(TOP_ECO_TILE_VARIANT)
-TOP_ECO_TILE_GDS       = $(TOP_ECO_TILE_RESULTS)/6_final.gds
-TOP_ECO_TILE_VIEWS     = $(TOP_WORK)/tile_views_eco
-
 # stage inputs
 TOP_VIEW_INPUTS      = $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).odb \
                        $(wildcard $(TOP_TILE_RESULTS)/6_eco_final_*.spef) \
                        $(TOP_TILE_RESULTS)/$(TOP_TILE_SOURCE).sdc $(TOP_FLOW)/tile_views.tcl \
+                       $(XTC_ROOT)/scripts/handoff/lef_antenna.tcl \
                        $(wildcard $(TOP_TILE_SPEF))
 TOP_SYNTH_INPUTS     = $(XTC_TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/sources.mk \
                        $(TOP_FLOW)/synth_keep.tcl $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/regions.tcl $(TOP_FLOW)/pins.tcl \
                        $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/tracks.tcl \
-                       $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/scan_replace.tcl
+                       $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/sram_keepout.tcl
 TOP_PLACE_INPUTS     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/place_repair.tcl $(TOP_FLOW)/global_place.tcl \
                        $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/channels.tcl \
                        $(XTC_ROOT)/flow/scripts/scan_stitch.tcl
 TOP_CTS_INPUTS       = $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl
 TOP_GRT_INPUTS       = $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antenna_cells.tcl \
-                       $(TOP_FLOW)/route_layers.tcl
-TOP_ROUTE_INPUTS     = $(TOP_FLOW)/detail_route.tcl
+                       $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/post_global_route.tcl
+TOP_ROUTE_INPUTS     = $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/post_detail_route.tcl
 TOP_FINAL_INPUTS     = $(TOP_TILE_GDS)
 
 # Back-end settings count for a stage only through their own section of
@@ -94,6 +76,8 @@ endef
 # One openroad session per corner: with several corners loaded, every view
 # would get the slow clock-to-output. A tile after its ECO has an extraction
 # of each corner as sign-off makes it, which the views of that corner read.
+# The stages after the views follow the views' content, so a tile rebuilt
+# with the same views reruns none of them.
 # $(1) views folder, $(2) tile results, $(3) tile database stem, $(4) log name
 top_views = mkdir -p $(TOP_WORK)/logs && \
 	for corner in slow typ fast; do \
@@ -103,34 +87,20 @@ top_views = mkdir -p $(TOP_WORK)/logs && \
 	        TILE_ODB=$(2)/$(3).odb TILE_SDC=$(2)/$(3).sdc TILE_SPEF=$$spef \
 	        openroad -threads $(TOP_THREADS) -exit -no_init -no_splash $(TOP_FLOW)/tile_views.tcl \
 	        > $(TOP_WORK)/logs/$(4)_$$corner.log 2>&1 || exit 1; \
-	done
+	done && \
+	( cd $(1) && sha256sum xtc_tile.lef xtc_tile_slow.lib xtc_tile_typ.lib xtc_tile_fast.lib ) \
+	    > $(TOP_STAMPS)/tile_views_content.sha
 
-.PHONY: top-tile-views top-tile-eco-views top-tile-final-views top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-check-grt top-route top-final
 
 # The views come from the tile's database TOP_TILE_SOURCE, which tile.mk
 # builds (TOP_TILE_STAGE).
 top-tile-views: $(TOP_TILE_STAGE)
-	$(call top_stage,tile_views,$(TOP_VIEW_INPUTS),,$(TOP_TILE_VIEWS)/xtc_tile.lef,\
+	$(call top_stage,tile_views,$(TOP_VIEW_INPUTS),,$(TOP_STAMPS)/tile_views_content.sha,\
 	    $(call top_views,$(TOP_TILE_VIEWS),$(TOP_TILE_RESULTS),$(TOP_TILE_SOURCE),tile_views))
 
-# The views of the tile that the ECO rounds read. Its rounds must have run
-# (tile-eco3 or the variant named); the stage fails on a missing database.
-top-tile-eco-views:
-	$(call top_stage,tile_eco_views,$(TOP_ECO_TILE_RESULTS)/$(TOP_ECO_TILE_SOURCE).odb \
-	        $(TOP_ECO_TILE_RESULTS)/$(TOP_ECO_TILE_SOURCE).sdc \
-	        $(wildcard $(TOP_ECO_TILE_RESULTS)/6_eco_final_*.spef) $(TOP_FLOW)/tile_views.tcl,,\
-	    $(TOP_ECO_TILE_VIEWS)/xtc_tile.lef,\
-	    $(call top_views,$(TOP_ECO_TILE_VIEWS),$(TOP_ECO_TILE_RESULTS),$(TOP_ECO_TILE_SOURCE),tile_eco_views))
-
-# The same views of the final tile, for the top's sign-off and hand-off
-top-tile-final-views:
-	$(call top_stage,tile_final_views,$(TOP_TILE_FINAL_RESULTS)/6_final.odb $(TOP_TILE_FINAL_RESULTS)/6_final.sdc \
-	        $(wildcard $(TOP_TILE_FINAL_RESULTS)/6_eco_final_*.spef) $(TOP_FLOW)/tile_views.tcl,,\
-	    $(TOP_TILE_FINAL_VIEWS)/xtc_tile.lef,\
-	    $(call top_views,$(TOP_TILE_FINAL_VIEWS),$(TOP_TILE_FINAL_RESULTS),6_final,tile_final_views))
-
 top-synth: top-tile-views
-	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_STAMPS)/tile_views.sha,$(TOP_RESULTS)/1_synth.odb,\
+	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_STAMPS)/tile_views_content.sha,$(TOP_RESULTS)/1_synth.odb,\
 	    $(TOP_ORFS) clean_synth && $(TOP_ORFS) synth)
 
 top-floorplan: top-synth
@@ -149,7 +119,14 @@ top-grt: top-cts
 	$(call top_stage,grt,$(TOP_GRT_INPUTS),$(TOP_STAMPS)/cts.sha,$(TOP_RESULTS)/5_1_grt.odb,\
 	    $(TOP_ORFS) do-5_1_grt,$(call top_settings,global route,detailed route))
 
-top-route: top-grt
+# Global route is judged around the SRAMs before the detailed route starts.
+top-check-grt: top-grt
+	@mkdir -p $(TOP_WORK)/checks
+	CHECK_ODB=$(TOP_RESULTS)/5_1_grt.odb openroad -no_init -exit $(XTC_ROOT)/scripts/check_grt_srams.tcl \
+	    > $(TOP_WORK)/checks/grt_srams.log 2>&1 || { tail -40 $(TOP_WORK)/checks/grt_srams.log; exit 1; }
+	@grep -E '^(PASS|FAIL|check_grt_srams)' $(TOP_WORK)/checks/grt_srams.log
+
+top-route: top-check-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_STAMPS)/grt.sha,$(TOP_RESULTS)/5_route.odb,\
 	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,\
 	    $(call top_settings,detailed route,finishing))
@@ -164,59 +141,50 @@ top-final: top-route
 # ============================================================================
 # ECO on the routed top
 # ============================================================================
-# The ECO reads the finished top and writes its own variant beside it, in
-# three rounds (eco, eco2, eco3), each on the one before: each round's
-# reroute leaves some antenna nets and router markers that the next one
-# repairs. The third round (eco_final.tcl) adds no logic: it moves clock
-# pins on the tree, sizes up two clock buffers and routes again the nets
-# that changed and those of the source's markers.
-# The parasitics come first in a session of their own, since extraction
-# drops the router's patches from the database that it reads. Each round
-# also routes again the nets of its source's router markers.
+# One round on the finished top (eco.tcl), timed on sign-off's extraction
+# of every corner, for the last violations that the flow's own repair,
+# which reads one nominal extraction, leaves. It writes its own variant
+# beside the flow's. The parasitics come first in a session of their own,
+# since extraction drops the router's patches from the database that it
+# reads. The round also routes again the nets of the route's markers.
 TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/xtc_top
 TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/xtc_top
-TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco3
+TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
 TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
-                  $(TOP_FLOW)/eco_clock.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
+                  $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/plan.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_TILE_SIGNOFF ?= $(XTC_ROOT)/build/signoff/xtc_tile
-TOP_ECO_ORFS    = $(TOP_ORFS_CALL) XTC_TILE_VIEWS=$(TOP_ECO_TILE_VIEWS) XTC_TILE_GDS=$(TOP_ECO_TILE_GDS) \
+TOP_ECO_ORFS    = $(TOP_ORFS) \
                   XTC_TILE_NETLIST=$(TOP_TILE_SIGNOFF)/layout/final.v \
                   XTC_TILE_SPEF_slow=$(TOP_TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
                   XTC_TILE_SPEF_fast=$(TOP_TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-TOP_ECO3_INPUTS = $(TOP_FLOW)/eco_final.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
-                  $(TOP_FLOW)/plan.tcl $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
+.PHONY: top-eco
+top-eco: top-final
+	$(call top_stage,eco,$(TOP_ECO_INPUTS) $(TOP_TILE_SIGNOFF)/layout/final.v,$(TOP_STAMPS)/final.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
+	    mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/ && \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco XTC_ECO_SOURCE=$(TOP_RESULTS) \
+	        run RUN_SCRIPT=$(TOP_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco XTC_ECO_SOURCE=$(TOP_RESULTS) XTC_ECO_DRC=$(TOP_REPORTS)/base/5_route_drc.rpt \
+	        run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
-# $(1) variant, $(2) source variant, $(3) the source's last router report,
-# $(4) the round's script
-define top_eco_round
-	mkdir -p $(TOP_VARIANTS)/$(1) && cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_VARIANTS)/$(1)/ && \
-	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) \
-	    run RUN_SCRIPT=$(TOP_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_parasitics && \
-	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) XTC_ECO_SOURCE=$(TOP_VARIANTS)/$(2) XTC_ECO_DRC=$(3) \
-	    run RUN_SCRIPT=$(TOP_FLOW)/$(or $(4),eco.tcl) RUN_LOG_NAME_STEM=6_eco && \
-	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
-endef
+# ============================================================================
+# Pictures
+# ============================================================================
+# The floorplan with macros and fences, the global route's congestion, and
+# each capture SRAM's corners on the final database, named after the run.
+TOP_PICTURE_RUN ?= top
+TOP_PICTURES    ?= $(TOP_WORK)/pictures
+top_picture = QT_QPA_PLATFORM=offscreen XTC_VIEW=$(1) XTC_ODB=$(2) XTC_RUN="$(TOP_PICTURE_RUN)" \
+	XTC_PICTURE=$(TOP_PICTURES)/$(subst $(space),_,$(TOP_PICTURE_RUN))_$(1).png \
+	openroad -no_init -exit -threads 2 $(XTC_ROOT)/scripts/top_pictures.tcl >> $(TOP_PICTURES)/pictures.log 2>&1
+space := $(subst ,, )
 
-.PHONY: top-eco top-eco1 top-eco2
-
-top-eco1: top-final top-tile-eco-views
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/final.sha $(TOP_STAMPS)/tile_eco_views.sha,$(TOP_VARIANTS)/eco/6_final.gds,\
-	    $(call top_eco_round,eco,base,$(TOP_REPORTS)/base/5_route_drc.rpt))
-
-top-eco2: top-eco1
-	$(call top_stage,eco2,$(TOP_ECO_INPUTS),$(TOP_STAMPS)/eco.sha,$(TOP_VARIANTS)/eco2/6_final.gds,\
-	    $(call top_eco_round,eco2,eco,$(TOP_REPORTS)/eco/6_eco_drc.rpt))
-
-top-eco: top-eco2
-	$(call top_stage,eco3,$(TOP_ECO3_INPUTS),$(TOP_STAMPS)/eco2.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
-	    $(call top_eco_round,eco3,eco2,$(TOP_REPORTS)/eco2/6_eco_drc.rpt,eco_final.tcl))
-
-# The last round's layout merged again with the final tile's
-.PHONY: top-merge
-top-merge: top-eco top-tile-final-views
-	$(call top_stage,merge,$(TOP_TILE_FINAL_RESULTS)/6_final.gds,$(TOP_STAMPS)/eco3.sha,$(TOP_ECO_RESULTS)/6_final.gds,\
-	    rm -f $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds && \
-	    $(TOP_ORFS_CALL) XTC_TILE_VIEWS=$(TOP_ECO_TILE_VIEWS) XTC_TILE_GDS=$(TOP_TILE_FINAL_RESULTS)/6_final.gds \
-	        FLOW_VARIANT=eco3 do-gds)
+.PHONY: top-pictures
+top-pictures:
+	@mkdir -p $(TOP_PICTURES) && rm -f $(TOP_PICTURES)/pictures.log
+	$(call top_picture,floorplan,$(TOP_RESULTS)/2_floorplan.odb)
+	$(call top_picture,congestion,$(TOP_RESULTS)/5_1_grt.odb)
+	$(call top_picture,corners,$(TOP_ECO_RESULTS)/6_final.odb)
+	@ls $(TOP_PICTURES)/*.png

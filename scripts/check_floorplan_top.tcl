@@ -155,19 +155,28 @@ if {abs([lindex [dict get $gains 3] 2] - [lindex [dict get $tiles 3] 2]) > $tole
 }
 if {$failures == $before} { pass "gain SRAMs over their tiles at the north edge, G2 and G3 flush" }
 
-# capture SRAMs over channels 1/2 and 3/4, clear of the tiles
+# Capture SRAMs clear of the tiles, 150 um clear of each pin gap (0/1, 2/3
+# and 4/5), and with a channel of at least 40 um between the top edge and
+# the port band (45 um) and its pin strip (12 um) under the gain SRAMs.
 set before $failures
-foreach {number west} {0 1 1 3} {
+set gain_bottom [lindex [dict get $gains 0] 1]
+foreach number {0 1} {
     lassign [dict get $boxes capture $number] left bottom right top
-    set channel_middle [expr {([lindex [dict get $tiles $west] 2] + [lindex [dict get $tiles [expr {$west + 1}]] 0]) / 2.0}]
-    if {$left > $channel_middle || $right < $channel_middle} {
-        fail "capture SRAM $number is not over channel $west/[expr {$west + 1}]"
-    }
     if {$bottom < [lindex [dict get $tiles 0] 3]} {
         fail "capture SRAM $number reaches into the tile row"
     }
+    foreach line {0 2 4} {
+        set west [lindex [dict get $gains $line] 2]
+        set east [lindex [dict get $gains [expr {$line + 1}]] 0]
+        if {$right > $west - 150.0 && $left < $east + 150.0} {
+            fail "capture SRAM $number is within 150 um of pin gap $line/[expr {$line + 1}]"
+        }
+    }
+    if {$gain_bottom - $top < 45.0 + 12.0 + 40.0 - $tolerance} {
+        fail "capture SRAM $number leaves [format %.2f [expr {$gain_bottom - $top - 57.0}]] um of channel under the port band, under 40"
+    }
 }
-if {$failures == $before} { pass "capture SRAMs over channels 1/2 and 3/4" }
+if {$failures == $before} { pass "capture SRAMs clear of the pin gaps, with a channel under the port band" }
 
 # ============================================================================
 # Pins
@@ -206,8 +215,8 @@ lappend rules [list {seq_*}                 north [gap $gains 2]]
 lappend rules [list {core_clk}              north [gap $gains 2]]
 lappend rules [list {fabric_clk}            north [gap $gains 2]]
 lappend rules [list {*_rst_n}               north [gap $gains 2]]
-lappend rules [list {s_axi_*}               north [gap $gains 1]]
-lappend rules [list {scan_*}                north [gap $gains 3]]
+lappend rules [list {s_axi_*}               north [gap $gains 0]]
+lappend rules [list {scan_*}                north [gap $gains 4]]
 for {set line 0} {$line < 6} {incr line} {
     lassign [dict get $tiles $line] left bottom right top
     lappend rules [list "dac_data$line\\\[*" south [list $left $right]]

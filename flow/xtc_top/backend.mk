@@ -28,6 +28,8 @@ export HOLD_SLACK_MARGIN      = 0.12
 # global route
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(XTC_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(XTC_FLOW)/post_global_route.tcl
+export XTC_GRT_ANTENNA_MARGIN = 30
 
 # After 30 rounds 209 overflow was left, falling slowly in gcells with no
 # track at the tile and SRAM edges; 60 rounds give the cost time to rise.
@@ -38,11 +40,14 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_ite
 # ----------------------------------------------------------------------------
 export PRE_DETAIL_ROUTE_TCL   = $(XTC_FLOW)/detail_route.tcl
 
-# Bounds on the router and on the antenna repair after it, which reruns
-# the router, so the GDS comes in a known time. The first route took 41
-# minutes to 30 violations in 24 rounds.
-export DETAILED_ROUTE_END_ITERATION = 24
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# The first route took 41 minutes to 30 violations in 24 rounds. Antenna
+# rounds follow in post_detail_route.tcl, each with its own bound, and the
+# stage fails on any marker left.
+export DETAILED_ROUTE_END_ITERATION = 40
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(XTC_FLOW)/post_detail_route.tcl
+export XTC_ANTENNA_ROUNDS           = 3
+export XTC_ANTENNA_ROUTE_ITERATIONS = 64
 
 # Fill only, no decap cells.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

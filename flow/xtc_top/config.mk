@@ -78,6 +78,7 @@ export MACRO_PLACEMENT_TCL  = $(XTC_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(XTC_FLOW)/pins.tcl
 export TAPCELL_TCL          = $(XTC_FLOW)/rows.tcl
 export PDN_TCL              = $(XTC_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(XTC_FLOW)/sram_keepout.tcl
 
 # ----------------------------------------------------------------------------
 # placement
@@ -87,10 +88,13 @@ export PDN_TCL              = $(XTC_FLOW)/pdn.tcl
 export PLACE_DENSITY          = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Timing-driven placement is off, as in the tile, where its first timing
-# round stopped on the reset tree net (RSZ-2008). Here its stall was not
-# traced. Setup is repaired after placement instead.
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven: on the release 1.1 floorplan (four threads) it took
+# 7.5 minutes with its two timing rounds, and placement repair then found no
+# setup violation, where without it the repair strung 40 rebuffer cells in
+# series on the set loader's path to gain port 5 and left -1.0 ns. After the
+# clock tree and global route the design held +0.27 ns with 10% less cell
+# area (runs/top_floorplan.rst section 4).
+export GPL_TIMING_DRIVEN      = 1
 export POST_RESIZE_TCL        = $(XTC_FLOW)/place_repair.tcl
 
 # Scan chains are stitched by location once cells are placed, and the

@@ -114,15 +114,13 @@ proc ::eco_estimate_changed {} {
 # ============================================================================
 remove_fillers
 
-# Global routing keeps the grid origin and the adjustments of the flow's own
-# global route, with Metal2 to Metal5 as its layers.
+# Global routing keeps the adjustments of the flow's own global route, with
+# Metal2 to Metal5 as its layers.
 source $::env(XTC_TOP_FLOW)/plan.tcl
-set pin_foot    [expr {round(($plan::tile_top - 0.80) * [$block getDbUnitsPerMicron])}]
-set grid_origin [list 0 [expr {$pin_foot % [$block getGCellTileSize]}]]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 source $::env(XTC_TOP_FLOW)/route_layers.tcl
-global_route -start_incremental -grid_origin $grid_origin
+global_route -start_incremental
 
 # The tree was balanced on placement parasitics, and the top's deep
 # register tree gains about 0.36 ns once extracted. The tile branches are
@@ -465,41 +463,6 @@ if {$violations} {
 }
 eco_elapsed "antenna repair"
 
-# SRAM power pins
-# Each SRAM's power pins run the whole height of the macro on Metal4. On
-# top_route_5 the router dropped signal wires from Metal5 by Via4 onto
-# those pins just inside the top edge of capture SRAM 0, and its repair
-# left 8 shorts with VDD and VSS and 4 spacing faults there. Via4 is
-# blocked over each power pin of each SRAM, widened by 0.5 um on either
-# side; the grid's own vias there are in place already. Blocked over the
-# whole SRAM instead, the ECO's router stood at 126 markers after 11
-# rounds, crowded at the SRAMs' corners.
-set via4  [[ord::get_db_tech] findLayer Via4]
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set widen [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set blocked 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "xtc_tile"} continue
-    if {[$inst getOrient] ne "R0"} {
-        utl::error FLW 920 "[$inst getName] stands in [$inst getOrient]; the blockage assumes R0"
-    }
-    lassign [$inst getLocation] origin_x origin_y
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} continue
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne $metal4} continue
-                odb::dbObstruction_create $block $via4 \
-                    [expr {$origin_x + [$box xMin] - $widen}] [expr {$origin_y + [$box yMin]}] \
-                    [expr {$origin_x + [$box xMax] + $widen}] [expr {$origin_y + [$box yMax]}]
-                incr blocked
-            }
-        }
-    }
-}
-utl::report "eco: Via4 blocked over $blocked SRAM power pin shapes"
-
 # The nets of the markers that the source's router left are routed again.
 set marker_nets {}
 set handle [open $::env(XTC_ECO_DRC)]
@@ -518,7 +481,7 @@ utl::report "eco: [dict size $marker_nets] nets in the source's router markers"
 # when it has a router marker. The global router sees only nets that were
 # connected since its last start, so one pin of each such net is connected
 # again after its wire is destroyed.
-global_route -start_incremental -grid_origin $grid_origin
+global_route -start_incremental
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -542,7 +505,7 @@ foreach net [$block getNets] {
     incr rerouted
 }
 utl::report "eco: $rerouted nets to reroute"
-global_route -end_incremental -grid_origin $grid_origin
+global_route -end_incremental
 eco_elapsed "global route"
 
 # On top_route_2 the router stopped after its guide-tile round (4), where

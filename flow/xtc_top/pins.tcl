@@ -57,22 +57,24 @@ lappend centre {*}[bus seq_tone_q 0 143]
 place_north_row $centre [plan::gap 2]
 
 # ============================================================================
-# Gap 1/2: AXI4-Lite
+# Gap 0/1: AXI4-Lite
 # ============================================================================
+# The core access stands right under these pins (regions.tcl), and no SRAM
+# stands under the gap.
 set axi {}
 lappend axi {*}[bus s_axi_awaddr 0 15] s_axi_awvalid s_axi_awready
 lappend axi {*}[bus s_axi_wdata 0 31] {*}[bus s_axi_wstrb 0 3] s_axi_wvalid s_axi_wready
 lappend axi {*}[bus s_axi_bresp 0 1] s_axi_bvalid s_axi_bready
 lappend axi {*}[bus s_axi_araddr 0 15] s_axi_arvalid s_axi_arready
 lappend axi {*}[bus s_axi_rdata 0 31] {*}[bus s_axi_rresp 0 1] s_axi_rvalid s_axi_rready
-place_north_row $axi [plan::gap 1]
+place_north_row $axi [plan::gap 0]
 
 # ============================================================================
-# Gap 3/4: scan
+# Gap 4/5: scan
 # ============================================================================
 set scan {}
 lappend scan scan_en scan_mode {*}[bus scan_in 0 28] {*}[bus scan_out 0 28]
-place_north_row $scan [plan::gap 3]
+place_north_row $scan [plan::gap 4]
 
 # ============================================================================
 # South edge: DAC

@@ -17,13 +17,15 @@ namespace eval plan {
     # 225 um up to 1,270 nets crossed one vertical cut north of the tiles
     # (x 2,900 um, beside the centre gap) against about 1,340 horizontal
     # tracks on Metal3 and Metal5, so 55 um more (260 tracks) brings that
-    # cut to 80%.
+    # cut to 80%. Release 1.1 adds 45 um for the open channel over the
+    # capture SRAMs (see below), which need 113 um above the tiles for the
+    # tone and capture wires that pass under them.
     variable site           0.48
     variable row            3.78
     variable margin         10.00
     variable channel        30.00
     variable dac_strip      22.68
-    variable logic_band     280.00
+    variable logic_band     325.00
     variable port_band      45.00
     variable sram_row       125.00
     variable lines          6
@@ -91,13 +93,36 @@ namespace eval plan {
         lappend gain_x [snap $x 0.005]
     }
 
-    # Capture SRAMs over channels 1/2 and 3/4, at the top of the logic band.
+    # Capture SRAMs over channels 1/2 and 3/4, where the fewest tone wires
+    # pass from the clones to the tiles under them, and 90 um below the
+    # band's top, so the core access's wires to gain ports 1 to 5 pass over
+    # them in an open channel. The AXI and scan pins stand in gaps 0/1 and
+    # 4/5, over no SRAM. In release 1.0 these SRAMs stood flush with the
+    # port band under the AXI and scan pins, and the AXI bus turned along
+    # capture SRAM 0's top edge among the gain port registers, where the
+    # router shorted signal vias to the SRAM's supply pins.
+    # Each capture SRAM's south edge lies in the upper half of a gcell row
+    # of global route (7.2 um from the die origin), and its north edge then
+    # in the lower half of one, so that the rows its edges cut lie mostly
+    # beside it. At 858.06 um the south edge's row lay 5.9 um over the SRAM,
+    # and global route planned Metal4 there.
+    variable gcell            7.20
+    variable capture_channels {1 3}
+    variable capture_channel  90.00
     lassign $capture_size capture_width capture_height
-    variable capture_y [format %.3f [expr {floor(($tile_top + $logic_band - $capture_height) / $row) * $row}]]
+    variable capture_y [expr {floor(($tile_top + $logic_band - $capture_channel - $capture_height) / $row) * $row}]
+    while {fmod($capture_y + 1e-6, $gcell) < $gcell / 2.0} {
+        set capture_y [expr {$capture_y - $row}]
+    }
+    set capture_y [format %.3f $capture_y]
     variable capture_x {}
-    foreach after {1 3} {
+    # Likewise the west edge lies 4.08 um into a gcell column, and with the
+    # SRAM's width the east edge 3.12 um into another.
+    foreach after $capture_channels {
         set middle [expr {[lindex $tile_x $after] + $tile_width + $channel_width / 2.0}]
-        lappend capture_x [snap [expr {$middle - $capture_width / 2.0}] 0.005]
+        set west [expr {$middle - $capture_width / 2.0}]
+        set west [expr {$west - fmod($west, $gcell) + 4.08}]
+        lappend capture_x [snap $west 0.005]
     }
 
     # gaps between gain SRAMs: {west east} of each

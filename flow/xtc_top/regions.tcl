@@ -76,6 +76,7 @@ proc ::fence_registers {name boxes prefixes} {
     set members 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isSequential]} continue
+        if {[$inst getGroup] ne "NULL"} continue
         set inst_name [$inst getName]
         foreach prefix $prefixes {
             if {[string first $prefix $inst_name] == 0} {
@@ -109,8 +110,8 @@ set clone_top [expr {$plan::tile_top + $clone_height}]
 # capture registers of each tile above its cap_data pins, or above the
 # clone fence where that covers them
 set capture_boxes  {}
-set capture_width  160.0
-set capture_height 98.28
+set capture_width  320.0
+set capture_height 45.36
 dict for {line tile} [macros_by_master $plan::tile_master $plan::lines] {
     set sum 0.0
     set count 0
@@ -131,6 +132,8 @@ dict for {line tile} [macros_by_master $plan::tile_master $plan::lines] {
             set south [expr {$clone_top + $plan::row}]
         }
     }
+    set west [expr {max($west, $plan::tile_left)}]
+    set east [expr {min($east, $plan::die_width - $plan::tile_left)}]
     lappend capture_boxes [list $west $south $east [expr {$south + $capture_height}]]
     fence_registers "cap_tile$line" [list [lindex $capture_boxes end]] \
         [list "u_capture.g_tile\\\[$line\\\]."]
@@ -146,16 +149,20 @@ foreach number {0 1} side {a b} {
         [list "u_capture.data_$side" "u_capture.read_data_$side" "u_capture.sram_${side}_"]
 }
 
-# Core access, crossings and AXI slave in the logic band west of capture
-# SRAM 0, below the AXI pins of gap 1/2. In gap 1/2 and the port band
-# beside it, with 218 registers and their logic, global route overflowed
-# (about 1,500) over and beside that SRAM, which no vertical wire crosses.
-set band_south [expr {$plan::tile_top + $plan::logic_band}]
-set gain_north [expr {$plan::gain_y - $plan::pin_strip}]
-set access_west [expr {[lindex $plan::capture_x 0] - 320.0}]
-fence_registers access [list [list $access_west [expr {$band_south - 150.0}] \
-    [expr {[lindex $plan::capture_x 0] - 4.0}] $band_south]] \
-    {u_core_access. u_read_crossing. u_write_crossing. u_axi_slave.}
+# AXI slave and crossings straight under the AXI pins of gap 0/1, so the
+# bus drops down the gap into its registers and turns along no SRAM edge.
+# The fence ends above the capture registers of tile 0. The core access,
+# which drives and reads all six gain ports, stands at the centre with the
+# set loader (below).
+set band_south   [expr {$plan::tile_top + $plan::logic_band}]
+set gain_north   [expr {$plan::gain_y - $plan::pin_strip}]
+set axi_reach    165.0
+set axi_depth    120.0
+lassign [plan::gap 0] axi_west axi_east
+set axi_left  [expr {($axi_west + $axi_east) / 2.0 - $axi_reach}]
+set axi_right [expr {($axi_west + $axi_east) / 2.0 + $axi_reach}]
+fence_registers axi [list [list $axi_left [expr {$band_south - $axi_depth}] $axi_right $band_south]] \
+    {u_read_crossing. u_write_crossing. u_axi_slave.}
 
 # gain SRAM port registers under the SRAM pins, clear of the tone input
 # fence beside gap 2/3
@@ -185,3 +192,45 @@ fence_registers tone_input [list \
     [list [expr {$gap_west - $tone_reach}] $band_south [expr {$gap_east + $tone_reach}] $gain_north] \
     [list $gap_west $tone_south $gap_east $band_south]] \
     {u_tone_input.}
+
+# ============================================================================
+# Set loader fences
+# ============================================================================
+# Left free, the placer put the set loader about 3.5 mm from gain SRAM 5,
+# and its loads of gain ports 2 to 5 crossed the port band of gain SRAM 1.
+# The set register of each line stands in a strip under its gain port, so
+# that each 64-bit feed runs straight down from the port to its tile, and
+# the loader's control beside the tone input registers, from where its
+# load address reaches every port.
+set set_depth 24.0
+set set_south [expr {$band_south - $set_depth}]
+for {set line 0} {$line < $plan::lines} {incr line} {
+    set west [lindex $plan::gain_x $line]
+    set east [expr {$west + [lindex $plan::gain_size 0]}]
+    if {$line == 2} { set east [expr {$gap_west - $tone_reach}] }
+    if {$line == 3} { set west [expr {$gap_east + $tone_reach}] }
+    set boxes {}
+    foreach span [list [list $west [expr {min($east, $axi_left)}]] [list [expr {max($west, $axi_right)}] $east]] {
+        lassign $span low high
+        if {$high - $low > 20.0} { lappend boxes [list $low $set_south $high $band_south] }
+    }
+    set first [expr {64 * $line}]
+    set prefixes [list "u_set_loader.g_tile\\\[$line\\\]."]
+    for {set bit $first} {$bit < $first + 64} {incr bit} {
+        lappend prefixes "u_set_loader.set_data\\\[$bit\\\]"
+    }
+    fence_registers "set_line$line" $boxes $prefixes
+}
+
+set control_width 220.0
+set control_depth 60.0
+fence_registers set_control [list [list [expr {$gap_west - $tone_reach - $control_width}] \
+    [expr {$set_south - $control_depth}] [expr {$gap_west - $tone_reach}] $set_south]] \
+    {u_set_loader.}
+
+# Core access beside the tone input registers, opposite the set loader's
+# control: in the access fence under gap 0/1 its paths to gain port 5 ran
+# 4 mm and missed setup by 3.9 ns after placement repair.
+fence_registers access [list [list [expr {$gap_east + $tone_reach}] [expr {$set_south - $control_depth}] \
+    [expr {$gap_east + $tone_reach + $control_width}] $set_south]] \
+    {u_core_access.}

@@ -1,0 +1,205 @@
+==========================================================
+Top Floorplan, Release 1.1
+==========================================================
+
+1 Release 1.0 at Capture SRAM 0
+===============================
+
+Release 1.0 left 6 shorts and 5 Via4 cut shorts at the top, all within
+about 3 um inside the top edge of capture SRAM 0 or the bottom edge of gain
+SRAM 2, and seven reroutes in place left 13 to 132 markers at the same
+corner. Two new checks, run on the rebuilt release 1.0 top, show the
+causes.
+
+``scripts/check_cutlines.tcl`` counts, before placement, the nets that
+must cross each cut line round every SRAM corner: every net between fixed
+points (top pins, macro pins, registers in a fence at the fence point
+nearest the other end), collapsed through up to four unfenced gates and
+routed round the macros on a 5 um grid, against the Metal2 to Metal5
+tracks across the line after the power grid. The limit is half the
+tracks, since unfenced logic, repair buffers, the clock tree and scan need
+the rest. On release 1.0's floorplan it fails seven cuts, all in the 57 um
+strip between the capture SRAMs' top edges and the gain SRAMs' pins:
+
+.. code-block:: text
+
+   FAIL  u_cap0 NW vertical cut (x 1623.12, y 1022.20-1079.48): 320 nets on 263 tracks, over 50%
+   FAIL  u_cap0 NE vertical cut (x 2039.76, y 1022.20-1079.48): 175 nets on 263 tracks, over 50%
+   FAIL  u_gain1 SE vertical cut (x 1764.56, y 1022.20-1079.48): 320 nets on 263 tracks, over 50%
+   FAIL  u_gain2 SW vertical cut (x 1846.56, y 1022.20-1079.48): 211 nets on 263 tracks, over 50%
+   check_cutlines: 7 of 64 cut lines over 50% of their tracks, 7 failures (35 s)
+
+The 320 nets at capture SRAM 0's north-west corner are about 110 AXI nets
+from the pins of gap 1/2 to the access fence, 56 nets from the core access
+to gain ports 2 to 5 and 4 x 34 read-back nets from those ports. In the
+routed release 1.0 top that strip carried 59 to 96% of its tracks, 252 of
+263 at capture SRAM 0, where the shorts remain. In the logic band the count
+reads low (14 to 34% where the route used 72 to 92%), since unfenced logic
+and the spread of registers inside their fences are not counted, so the
+check judges the SRAM corners only.
+
+``scripts/check_grt_srams.tcl`` reads a global route database. Its guides
+all lie on the gcell grid of 7.2 um from the die origin, and so do the
+congestion reports, although release 1.0 passed the router an origin of
+(0, 2,260 nm) at the tile pin foot, which the router reported and which
+``route_layers.tcl`` counted its closed rows from. Capture SRAM 0's top edge
+(1,022.2 um) thus lay 7.0 um into the row from 1,015.2 to 1,022.4 um, which
+was left open, and every short lay in that row. On release 1.0's global
+route the check fails with 103 Metal4 guides in gcells over capture SRAM 0,
+25 over capture SRAM 1 and 7 over gain SRAMs 2 and 3, and with hundreds of
+gcells at 90% or more within 50 um of each capture SRAM.
+
+2 Fixes in the Flow
+===================
+
+The following changes hold for every try below.
+
+- The global route origin is left at the die origin, so the rows that the
+  flow closes are the rows of the guides and of the detailed router.
+- Metal4 is closed over every SRAM, Metal4 and Metal5 in each gcell row
+  that an SRAM's south or north edge cuts, and Metal4 in each column that
+  its west or east edge cuts (``route_layers.tcl``, from the grid the
+  database holds).
+- Metal4 and Via4 obstructions cover every SRAM, written after the power
+  grid (``sram_keepout.tcl``, a hook after the grid step), since the grid
+  step drops any Metal4 to Metal5 via that touches an obstruction and those
+  vias are the SRAMs' only supply feed.
+- After global route, antenna repair runs again with a ratio margin of 30%
+  (``post_global_route.tcl``). The detailed route's antenna rounds follow in
+  ``post_detail_route.tcl``, each with a route of 64 rounds, and the stage
+  fails unless the router ends with no marker and no antenna net.
+- ``make top-route`` runs ``check_grt_srams.tcl`` on the global route
+  first and stops if it fails.
+
+3 Tries
+=======
+
+Each try below was carried to global route on four threads from the same
+netlist, against the views of release 1.0's final tile, and judged by the
+cut-line count, the slack after placement repair and the global route
+around the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 12 26
+
+   * - Try
+     - Floorplan
+     - Cut lines, worst
+     - Setup after placement repair
+     - Global route
+   * - top_fp1
+     - Capture SRAMs centred over tiles 1 and 4, 48 um below the port band;
+       AXI pins in gap 1/2 with the core access, crossings and AXI slave
+       under them; set loader fenced (control by the tone input registers,
+       each line's set register under its gain port)
+     - 68% (under capture SRAM 1), 4 fail
+     - -1.736 ns
+     - 555 overflow after 5 rounds, 186 after 20, 120 of it under capture
+       SRAM 1; stopped
+   * - top_fp2
+     - Logic band 325 um; capture SRAMs over channels 1/2 and 3/4, 90 um
+       below the band's top; AXI pins in gap 0/1 and scan pins in gap 4/5,
+       over no SRAM; core access, crossings and AXI slave under gap 0/1
+     - 48%, pass
+     - -3.934 ns (gain port 5's address)
+     - not run
+   * - top_fp3
+     - As top_fp2, with the core access fenced beside the tone input
+       registers, opposite the set loader's control
+     - 49%, pass
+     - -0.089 ns
+     - 0 overflow; 18 Metal4 guides over each capture SRAM in its south
+       edge's row
+   * - top_fp4
+     - As top_fp3, with each capture SRAM's edges in the outer halves of
+       their gcell rows and columns
+     - 49%, pass
+     - -1.004 ns (gain port 5's read request)
+     - not judged; setup -1.388 ns after the tree
+   * - top_fp5
+     - As top_fp4, with timing-driven global placement
+     - 49%, pass
+     - no violation
+     - 0 overflow, check clean; setup +0.272 ns, hold +0.117 ns
+
+top_fp1 put the capture SRAMs over tiles 1 and 4, clear of every pin gap
+with a channel above them. The cut lines under them then failed (57 to
+68%), since clone 0 feeds tile 1's tone pins and clone 2 tile 4's from one
+side, 230 nets each, and the capture data of every tile reaches both
+capture SRAMs there. Global route agreed: 555 overflow after 5 rounds and
+186 after 20, 120 of it under capture SRAM 1, where the check had counted
+357 nets on 524 tracks.
+
+top_fp2 returned the capture SRAMs to channels 1/2 and 3/4, where the
+fewest tone wires pass under them, moved the AXI pins to gap 0/1 and the
+scan pins to gap 4/5, which hold no SRAM below them, lowered the capture
+SRAMs to 90 um below the band's top and raised the logic band by 45 um to
+keep 113 um under them. The cut lines passed, but with the core access
+under gap 0/1 its paths to gain port 5 ran 4 mm, and placement repair left
+-3.934 ns there. top_fp3 fenced the core access at the centre, beside the
+tone input registers and opposite the set loader's control, leaving the
+AXI slave and crossings under the pins, and met setup after the tree
+(+0.005 ns). Its global route had no overflow, but the check found 18
+Metal4 guides over each capture SRAM, all in the row that the SRAM's south
+edge cut 1.26 um above its lower edge, 5.9 um over the SRAM.
+
+top_fp4 places each capture SRAM so that every edge lies in the outer half
+of its gcell row or column (south edge at 854.28 um, 4.68 um into its row;
+west edge 4.08 um into its column). Placement repair there left -1.004 ns:
+on the set loader's path to gain port 5 it had strung 40 cells of
+``sg13g2_buf_1`` in series, 4 ns of delay.
+
+4 top_fp5
+=========
+
+top_fp5 is top_fp4 with timing-driven global placement, which stays on
+from now. Its two timing rounds took 7.5 minutes on four threads, where
+release 1.0's note had left a stall untraced, and placement repair found
+no setup violation. The figures from global route are listed below, beside
+top_fp3 (same floorplan but for the capture SRAMs' grid offsets, without
+timing-driven placement).
+
+=============================  ============  ============
+Figure                         top_fp3       top_fp5
+=============================  ============  ============
+Setup after the tree, ns       +0.005        +0.021
+Setup at global route, ns      -0.017        +0.272
+Hold at global route, ns       +0.113        +0.117
+Cell area, um2                 519,301       469,423
+Wire length, um                5,856,933     5,661,208
+Overflow                       0             0
+Metal4 guides over an SRAM     36            0
+=============================  ============  ============
+
+``check_grt_srams.tcl`` on top_fp5's global route:
+
+.. code-block:: text
+
+   PASS  216523 guides on the gcell grid of 7.2 um from the die origin
+   INFO  97 Metal4 and Metal5 guides give SRAM pins their access in the pin rows
+   PASS  no Metal4 guide inside any SRAM
+   INFO  31 guides of u_cap1.u_macro Metal4 in the gcell rows cut by its edges, such as tone_i_clone2\[0\]
+   INFO  29 guides of u_cap0.u_macro Metal4 in the gcell rows cut by its edges, such as net27777
+   PASS  no overflow on Metal2 to Metal5
+   check_grt_srams: clean
+
+The guides in the rows that the capture SRAMs' edges cut lie in the gcells
+at their corners, mostly beside the SRAM, and carry vias. The gcells within
+50 um of the capture SRAMs stay busy: 309 at 90% or more on Metal3 beside
+capture SRAM 0 and 266 beside capture SRAM 1, against 450 and 392 on
+release 1.0's global route.
+
+.. image:: img/top_fp5_floorplan.png
+
+The floorplan of top_fp5 (``scripts/top_pictures.tcl``) shows the macros
+and the register fences: the AXI slave and crossings under gap 0/1, the
+core access and the set loader's control either side of the tone input
+registers, each line's set register under its gain port, and the capture
+SRAMs over channels 1/2 and 3/4 with their port registers under them.
+
+.. image:: img/top_fp5_congestion.png
+
+The congestion map of top_fp5's global route is busiest in the logic band
+from capture SRAM 0 to capture SRAM 1, where the tone bus feeds leave the
+centre for the clones.
