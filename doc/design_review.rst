@@ -203,3 +203,109 @@ The cases found in the second reading are listed below.
        output constraint counts from the mean clock arrival at its
        registers.
      - Tile sign-off timing of ``dac_data`` and the flat timing script.
+
+4 Layout Reading of Release 1.0
+===============================
+
+A reading of release 1.0's layout, flow and hand-off gave the cases R1 to
+R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The AXI bus came down gap 1/2 onto capture SRAM 0 and turned along
+       its top edge, among gain SRAM 1's port registers and the set
+       loader's feeds to gain ports 2 to 5: 320 nets had to cross 263
+       tracks at the SRAM's north-west corner, where the route shorted.
+     - Capture SRAMs over channels 1/2 and 3/4 with a 90 um channel under
+       the port band, logic band 325 um, AXI and scan pins in gaps 0/1 and
+       4/5 over no SRAM, AXI slave and crossings under their pins, core
+       access and set loader fenced at the centre, each line's set register
+       under its gain port.
+     - ``scripts/check_cutlines.tcl`` in ``make top-check-floorplan``
+       (fails on release 1.0, passes at 49% at most); runs top_fp1 to
+       top_fp5.
+   * - R2
+     - high
+     - Global route planned Metal4 in gcells over the SRAMs (103 guides
+       over capture SRAM 0), in rows that SRAM edges cut, counted from a
+       grid origin that the guides did not use.
+     - Global route on the die origin's grid; Metal4 closed over every
+       SRAM, Metal4 and Metal5 in each row and Metal4 in each column that an
+       SRAM edge cuts; capture SRAM edges in the outer halves of their
+       gcells.
+     - ``scripts/check_grt_srams.tcl`` before every detailed route (fails
+       on release 1.0, clean on top_fp5).
+   * - R3
+     - high
+     - The flow's one antenna round restarted the router from 8,810
+       markers, and its second pass ended at 16 shorts.
+     - Antenna repair with a 30% margin after global route; antenna rounds
+       with a route of 64 rounds each; the route stage fails on any marker
+       or antenna net left.
+     - ``post_detail_route.tcl`` gate in ``make top-route``.
+   * - R4
+     - high
+     - Signal Via4 from Metal5 landed on the SRAMs' Metal4 supply pins.
+     - Metal4 and Via4 obstructions over every SRAM, written after the
+       power grid so that the grid's vias stay.
+     - Routing and LVS of the final top; the grid and IR checks.
+   * - R5
+     - medium
+     - Release 1.0 met setup at the top only after three ECO rounds, the
+       last moving clock pins and widening the top's register tree to
+       1.430 ns.
+     - Set loader and core access fenced at the centre, timing-driven
+       global placement, one ECO round on sign-off's extraction.
+     - Placement and global route of top_fp5; the final top's whole run
+       and ``scripts/clock_skew.tcl``.
+   * - R6
+     - medium
+     - The tile abstract had no antenna data, so the top could not see the
+       gates behind the tile's inputs; the stricter deck flagged 6 gates
+       over a ratio of 220.
+     - Gate area on every input pin, and diffusion area only where a diode
+       joins the pin on its own layer or below
+       (``scripts/handoff/lef_antenna.tcl``).
+     - ``check_lef.py`` (fails on release 1.0's abstracts);
+       ``check_antennas`` on the rebuilt release 1.0 top (0 nets before,
+       23 after); the stricter deck on the final top.
+   * - R7
+     - medium
+     - The Liberty views were nominal and, with the specification's
+       derates, up to 0.504 ns of setup and 0.319 ns of hold optimistic at
+       the inputs.
+     - Setup and hold constraints found again with the derates in force.
+     - ``scripts/check_liberty_model.tcl`` with derates on both sides
+       (fails on release 1.0's 12 views, passes on the rewritten ones).
+   * - R8
+     - low
+     - 54 wire names of the tile's netlists, SPEF and GDS held the
+       checkout's folder.
+     - Function result names made private at synthesis, source
+       attributes dropped.
+     - ``scripts/check_synth_folder.sh`` (``make checks-synth-folder``).
+   * - R9
+     - low
+     - The top's layout pictures showed the logic band in one colour.
+     - ``scripts/top_pictures.tcl``: floorplan with macros and fences,
+       congestion map, capture SRAM corners.
+     - ``runs/img/top_fp5_*.png`` and the final top's pictures.
+   * - R10
+     - medium
+     - ``make signoff`` in another folder did not repeat the top: its
+       global route's antenna rounds and its router differed.
+     - The top is built against the final tile only, after it, and the
+       tile's names no longer hold the folder. The top's global route
+       stage repeated byte for byte at seven threads, under load and at
+       three threads, so the difference came from its inputs or the
+       installation.
+     - A rebuild from empty on a clean clone of the release commit.

@@ -366,27 +366,40 @@ Both            16 fabric_clk cycles   The longer of the two
 -------
 
 The die is stacked from south to north as listed below. The tile outline is
-derived from 52% utilization, and both outlines are fixed, since RTL freeze
-is declared (commit 4585f44).
+derived from 52% utilization and is fixed, since RTL freeze is declared
+(commit 4585f44). The top's outline follows from the bands.
 
 =================  ==========  ============================================================
 Band               Height um   Content
 =================  ==========  ============================================================
 Gain SRAM row      125         G0 to G5, pins facing south, 784.48 x 118.78 um each
-Port band          45          SRAM port and read registers, AXI slave, R1
-Logic band         280         C0, C1, capture engine, R2 clones, tile fan-in, loader
+Port band          45          Gain SRAM port registers, each line's set register, R1
+Logic band         325         C0, C1, capture engine, R2 clones, tile fan-in, loader control,
+                               core access, AXI slave and crossings
 Tile row           720         Tiles 0 to 5 in line order, about 900 um wide, R0
 South strip        22.68       DAC port buffers and the ``dac_align`` register
 =================  ==========  ============================================================
 
 The tile is 888.00 x 721.98 um (section 10). Six tiles with five channels
 of 30.24 um give a row of 5,479.2 um, and the die is 5,499.36 um wide and
-1,202.04 um tall (top_route_2). The logic band is 280 um, because the
-busiest cut beside the centre gap is crossed by about 1,300 nets, which
-need 80% of the horizontal tracks of Metal3 and Metal5 over that band.
-Gain SRAM L sits over tile L.
-G2 and G3 are flush with the outer edges of tiles 2 and 3, which opens a
-centre gap of 261 um between them.
+1,243.62 um tall. Gain SRAM L sits over tile L. G2 and G3 are flush with
+the outer edges of tiles 2 and 3, which opens a centre gap of 237 um
+between them.
+
+The capture SRAMs C0 and C1 stand over channels 1/2 and 3/4, where the
+fewest tone wires pass from the clones to the tiles, 90 um below the
+logic band's top. The channel over them carries the core access's wires
+to the gain ports of the far side (at most 325 nets at C0's north-west
+corner, 47% of the tracks across it), and the 110 um under them the tone
+and capture wires (at most 251 nets, 49%). In release 1.0 they stood flush
+with the port band under the AXI and scan pins, the band was 280 um, and
+the die 1,202.04 um tall; 320 nets then had to cross 263 tracks at C0's
+north-west corner, where the route left shorts. The logic band is 325 um
+for that channel, and its busiest cut beside the centre gap, crossed by
+about 1,300 nets, then needs about 72% of the horizontal tracks of Metal3
+and Metal5. Each capture SRAM's edges lie in the outer halves of the gcell
+rows and columns of global route (7.2 um from the die origin), so that the
+gcells they cut lie mostly beside the SRAM.
 
 9.2 Pin capacity
 ----------------
@@ -397,9 +410,9 @@ North pins are placed on Metal2 and Metal4 at two-track spacing
 ===========  ========  =========  =====================================  ======
 Gap          Width um  Slots      Pins                                   Used
 ===========  ========  =========  =====================================  ======
-Centre 2/3   261       2 x 271    Tone bus, set select, clocks, resets    310
-Gap 1/2      88        2 x 91     AXI4-Lite                               114
-Gap 3/4      88        2 x 91     Scan                                    60
+Centre 2/3   237       2 x 247    Tone bus, set select, clocks, resets    310
+Gap 0/1      134       2 x 139    AXI4-Lite                               114
+Gap 4/5      134       2 x 139    Scan                                    60
 Tile north   800       2 x 833    Tile inputs, capture data, scan         399
 ===========  ========  =========  =====================================  ======
 
@@ -507,4 +520,4 @@ tile, 333,244 um2, at 52% utilization. The height is the tile row, 191
 rows of 3.78 um or 721.98 um, so the width is 333,244 / 0.52 / 721.98 =
 887.6 um, rounded up to 1,850 sites of 0.48 um, or 888.00 um. The tile is
 888.00 x 721.98 um, 641,118.24 um2. The die of section 9.1 is 5,499.36 x
-1,202.04 um, 6,610,450.7 um2.
+1,243.62 um, 6,839,114.1 um2.

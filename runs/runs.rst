@@ -319,11 +319,58 @@ not reach.
      - 511,594
      - `top_route`_
 
+   * - top_fp1
+     - global route, stopped (release 1.1 floorplan, try 1)
+     - -1.736 (placement)
+     - --
+     - --
+     - 186 after 20 rounds
+     - --
+     - --
+     - `top_floorplan`_
+   * - top_fp2
+     - placement (try 2)
+     - -3.934 (placement)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `top_floorplan`_
+   * - top_fp3
+     - global route (try 3)
+     - -0.017 (global route)
+     - --
+     - +0.113
+     - 0
+     - --
+     - 519,301
+     - `top_floorplan`_
+   * - top_fp4
+     - clock tree (try 4)
+     - -1.388 (clock tree)
+     - -13.8
+     - --
+     - --
+     - --
+     - --
+     - `top_floorplan`_
+   * - top_fp5
+     - global route (try 5, timing-driven placement)
+     - +0.272 (global route)
+     - 0
+     - +0.117
+     - 0
+     - --
+     - 469,423
+     - `top_floorplan`_
+
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
 .. _tile_route: tile_route.rst
 .. _top_route: top_route.rst
 .. _tile_eco: tile_eco.rst
+.. _top_floorplan: top_floorplan.rst
 
 2 Rebuild from an Empty Build Folder
 ====================================
