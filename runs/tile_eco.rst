@@ -298,3 +298,33 @@ The release run on ``eco4`` (``signoff run --release``, two threads,
    PASS  rebuilt  11 of 11 items
    PASS  record   17 of 17 items
    SIGNOFF PASS xtc_tile: 30 passed; not applicable: frozen, macros, levels, faults
+
+7 tile_route_16: Names Independent of the Folder
+================================================
+
+Release 1.1 makes private, at synthesis, the 54 wire names that held the
+checkout's folder (``flow/xtc_tile/synth_names.tcl``). The netlist is the
+same cell for cell, and placement and the clock tree repeated
+tile_route_15's metrics exactly, but global route did not: its vias at the
+pins rose from 132,638 to 132,677 and its diodes fell from 186 to 169. The
+stage was run again, on three threads under load, from both clock tree
+databases, and each repeated its own first run byte for byte (metrics and
+``route.guide``), so the router's result follows the net names, not the
+thread count or the load. From there the tile is a new layout,
+tile_route_16, made by ``make tile-eco`` on six threads from an empty
+build folder (1 h 38 min). Every ECO round routed to no marker, as on
+tile_route_15, and the fourth added the input diodes.
+
+The sign-off run on ``eco4`` (four threads, 16 min, recorded) reads as
+below, with the views written again from it and committed.
+
+.. code-block:: text
+
+   PASS  slack (setup +0.0566 ns, hold +0.0524 ns), antenna, routing, lvs, drc,
+         equiv, gatesim, rebuilt and the rest
+   SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, levels, faults, record
+
+Cell area is 362,617 um2 and wire length 1,899,410 um, against 362,708
+um2 and 1,898,452 um of tile_route_15. On its GDS the stricter antenna deck
+flags no gate (``make checks-antenna-strict``, 4 min 40 s), where
+tile_route_15 had 2 at 200.9.

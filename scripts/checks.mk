@@ -60,10 +60,12 @@ checks_run = $(3) > $(CHECKS_WORK)/$(1).log 2>&1 || status=1; grep -E '^($(2)|FA
 FLAT_INPUTS = XTC_TOP_NETLIST=$(TOP_NETLIST) XTC_TILE_NETLIST=$(TILE_NETLIST)
 
 .PHONY: layout-scripts checks-views checks-flat-timing checks-clock-skew checks-utilization \
-        checks-topmetal2 checks-tone-fanout checks-tile-stages checks-latency checks-synth-folder
+        checks-topmetal2 checks-tone-fanout checks-tile-stages checks-latency checks-synth-folder \
+        checks-antenna-strict
 
 layout-scripts: checks-flat-timing checks-clock-skew checks-utilization checks-topmetal2 \
-                checks-tone-fanout checks-tile-stages checks-latency checks-synth-folder
+                checks-tone-fanout checks-tile-stages checks-latency checks-synth-folder \
+                checks-antenna-strict
 
 # ----------------------------------------------------------------------------
 # netlist names
@@ -132,6 +134,17 @@ checks-topmetal2:
 	@cd $(CHECKS_ROOT); status=0; \
 	$(call checks_run,topmetal2,check_topmetal2,$(PYTHON_EXE) scripts/check_topmetal2.py \
 	    $(TILE_GDS):xtc_tile $(TOP_GDS):xtc_top) \
+	exit $$status
+
+# The stricter antenna deck of the IHP notes on both levels' GDS; the top's
+# run takes over half an hour.
+checks-antenna-strict:
+	@mkdir -p $(CHECKS_WORK)
+	@cd $(CHECKS_ROOT); status=0; \
+	$(call checks_run,antenna_tile,antenna_strict,$(PYTHON_EXE) scripts/antenna_strict.py \
+	    --gds $(TILE_GDS) --top xtc_tile --out $(CHECKS_WORK)/antenna_tile) \
+	$(call checks_run,antenna_top,antenna_strict,$(PYTHON_EXE) scripts/antenna_strict.py \
+	    --gds $(TOP_GDS) --top xtc_top --out $(CHECKS_WORK)/antenna_top) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
