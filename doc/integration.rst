@@ -22,6 +22,17 @@ tile_route_15 eco4 and its recorded whole sign-off run. Both runs are
 recorded in the run records. The few figures that still rest on an earlier
 run name that run where they appear.
 
+Release 1.1, not yet signed off, changes the top's floorplan: the die
+grows to 5,499.36 x 1,243.62 um, the AXI pins move to the gap between gain
+SRAMs 0 and 1 and the scan pins to the gap between gain SRAMs 4 and 5
+(specification section 9). Its views are written as sections 10.1 and 10.3
+describe: the abstracts carry antenna areas on their input pins, and the
+Liberty views carry the specification's derates in their setup and hold
+constraints. The tile's views in the repository are those of release 1.1
+(tile_route_16 eco4); the top's are still release 1.0's, written without
+either. The pin map and the figures of sections 3 to 9 will follow the
+release 1.1 top.
+
 2 Pin Map
 =========
 
@@ -418,6 +429,15 @@ TopMetal2. The tile's abstract blocks Metal1 to Metal4 and leaves Metal5
 open between its supply straps, over which the top routes. The target
 checks every abstract against its netlist and these layer rules, and checks
 that the tile inside the top's GDS is the handed-off tile.
+
+Every input pin carries ``ANTENNAGATEAREA`` on its own layer, the gate area
+of the cell inputs on its net inside the block, and ``ANTENNADIFFAREA`` only
+where a diode joins the pin's shape on that layer or below, so that the
+chip's antenna check and repair see the gates behind the pin. A diode that
+joins only above the pin's layer gives no credit. The tile of tile_route_16
+has 367 inputs with gate area (up to 2.90 um2), 215 of them with diffusion
+area; ``scripts/handoff/check_lef.py`` requires the gate area on every
+input.
 
 10.2 Constraints
 ----------------

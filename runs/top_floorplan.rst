@@ -203,3 +203,39 @@ SRAMs over channels 1/2 and 3/4 with their port registers under them.
 The congestion map of top_fp5's global route is busiest in the logic band
 from capture SRAM 0 to capture SRAM 1, where the tone bus feeds leave the
 centre for the clones.
+
+5 Repeating the Global Route
+============================
+
+A rebuild of release 1.0 in another folder on another machine repeated the
+tile but not the top: its global route's antenna rounds found 261, 110, 8,
+5 and 0 violations where the recorded run found 252, 106, 9, 6 and 0. The
+stage was therefore run again from the rebuilt release 1.0 top's clock
+tree database (release 1.0's flow, ``do-5_1_grt``) in three work folders:
+on seven threads, on seven threads with four busy processes added to the
+load, and on three threads. The figures are listed below.
+
+=========================  ================  ========  ==========  =========
+Figure                     Rebuild of 1.0    7 threads 7, loaded   3 threads
+=========================  ================  ========  ==========  =========
+Antenna rounds             252 106 9 6 0     same      same        same
+Setup, hold at the stage   +0.00337, +0.0528 same      same        same
+Wire length, um            5,639,234         same      same        same
+route.guide, DEF, Verilog  reference         equal     equal       equal
+Run time, s                262               256       287         360
+=========================  ================  ========  ==========  =========
+
+The stage repeats byte for byte in every output but the ``.odb`` files,
+whose bytes differ in lists of back-references of the pin access points
+that the router rebuilds. The other machine's difference thus came from
+the stage's inputs or from the installation, which the stages' stamps do
+not see beyond the tools' version strings. The tile's global route repeats
+in the same way from its own clock tree database, on three threads under
+load, but changes when only its net names change (``runs/tile_eco.rst``
+section 7).
+
+The top is now built against the final tile only, after the tile is done,
+so no stage of the top reads a tile file that the tile's chain still
+writes, and the tile's names no longer depend on the folder. Whether a
+clean clone elsewhere repeats the release 1.1 top is shown only by such a
+rebuild, which has not been run yet.
