@@ -328,3 +328,12 @@ Cell area is 362,617 um2 and wire length 1,899,410 um, against 362,708
 um2 and 1,898,452 um of tile_route_15. On its GDS the stricter antenna deck
 flags no gate (``make checks-antenna-strict``, 4 min 40 s), where
 tile_route_15 had 2 at 200.9.
+
+The release run on ``eco4`` (``signoff run --release``, two threads,
+16 min, not recorded) passed as well:
+
+.. code-block:: text
+
+   PASS  rebuilt  11 of 11 items
+   PASS  record   17 of 17 items
+   SIGNOFF PASS xtc_tile: 30 passed; not applicable: frozen, macros, levels, faults

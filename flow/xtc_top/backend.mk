@@ -29,6 +29,7 @@ export HOLD_SLACK_MARGIN      = 0.12
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(XTC_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(XTC_FLOW)/post_global_route.tcl
+export XTC_TILE_EDGE_DIODES   ?= 1
 export XTC_GRT_ANTENNA_MARGIN = 30
 
 # After 30 rounds 209 overflow was left, falling slowly in gcells with no

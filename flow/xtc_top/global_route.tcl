@@ -2,7 +2,12 @@
 # global_route.tcl : tile edge diodes and routing layers
 # ============================================================================
 
-source $::env(XTC_TOP_FLOW)/antenna_cells.tcl
+# A diode beside each tile input and each top gate that a tile output
+# drives, unless XTC_TILE_EDGE_DIODES is 0: the tile abstract now carries its
+# inputs' gate areas, so the antenna repair sees them too.
+if {$::env(XTC_TILE_EDGE_DIODES)} {
+    source $::env(XTC_TOP_FLOW)/antenna_cells.tcl
+}
 source $::env(XTC_TOP_FLOW)/plan.tcl
 
 # ============================================================================

@@ -177,16 +177,11 @@ for {set line 0} {$line < $plan::lines} {incr line} {
 }
 
 # Tone input registers R1 in the centre gap under the tone bus pins, in
-# the port band beside it, and in the logic band below down to the
-# capture fence of tile 2, which stands above clone 1.
+# the port band beside it, and in a shallow strip of the logic band below.
+# Reaching 122 um down, R1 stood over tile 2's capture registers and clone
+# 1's top rows, where the band held 76% of cells in top_fp5.
 lassign [plan::gap 2] gap_west gap_east
-set tone_south [expr {$band_south - 117.18}]
-foreach box $capture_boxes {
-    lassign $box west south east north
-    if {$east > $gap_west && $west < $gap_east && $north + $plan::row > $tone_south} {
-        set tone_south [expr {$north + $plan::row}]
-    }
-}
+set tone_south [expr {$band_south - 25.0}]
 fence_registers tone_input [list \
     [list $gap_west $gain_north $gap_east [expr {$plan::gain_y + [lindex $plan::gain_size 1]}]] \
     [list [expr {$gap_west - $tone_reach}] $band_south [expr {$gap_east + $tone_reach}] $gain_north] \

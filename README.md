@@ -25,7 +25,8 @@ and route setup; it is **not signed off** yet.
   no longer hold the checkout's folder, which gave a new global route and
   a new layout, and its whole run after four ECO rounds ends `SIGNOFF
   PASS` (recorded in `runs/signoff.csv`, setup +0.057 ns, hold +0.052 ns;
-  `runs/tile_eco.rst` section 7). Its views are committed.
+  `runs/tile_eco.rst` section 7), as does its `signoff run --release`
+  with the record check passed. Its views are committed.
 - The top `xtc_top` has a new floorplan (die 5,499.36 x 1,243.62 um): the
   capture SRAMs off the pin gaps with an open channel over them, the AXI
   and scan pins over no SRAM, the set loader and core access fenced at the
