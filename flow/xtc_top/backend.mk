@@ -29,7 +29,10 @@ export HOLD_SLACK_MARGIN      = 0.12
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(XTC_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(XTC_FLOW)/post_global_route.tcl
-export XTC_TILE_EDGE_DIODES   ?= 1
+# No blanket diodes at the tile edges: with them the router stood at 2,345
+# markers after five rounds, without them at 1,029 (top_route_6 and top_fp6,
+# same placement), and the antenna repair sees the tile inputs' gate areas.
+export XTC_TILE_EDGE_DIODES   ?= 0
 export XTC_GRT_ANTENNA_MARGIN = 30
 
 # After 30 rounds 209 overflow was left, falling slowly in gcells with no
