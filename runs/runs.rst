@@ -365,6 +365,43 @@ not reach.
      - 469,423
      - `top_floorplan`_
 
+   * - tile_route_16 eco4
+     - four ECO rounds, names independent of the folder
+     - +0.057 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - 0 (router, every round); sign-off none, SIGNOFF PASS
+     - 362,617
+     - `tile_eco`_
+   * - top_route_6
+     - detailed route against tile_route_16, tile edge diodes, stopped
+     - +0.372 (global route)
+     - 0
+     - +0.104
+     - 0
+     - 2,345 (router, round 5)
+     - 465,914
+     - `top_floorplan`_
+   * - top_fp6
+     - detailed route without tile edge diodes, stopped in the pass after the antenna repair
+     - +0.491 (global route)
+     - 0
+     - +0.116
+     - 0
+     - 0 after the first pass (round 20); 1,404 in the second after 7 rounds
+     - 452,557
+     - `top_floorplan`_
+   * - top_route_7
+     - as top_fp6 in the main build (``make``), stopped
+     - +0.491 (global route)
+     - 0
+     - +0.116
+     - 0
+     - same counts as top_fp6
+     - 452,557
+     - `top_floorplan`_
+
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
 .. _tile_route: tile_route.rst

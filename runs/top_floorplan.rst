@@ -239,3 +239,64 @@ so no stage of the top reads a tile file that the tile's chain still
 writes, and the tile's names no longer depend on the folder. Whether a
 clean clone elsewhere repeats the release 1.1 top is shown only by such a
 rebuild, which has not been run yet.
+
+6 Detailed Route
+================
+
+The detailed routes of the release 1.1 floorplan are listed below, each
+from the same netlist, with the router's marker count after each fifth
+round of its first pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Setup
+     - Router markers
+   * - top_fp5
+     - against release 1.0's final tile; R1's strip 122 um deep; diodes at
+       the tile edges
+     - 3,020 after 5 rounds, 1,183 after 10; in the eleventh round for 25
+       minutes on few threads, 673 of its markers at x 2,800 to 2,900 um,
+       y 900 to 950 um; stopped
+   * - top_route_6
+     - against tile_route_16 (``make``, main build); R1's strip 25 um deep;
+       diodes at the tile edges (2,562)
+     - 2,345 after 5 rounds; stopped
+   * - top_fp6
+     - as top_route_6 without the tile edge diodes (six threads)
+     - 1,029 after 5 rounds, 472 after 10, 23 after 15, none after 20
+   * - top_route_7
+     - as top_fp6, from the committed flow in the main build (eight
+       threads)
+     - the same counts as top_fp6, round for round
+
+In top_fp5 the router stalled where R1's fence reached 122 um down over
+tile 2's capture registers and the top rows of clone 1: 677 cells in 180 x
+90 um, 76% of the area, 225 of them repair buffers on the tone bus feeds.
+The machine's load fell to about four threads while the router worked on
+that corner. R1's strip under the centre gap is now 25 um deep.
+
+The diodes beside every tile input and every top gate that a tile output
+drives, 2,562 cells, crowd the strip along the tiles' north edges where
+the tone and set wires leave the pins; without them the first pass of
+top_fp6 converged as release 1.0's had (no marker after 20 rounds, where
+top_route_5 kept 6 after 24). Global route of top_fp6 and top_route_7
+gave the same figures: no overflow, the check clean, setup +0.491 ns and
+hold +0.116 ns, cell area 452,557 um2, wire length 5,543,935 um.
+
+The flow's antenna check after that pass then found 388 nets over the
+ratio, where global route's last antenna round had found none, also with
+a ratio margin of 30%. The repair put in 624 diodes and moved 113 cells,
+and the router's second pass started from 19,620 markers: 3,990 after one
+round, 1,640 after five, and 1,404 after seven, when this was written. Most of those markers lie in
+the strip along the tiles' north edges (y 750 to 800 um, at x 1,000,
+2,400, 2,800 to 3,000 and 4,200 um), where the diodes stand beside the
+tile pins among the tone and set wires. The tile's abstract gives 148 of
+each tile's Metal2 inputs no diffusion area, since their diodes inside the
+tile join above Metal2, so the top must protect them itself. Neither run
+reached the gate of zero markers, and neither was carried to its GDS, ECO
+round or sign-off. The route setup's next step is to give those inputs
+their diodes before the detailed route, away from the pin strip, or to
+join the tile's input diodes on the pin's own layer.
