@@ -389,11 +389,11 @@ not reach.
      - 0
      - +0.116
      - 0
-     - 0 after the first pass (round 20); 1,404 in the second after 7 rounds
+     - 0 after the first pass (round 20); 155 in the second after 13 rounds
      - 452,557
      - `top_floorplan`_
    * - top_route_7
-     - as top_fp6 in the main build (``make``), stopped
+     - as top_fp6 in the main build (``make``), stopped in the second pass
      - +0.491 (global route)
      - 0
      - +0.116

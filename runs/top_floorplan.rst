@@ -290,10 +290,11 @@ The flow's antenna check after that pass then found 388 nets over the
 ratio, where global route's last antenna round had found none, also with
 a ratio margin of 30%. The repair put in 624 diodes and moved 113 cells,
 and the router's second pass started from 19,620 markers: 3,990 after one
-round, 1,640 after five, and 1,404 after seven, when this was written. Most of those markers lie in
-the strip along the tiles' north edges (y 750 to 800 um, at x 1,000,
-2,400, 2,800 to 3,000 and 4,200 um), where the diodes stand beside the
-tile pins among the tone and set wires. The tile's abstract gives 148 of
+round, 1,640 after five, 422 after ten and 155 after thirteen, where it
+was stopped. After five rounds most of them lay in the strip along the
+tiles' north edges (y 750 to 800 um, at x 1,000, 2,400, 2,800 to 3,000 and
+4,200 um), where the diodes stand beside the tile pins among the tone and
+set wires. The tile's abstract gives 148 of
 each tile's Metal2 inputs no diffusion area, since their diodes inside the
 tile join above Metal2, so the top must protect them itself. Neither run
 reached the gate of zero markers, and neither was carried to its GDS, ECO

@@ -40,7 +40,7 @@ and route setup; it is **not signed off** yet.
   (top_fp6, repeated round for round in the main build by top_route_7).
   Its antenna round then found 388 nets over the ratio, and the repair's
   624 diodes, beside the tile pins, restarted the router from 19,620
-  markers, which it had not cleared when this was written
+  markers, 155 of which were left after 13 rounds when it was stopped
   (`runs/top_floorplan.rst` section 6). No release 1.1 top has reached
   its GDS, ECO round or sign-off.
 - The release 1.0 top (top_route_5 after three ECO rounds, against
@@ -72,7 +72,7 @@ the frozen RTL and bench.
 | Tile scan shift | every chain flushes | 4 chains, 2,484 flops, pass | tile_route_15 eco4 |
 | Top cut lines round the SRAMs before placement (own check) | at most half the tracks | 49% at most | top_fp5 |
 | Top global route | no overflow, no Metal4 guide over an SRAM | none, none | top_fp5 |
-| Top detailed route | no violation | release 1.0: 23 router markers after the third ECO round, at the top edge and north-west corner of capture SRAM 0 and one at gain SRAM 2; release 1.1: none after the first pass, 1,400 to 1,600 in the pass after the antenna repair when stopped | top_route_5 eco3; top_fp6 |
+| Top detailed route | no violation | release 1.0: 23 router markers after the third ECO round, at the top edge and north-west corner of capture SRAM 0 and one at gain SRAM 2; release 1.1: none after the first pass, 155 after 13 rounds of the pass after the antenna repair, stopped | top_route_5 eco3; top_fp6 |
 | Top setup and hold, worst over modes and corners | not negative | setup +0.005 ns, hold +0.052 ns | top_route_5 eco3 |
 | SRAM pin slew and capacitance | within the kit's limits | every pin within them | top_route_5 eco3 |
 | Flat timing across both levels (own check) | not negative | func slow setup +0.005 ns; hold +0.209 ns (slow), +0.023 ns (fast); shift passes | top_route_5 eco3 |
@@ -107,7 +107,7 @@ Closed:
 - Power at the workload and the combined static IR drop (`runs/analyses.rst`), and the project's own scripts (`runs/checks_layout.rst`, `runs/checks_sim.rst`), on release 1.0's databases.
 
 Open:
-- The release 1.1 top is not yet routed to the flow's gate of zero markers: the antenna repair after the first pass restarts the router from 19,620 markers in the strip along the tiles' north edges, since 148 Metal2 inputs of each tile have no diffusion on their own layer. The tile's input diodes joined on the pin's layer, or the top's diodes for those pins put in before the detailed route away from the pin strip, are the next step. The ECO round, the hand-off views, the whole runs (`--release` too), the stricter antenna deck at the top, the register tree spread and the tile clock pins' arrivals (`scripts/clock_skew.tcl`), pictures of the capture SRAMs' corners, power and IR analyses and the release notes remain.
+- The release 1.1 top is not yet routed to the flow's gate of zero markers: the antenna repair after the first pass restarts the router from 19,620 markers in the strip along the tiles' north edges (155 left after 13 rounds when stopped), since 148 Metal2 inputs of each tile have no diffusion on their own layer. The tile's input diodes joined on the pin's layer, or the top's diodes for those pins put in before the detailed route away from the pin strip, are the next step. The ECO round, the hand-off views, the whole runs (`--release` too), the stricter antenna deck at the top, the register tree spread and the tile clock pins' arrivals (`scripts/clock_skew.tcl`), pictures of the capture SRAMs' corners, power and IR analyses and the release notes remain.
 - The release 1.0 top's routing and LVS misses stand in `signoff/pending` until the release 1.1 top replaces them.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stage repairs on sign-off's extraction.
