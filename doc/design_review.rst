@@ -251,13 +251,16 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
      - Antenna repair with a 30% margin after global route; antenna rounds
        with a route of 64 rounds each; the route stage fails on any marker
        or antenna net left.
-     - ``post_detail_route.tcl`` gate in ``make top-route``.
+     - ``post_detail_route.tcl`` gate in ``make top-route``. Not yet
+       met: top_fp6's first pass ended with no marker, but the pass after
+       its antenna repair kept 155 after 13 rounds.
    * - R4
      - high
      - Signal Via4 from Metal5 landed on the SRAMs' Metal4 supply pins.
      - Metal4 and Via4 obstructions over every SRAM, written after the
        power grid so that the grid's vias stay.
-     - Routing and LVS of the final top; the grid and IR checks.
+     - Routing and LVS of the final top; the grid and IR checks. Not yet
+       run: no release 1.1 top has reached its GDS.
    * - R5
      - medium
      - Release 1.0 met setup at the top only after three ECO rounds, the
@@ -265,8 +268,9 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        1.430 ns.
      - Set loader and core access fenced at the centre, timing-driven
        global placement, one ECO round on sign-off's extraction.
-     - Placement and global route of top_fp5; the final top's whole run
-       and ``scripts/clock_skew.tcl``.
+     - Placement and global route of top_fp5 and top_fp6 (setup +0.49 ns
+       at global route). The routed top's whole run and
+       ``scripts/clock_skew.tcl`` are not yet run.
    * - R6
      - medium
      - The tile abstract had no antenna data, so the top could not see the
@@ -298,7 +302,8 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
      - The top's layout pictures showed the logic band in one colour.
      - ``scripts/top_pictures.tcl``: floorplan with macros and fences,
        congestion map, capture SRAM corners.
-     - ``runs/img/top_fp5_*.png`` and the final top's pictures.
+     - ``runs/img/top_fp5_*.png``; the corner views wait for a routed
+       top.
    * - R10
      - medium
      - ``make signoff`` in another folder did not repeat the top: its
@@ -308,4 +313,7 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        stage repeated byte for byte at seven threads, under load and at
        three threads, so the difference came from its inputs or the
        installation.
-     - A rebuild from empty on a clean clone of the release commit.
+     - The global route stage run three ways (``runs/top_floorplan.rst``
+       section 5); top_route_7 in the main build repeated top_fp6 in
+       another folder round for round. A rebuild from empty on a clean
+       clone of the release commit is not yet run.
