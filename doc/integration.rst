@@ -417,8 +417,9 @@ netlists and the SPEF are not committed. They are rebuilt by
 in part: the SPEF carry the date of their extraction, and the tile's
 netlists and SPEF and the GDS of both levels carry the checkout's folder
 in 54 wire names made by synthesis (Amiens-XTC Release 1.0, sections 5
-and 6). Release 1.1's tile names no folder (tile_route_16). Compare a rebuilt GDS by geometry (KLayout's ``strmxor``) and a
-netlist with the folder replaced.
+and 6). Compare a rebuilt GDS by geometry (KLayout's ``strmxor``) and a
+netlist with the folder replaced. Release 1.1's tile names no folder
+(tile_route_16).
 
 10.1 Abstracts
 --------------

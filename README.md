@@ -51,9 +51,14 @@ and route setup; it is **not signed off** yet.
 
 **RTL freeze is declared** at commit 4585f44, and the RTL and bench have
 not changed since. The table below sets the targets against the measured
-figures. Tile figures come from tile_route_16, top figures from release
-1.0's top_route_5 eco3 until the release 1.1 top is signed off; function
-figures from the whole runs, whose bench, coverage and mutant checks run on
+figures. Tile figures come from tile_route_16, built by the tile flow as
+committed at f48a6ee (unchanged since), its views by the hand-off scripts
+of bc7bd55; the release 1.1 top's figures from the flow as committed at
+437b832 (top_fp6 ran it with the tile edge diodes set off on the command
+line, before that commit made it the default; top_route_7 ran the commit);
+the other top figures from release 1.0's top_route_5 eco3, built by the
+flow of 9514a93, until the release 1.1 top is signed off. Function figures
+come from the whole runs, whose bench, coverage and mutant checks run on
 the frozen RTL and bench.
 
 | Target | Required | Measured | Run |
@@ -101,9 +106,11 @@ Closed:
 - Constraints of both levels in modes `func` and `shift`; early sign-off passes on both placed databases.
 - The tile, signed off (tile_route_16), with netlist names that hold no folder (`scripts/check_synth_folder.sh`: the tile synthesized from two folders gives the same netlist byte for byte).
 - The abstracts carry the gate area of every input pin, and a diffusion area only where a diode joins the pin on its own layer or below (`scripts/handoff/lef_antenna.tcl`), so the top's antenna check and repair see the gates behind the tile's inputs.
-- The Liberty views carry the specification's derates in their setup and hold constraints, and `scripts/check_liberty_model.tcl` holds them within 20 ps of flat timing with derates (integration notes section 10.3); the release 1.0 views fail it.
+- The Liberty views carry the specification's derates in their setup and hold constraints, and `scripts/check_liberty_model.tcl` holds them within 20 ps of flat timing with derates (integration notes section 10.3): views rewritten from the rebuilt release 1.0 databases pass it, release 1.0's own views fail it. It has not yet been run on tile_route_16's views, since `make handoff-check` needs a top.
 - The top's floorplan checks before placement (`scripts/check_cutlines.tcl`, nets across each SRAM corner's cut lines against the tracks) and at global route (`scripts/check_grt_srams.tcl`, guides over the SRAMs, overflow, the densest gcells beside each SRAM), each seen to fail on release 1.0.
-- The top's global route stage repeats byte for byte at seven threads, under load and at three threads (`runs/top_floorplan.rst` section 5).
+- The top's global route stage gives the same DEF, netlist, guides and metrics at seven threads, under load and at three threads; only the `.odb` files' bytes differ (`runs/top_floorplan.rst` section 5).
+- `make tile-eco`: three rounds of repair on sign-off's extraction of every corner and a fourth that puts a diode beside each gate behind the tile's inputs (`runs/tile_eco.rst`).
+- `make handoff` writes the views of both levels with a manifest; the tile's are committed under `views/` and held equal to a rebuild by sign-off's rebuilt check.
 - Power at the workload and the combined static IR drop (`runs/analyses.rst`), and the project's own scripts (`runs/checks_layout.rst`, `runs/checks_sim.rst`), on release 1.0's databases.
 
 Open:
