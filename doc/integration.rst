@@ -435,10 +435,16 @@ Every input pin carries ``ANTENNAGATEAREA`` on its own layer, the gate area
 of the cell inputs on its net inside the block, and ``ANTENNADIFFAREA`` only
 where a diode joins the pin's shape on that layer or below, so that the
 chip's antenna check and repair see the gates behind the pin. A diode that
-joins only above the pin's layer gives no credit. The tile of tile_route_16
-has 367 inputs with gate area (up to 2.90 um2), 215 of them with diffusion
-area; ``scripts/handoff/check_lef.py`` requires the gate area on every
-input.
+joins only above the pin's layer gives no credit. Every output pin carries
+``ANTENNADIFFAREA`` where the block joins its driver's output to the pin on
+that layer or below, and none otherwise, so that the chip's check counts
+the wires from such an output to its own gates as unprotected, as they are
+until the higher metal is made. The tile of tile_route_16 has 367 inputs
+with gate area (up to 2.90 um2), 215 of them with diffusion area, and 40 of
+its 60 outputs with driver diffusion (the other 20 are Metal2 pins whose
+drivers join above Metal2); ``scripts/handoff/check_lef.py`` requires the
+gate area on every input and checks that every antenna area lies on one of
+the pin's own layers.
 
 10.2 Constraints
 ----------------

@@ -150,6 +150,20 @@ def main():
     if not inputs:
         failures.append("no input pin")
 
+    # Outputs carry their drivers' diffusion where the block joins them on
+    # the pin's layer or below, each area once and on the pin's own layers.
+    outputs = {name: pin for name, pin in macro["pins"].items()
+               if pin["direction"] == "OUTPUT" and pin["use"] not in ("POWER", "GROUND")}
+    driven = 0
+    for name, pin in sorted(outputs.items()):
+        kinds = [entry[0] for entry in pin["antenna"]]
+        if kinds.count("ANTENNAGATEAREA") > 1 or kinds.count("ANTENNADIFFAREA") > 1:
+            failures.append(f"output {name} with a repeated antenna area")
+        driven += kinds.count("ANTENNADIFFAREA") == 1
+        for kind, value, layer in pin["antenna"]:
+            if value < 0 or layer not in pin["layers"]:
+                failures.append(f"output {name}: {kind} {value} LAYER {layer} negative or off the pin's layers")
+
     # supply pins
     supply_layers = set(arguments.supply_layers.split(","))
     for use in ("POWER", "GROUND"):
@@ -178,6 +192,7 @@ def main():
     print(f"check_lef {arguments.design}: {width} x {height} um, {len(signals)} signal pins, "
           f"{supplies} supply pins on {arguments.supply_layers}, blocked {arguments.blocked}, "
           f"{gated} of {len(inputs)} inputs with gate area, {diffusion} with diffusion area, "
+          f"{driven} of {len(outputs)} outputs with driver diffusion, "
           f"open {arguments.open or 'none'}: "
           f"{'FAIL' if failures else 'PASS'}")
     sys.exit(1 if failures else 0)

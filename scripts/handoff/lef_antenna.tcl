@@ -1,5 +1,5 @@
 # ============================================================================
-# lef_antenna.tcl : antenna areas on the input pins of an abstract
+# lef_antenna.tcl : antenna areas on the signal pins of an abstract
 # ============================================================================
 
 namespace eval lef_antenna {}
@@ -138,14 +138,17 @@ proc lef_antenna::touch {first second} {
 # Input pins
 # ============================================================================
 # Gate area is that of every gate on the pin's net. Diffusion area counts
-# only where a diode joins the pin's shape on the pin's layer or below: the
-# top's check adds a macro pin's diffusion from the pin's layer up, so a
-# diode that the tile joins only on a higher metal must not count.
-proc lef_antenna::input_pins {block cells} {
+# only where a diode or a driver joins the pin's shape on the pin's layer or
+# below: the top's check adds a macro pin's diffusion from the pin's layer
+# up, so a diode or driver that the block joins only on a higher metal must
+# not count. Outputs get the same: without their drivers' diffusion the
+# top's check and repair take every wire from a block output to a top gate
+# as unprotected.
+proc lef_antenna::signal_pins {block cells} {
     set tech  [[$block getDb] getTech]
     set pins  [dict create]
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
+        if {[$bterm getIoType] ni {INPUT OUTPUT}} continue
         set net [$bterm getNet]
 
         set pin_boxes {}
@@ -222,7 +225,8 @@ proc lef_antenna::input_pins {block cells} {
                 set waiting $left
             }
         }
-        dict set pins [$bterm getName] [dict create layer $pin_layer gate $gate diff $diff diodes $diodes]
+        dict set pins [$bterm getName] [dict create layer $pin_layer gate $gate diff $diff diodes $diodes \
+                                            direction [$bterm getIoType]]
     }
     return $pins
 }
@@ -234,7 +238,7 @@ proc lef_antenna::input_pins {block cells} {
 # and returns them by pin. Every input pin must get its areas exactly once.
 proc lef_antenna::annotate {block lef_path} {
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    set pins [input_pins $block [read_cells [list $kit]]]
+    set pins [signal_pins $block [read_cells [list $kit]]]
 
     set handle [open $lef_path]
     set lines [split [string trimright [read $handle] "\n"] "\n"]
@@ -252,9 +256,9 @@ proc lef_antenna::annotate {block lef_path} {
             set pin $name
         } elseif {$inside && $pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
             set pin ""
-        } elseif {$inside && $pin ne "" && [regexp {^\s*DIRECTION\s+INPUT\b} $line]} {
-            if {![dict exists $pins $pin]} {
-                utl::error FLW 993 "Input pin $pin of the abstract is no input of $design."
+        } elseif {$inside && $pin ne "" && [regexp {^\s*DIRECTION\s+(INPUT|OUTPUT)\b} $line -> direction]} {
+            if {![dict exists $pins $pin] || [dict get $pins $pin direction] ne $direction} {
+                utl::error FLW 993 "Pin $pin of the abstract is no [string tolower $direction] of $design."
             }
         } elseif {$inside && $pin ne "" && [regexp {^\s*ANTENNA} $line]} {
             utl::error FLW 996 "Pin $pin of the abstract already carries antenna data."
@@ -265,8 +269,10 @@ proc lef_antenna::annotate {block lef_path} {
             if {[dict get $areas diff] > 0} {
                 lappend kept [format "    ANTENNADIFFAREA %.4f LAYER %s ;" [dict get $areas diff] $layer]
             }
-            lappend kept "    ANTENNAMODEL OXIDE1 ;"
-            lappend kept [format "      ANTENNAGATEAREA %.4f LAYER %s ;" [dict get $areas gate] $layer]
+            if {[dict get $areas direction] eq "INPUT" || [dict get $areas gate] > 0} {
+                lappend kept "    ANTENNAMODEL OXIDE1 ;"
+                lappend kept [format "      ANTENNAGATEAREA %.4f LAYER %s ;" [dict get $areas gate] $layer]
+            }
             dict set annotated $pin 1
         }
         lappend kept $line
@@ -286,7 +292,19 @@ proc lef_antenna::annotate {block lef_path} {
     set gates {}
     set diffs {}
     set above 0
+    set outputs 0
+    set driven 0
+    set high 0
     dict for {name areas} $pins {
+        if {[dict get $areas direction] eq "OUTPUT"} {
+            incr outputs
+            if {[dict get $areas diff] > 0} {
+                incr driven
+            } elseif {[dict get $areas diodes] > 0} {
+                incr high
+            }
+            continue
+        }
         lappend gates [dict get $areas gate]
         if {[dict get $areas diff] > 0} {
             lappend diffs [dict get $areas diff]
@@ -295,14 +313,15 @@ proc lef_antenna::annotate {block lef_path} {
         }
     }
     set summary [format "%s: antenna areas on %d input pins, gate %.4f to %.4f um2" $design \
-                     [dict size $pins] [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates]]
+                     [llength $gates] [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates]]
     if {[llength $diffs]} {
-        append summary [format ", diffusion on %d pins, %.4f to %.4f um2" [llength $diffs] \
+        append summary [format ", diffusion on %d inputs, %.4f to %.4f um2" [llength $diffs] \
                             [tcl::mathfunc::min {*}$diffs] [tcl::mathfunc::max {*}$diffs]]
     } else {
-        append summary ", diffusion on none"
+        append summary ", diffusion on no input"
     }
-    append summary ", $above pins with diodes joined only above the pin layer"
+    append summary ", $above inputs with diodes joined only above the pin layer"
+    append summary "; driver diffusion on $driven of $outputs outputs, $high outputs whose drivers join only above the pin layer"
     utl::info FLW 995 $summary
     return $pins
 }

@@ -105,7 +105,7 @@ Closed:
 - Bit-exact model, generated arithmetic cases, RTL of both levels at full size, and the self-checking bench; each control mutant of the tile is caught.
 - Constraints of both levels in modes `func` and `shift`; early sign-off passes on both placed databases.
 - The tile, signed off (tile_route_16), with netlist names that hold no folder (`scripts/check_synth_folder.sh`: the tile synthesized from two folders gives the same netlist byte for byte).
-- The abstracts carry the gate area of every input pin, and a diffusion area only where a diode joins the pin on its own layer or below (`scripts/handoff/lef_antenna.tcl`), so the top's antenna check and repair see the gates behind the tile's inputs.
+- The abstracts carry the gate area of every input pin, and a diffusion area only where a diode joins the pin on its own layer or below, or, on an output, where the driver does (`scripts/handoff/lef_antenna.tcl`), so the top's antenna check and repair see the gates behind the tile's inputs and the outputs whose drivers do not protect the top's wires.
 - The Liberty views carry the specification's derates in their setup and hold constraints, and `scripts/check_liberty_model.tcl` holds them within 20 ps of flat timing with derates (integration notes section 10.3): views rewritten from the rebuilt release 1.0 databases pass it, release 1.0's own views fail it. It has not yet been run on tile_route_16's views, since `make handoff-check` needs a top.
 - The top's floorplan checks before placement (`scripts/check_cutlines.tcl`, nets across each SRAM corner's cut lines against the tracks) and at global route (`scripts/check_grt_srams.tcl`, guides over the SRAMs, overflow, the densest gcells beside each SRAM), each seen to fail on release 1.0.
 - The top's global route stage gives the same DEF, netlist, guides and metrics at seven threads, under load and at three threads; only the `.odb` files' bytes differ (`runs/top_floorplan.rst` section 5).
