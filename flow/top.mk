@@ -47,8 +47,9 @@ TOP_PLACE_INPUTS     = $(TOP_FLOW)/config.mk $(TOP_FLOW)/place_repair.tcl $(TOP_
                        $(XTC_ROOT)/flow/scripts/scan_stitch.tcl
 TOP_CTS_INPUTS       = $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl
 TOP_GRT_INPUTS       = $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/antenna_cells.tcl \
+                       $(XTC_ROOT)/scripts/handoff/lef_antenna.tcl \
                        $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/post_global_route.tcl
-TOP_ROUTE_INPUTS     = $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/post_detail_route.tcl
+TOP_ROUTE_INPUTS     = $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/post_detail_route.tcl $(TOP_FLOW)/antenna_eco.tcl
 TOP_FINAL_INPUTS     = $(TOP_TILE_GDS)
 
 # Back-end settings count for a stage only through their own section of

@@ -401,6 +401,24 @@ not reach.
      - same counts as top_fp6
      - 452,557
      - `top_floorplan`_
+   * - top_fp7
+     - detailed route with diodes only at the tile pins that the abstract leaves unprotected (1,008), stopped in the second pass
+     - +0.290 (global route)
+     - 0
+     - +0.120
+     - 0
+     - 3 after the first pass (round 40), 329 antenna nets; 1,469 in the second after 9 rounds
+     - 455,507
+     - `top_floorplan`_
+   * - top_fp8
+     - as top_fp7, antenna repair at global route by diodes only (915); antenna rounds before the fill
+     - +0.292 (global route)
+     - 0
+     - +0.120
+     - 0
+     - 0 after the first pass (round 38), 309 antenna nets; see section 7
+     - 454,919
+     - `top_floorplan`_
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst

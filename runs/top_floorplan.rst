@@ -301,3 +301,56 @@ reached the gate of zero markers, and neither was carried to its GDS, ECO
 round or sign-off. The route setup's next step is to give those inputs
 their diodes before the detailed route, away from the pin strip, or to
 join the tile's input diodes on the pin's own layer.
+
+7 Antenna Faults of the Detailed Route
+======================================
+
+The antenna check after top_fp6's clean first pass was run again on the
+same global route in a session of its own (the first pass repeated round
+for round, 388 nets over the ratio, 408 gates). Only 47 of the gates were
+tile inputs (``tone_i``, ``tone_q``, ``set_data``); 361 were top cells, 259
+of them buffer inputs, and 387 of the faults were at Metal3. Two changes
+followed, each carried through a first pass from the same placement:
+
+- **top_fp7**: the tile abstract now gives the drivers' diffusion on the
+  40 of the tile's 60 outputs whose drivers join on the pin's layer
+  (``lef_antenna.tcl``), and the top puts a diode beside each tile pin that
+  the abstract leaves unprotected (148 inputs a tile, and the top gates
+  behind its 20 other outputs): 1,008 diodes, where the blanket rule of
+  top_route_6 put 2,562. The first pass, on six threads beside other runs,
+  took 80 minutes to 3 markers (one Metal5 short at x 2,500 um, y 744 um)
+  after 40 rounds; its antenna check found 329 nets, 12 of them at tile
+  pins. The flow's antenna round restarted the router from 16,430
+  markers, 1,469 after nine rounds when stopped.
+- **top_fp8**: as top_fp7, with the flow's own antenna repair at global
+  route (536 jumpers and 181 diodes on top_fp6) replaced by diodes only,
+  with a margin of 30%: 915 diodes, 11 nets left within the margin. The
+  first pass reached no marker after 38 rounds; the antenna check found
+  309 nets (316 gates: 291 buffer inputs and flops, 17 tile pins, 14
+  gain SRAM inputs). The flow's antenna round restarted the router from
+  14,230 markers, 1,280 after five rounds, where it was stopped.
+
+So neither the tile pins nor the global route's jumpers cause most of the
+faults. Of top_fp8's 309 nets, 290 had no diode, their guides no fault,
+and 1 to 3 sinks: buffer inputs behind 250 to 420 um of Metal3 that the
+router joined to the driver only through a hop to Metal4 or Metal5 beside
+the driver (``_1444_``: 261 um of Metal3 in one Metal3 guide, 3 um of
+Metal4 and 7 um of Metal5 at the driver). A rule on the guides alone
+(Metal3 length over gate area above 200) would mark 3,118 nets, of which
+275 failed.
+
+The flow's antenna round calls the router in the route's own session, and
+the router then routes the whole top again: its track assignment counts
+the same wires as the first pass, and it starts from thousands of
+markers. The same holds in a fresh session when incremental global
+routing runs after the diodes are placed: on top_fp8's first pass it
+started from 22,204. Without incremental global routing, with the wires
+of the 309 nets destroyed and the nets routed on their own guides, the
+router started from 4,665 markers and stood at 39 after six rounds. The
+antenna rounds and the route's gate therefore now run before the fill, in
+the fill step's own session (``antenna_eco.tcl``, ``PRE_FILLCELL_TCL``):
+each round puts a diode beside each gate over the ratio, with every other
+cell locked, and routes those nets and the nets of any marker again, up
+to three rounds of 24 router rounds; the stage fails unless the last
+leaves no marker and no net over the ratio. ``5_2_route.odb`` is now the
+first pass, and ``post_detail_route.tcl`` only reports it.

@@ -2,15 +2,23 @@
 # antenna_cells.tcl : diodes on the nets across each tile's edge
 # ============================================================================
 
-# The tile abstract carries no antenna values, so check_antennas and the
-# repair cannot see the gates behind a tile input or the tile's drivers. A
-# diode goes beside each tile input pin and beside each top gate that a tile
-# output drives, then everything is legalized.
+# The tile abstract carries the gate area of every input and the diffusion
+# of the diodes and drivers that the tile joins on the pin's own layer or
+# below (scripts/handoff/lef_antenna.tcl). Where it has no diffusion, the
+# tile joins its diode or driver only on a higher metal, so the top's wires
+# on the lower layers reach the tile's gates unprotected, or a tile output's
+# wires reach the top's gates without the driver's diffusion. A diode goes
+# beside each such tile input pin, and beside each top gate that such a tile
+# output drives, before global routing; the detailed route then starts with
+# them in place instead of restarting after an antenna round.
+source [file join [file dirname [info script]] ../../scripts/handoff/lef_antenna.tcl]
+set tile_areas [dict get [lef_antenna::read_cells [list $::env(XTC_TILE_LEF)]] xtc_tile]
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set reach  [expr {round(6.0 * $dbu)}]
 set placed 0
+set protected 0
 
 proc ::antenna_add {block diode net name x y} {
     set inst [odb::dbInst_create $block $diode $name]
@@ -27,6 +35,15 @@ foreach tile [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         set pin [$iterm getBBox]
+        set term [[$iterm getMTerm] getName]
+        if {![dict exists $tile_areas $term]} {
+            utl::error FLW 962 "The tile abstract has no pin $term."
+        }
+        if {[dict get $tile_areas $term diff] > 0} {
+            incr protected
+            continue
+        }
+        if {[$iterm isInputSignal] && [dict get $tile_areas $term gate] == 0} continue
 
         # tile input: just outside the tile edge that holds the pin
         if {[$iterm isInputSignal]} {
@@ -50,7 +67,7 @@ foreach tile [$block getInsts] {
         }
     }
 }
-utl::info FLW 960 "$placed antenna diodes on the nets across the tile edges."
+utl::info FLW 960 "$placed antenna diodes on the nets across the tile edges; $protected tile pins joined to diffusion on their own layer need none."
 
 global_connect
 detailed_placement

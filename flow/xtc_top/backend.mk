@@ -29,10 +29,23 @@ export HOLD_SLACK_MARGIN      = 0.12
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(XTC_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(XTC_FLOW)/post_global_route.tcl
-# No blanket diodes at the tile edges: with them the router stood at 2,345
-# markers after five rounds, without them at 1,029 (top_route_6 and top_fp6,
-# same placement), and the antenna repair sees the tile inputs' gate areas.
-export XTC_TILE_EDGE_DIODES   ?= 0
+# Diodes at the tile edges only where the tile abstract shows no diffusion
+# joined on the pin's layer (antenna_cells.tcl). A diode at every tile input
+# and at every gate behind a tile output (top_route_6) left the router at
+# 2,345 markers after five rounds, against 1,029 with none (top_fp6, same
+# placement); but with none, top_fp6's antenna round found 388 nets after a
+# clean first pass and its 624 diodes restarted the router from 19,620
+# markers at the tiles' north edges.
+export XTC_TILE_EDGE_DIODES   ?= 1
+
+# The flow's own antenna repair at global route mends most nets with
+# jumpers, short hops to the next metal in the guides: on top_fp6 536
+# jumpers and 181 diodes left no net over the ratio on the guides, yet its
+# detailed route had 388 (408 gates, 361 of them top cells, most at
+# Metal3). A guide's hop binds the detailed router less than a diode does,
+# so the flow's repair is off, and post_global_route.tcl puts diodes only,
+# with a margin (top_fp8 tries it).
+export SKIP_ANTENNA_REPAIR    = 1
 export XTC_GRT_ANTENNA_MARGIN = 30
 
 # After 30 rounds 209 overflow was left, falling slowly in gcells with no
@@ -44,14 +57,16 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 60 -congestion_report_ite
 # ----------------------------------------------------------------------------
 export PRE_DETAIL_ROUTE_TCL   = $(XTC_FLOW)/detail_route.tcl
 
-# The first route took 41 minutes to 30 violations in 24 rounds. Antenna
-# rounds follow in post_detail_route.tcl, each with its own bound, and the
-# stage fails on any marker left.
+# The first route took 41 minutes to 30 violations in 24 rounds. The
+# antenna rounds and the gate of zero markers and zero antenna faults run
+# before the fill (antenna_eco.tcl), in a session of their own, each round
+# bounded at XTC_ANTENNA_ROUTE_ITERATIONS.
 export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL        = $(XTC_FLOW)/post_detail_route.tcl
+export PRE_FILLCELL_TCL             = $(XTC_FLOW)/antenna_eco.tcl
 export XTC_ANTENNA_ROUNDS           = 3
-export XTC_ANTENNA_ROUTE_ITERATIONS = 64
+export XTC_ANTENNA_ROUTE_ITERATIONS = 24
 
 # Fill only, no decap cells.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -2,9 +2,9 @@
 # global_route.tcl : tile edge diodes and routing layers
 # ============================================================================
 
-# A diode beside each tile input and each top gate that a tile output
-# drives, unless XTC_TILE_EDGE_DIODES is 0: the tile abstract now carries its
-# inputs' gate areas, so the antenna repair sees them too.
+# A diode beside each tile input and each top gate behind a tile output
+# where the tile abstract shows no diffusion joined on the pin's layer,
+# unless XTC_TILE_EDGE_DIODES is 0 (antenna_cells.tcl).
 if {$::env(XTC_TILE_EDGE_DIODES)} {
     source $::env(XTC_TOP_FLOW)/antenna_cells.tcl
 }
