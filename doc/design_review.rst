@@ -248,12 +248,16 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
      - high
      - The flow's one antenna round restarted the router from 8,810
        markers, and its second pass ended at 16 shorts.
-     - Antenna repair with a 30% margin after global route; antenna rounds
-       with a route of 64 rounds each; the route stage fails on any marker
-       or antenna net left.
-     - ``post_detail_route.tcl`` gate in ``make top-route``. Not yet
-       met: top_fp6's first pass ended with no marker, but the pass after
-       its antenna repair kept 155 after 13 rounds.
+     - Diodes before global route at the tile pins that the abstract
+       leaves unprotected, and diodes only (no jumpers) with a 30% margin
+       after it; the antenna rounds run before the fill in a session of
+       their own, routing again only the nets that get a diode or hold a
+       marker, and the stage fails on any marker or antenna net left.
+     - ``antenna_eco.tcl`` gate in ``make top-route``. The flow's own
+       antenna round, in the route's session, routed the whole top again
+       (top_fp6: 155 markers after 13 rounds, top_fp8: 1,280 after five);
+       the rounds before the fill on top_fp8's first pass: see
+       ``runs/top_floorplan.rst`` section 7.
    * - R4
      - high
      - Signal Via4 from Metal5 landed on the SRAMs' Metal4 supply pins.
