@@ -305,6 +305,12 @@ join the tile's input diodes on the pin's own layer.
 7 Antenna Faults of the Detailed Route
 ======================================
 
+.. figure:: img/top_fp8_congestion.png
+
+   Global route congestion of top_fp8 (``scripts/top_pictures.tcl``):
+   no overflow; the densest gcells lie in the logic band between the
+   capture SRAMs and along the tiles' north edges.
+
 The antenna check after top_fp6's clean first pass was run again on the
 same global route in a session of its own (the first pass repeated round
 for round, 388 nets over the ratio, 408 gates). Only 47 of the gates were
@@ -354,3 +360,21 @@ cell locked, and routes those nets and the nets of any marker again, up
 to three rounds of 24 router rounds; the stage fails unless the last
 leaves no marker and no net over the ratio. ``5_2_route.odb`` is now the
 first pass, and ``post_detail_route.tcl`` only reports it.
+
+The first version of these rounds placed each diode beside its gate and
+let the legalizer, with every other cell locked, find it a site. On
+top_fp8's first pass the rounds went from 309 nets over the ratio to 38
+and then 22, the router ending each of the first two with no marker
+(4,665 markers at the start of the first, 577 at the start of the
+second); 21 of the third round's 22 nets were among the first round's:
+their diodes stood where the legalizer had found room, up to 180 um away,
+and the router joined them above the faulty layer. The third round was
+stopped. The rounds now put each diode on the free sites nearest its
+gate's pin themselves, outside blockages and other fences, inside the
+gate's own fence, within 15 um, or 30 um where nothing is free nearer,
+or not at all (reported); on the first round of top_fp8 that placed 298
+diodes, 10 of them beyond 15 um, and left 18 gates without one: 14 tile
+pins, whose nearest rows lie beyond the strip that is closed to cells
+along the tiles' north edges, and 4 buffers. The tile edge diodes of
+``antenna_cells.tcl`` are legalized out of that strip too, which is why
+12 to 17 tile pins still fail after the first pass.

@@ -67,6 +67,7 @@ export POST_DETAIL_ROUTE_TCL        = $(XTC_FLOW)/post_detail_route.tcl
 export PRE_FILLCELL_TCL             = $(XTC_FLOW)/antenna_eco.tcl
 export XTC_ANTENNA_ROUNDS           = 3
 export XTC_ANTENNA_ROUTE_ITERATIONS = 24
+export XTC_ANTENNA_REACH            = 15
 
 # Fill only, no decap cells.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

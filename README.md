@@ -38,11 +38,20 @@ and route setup; it is **not signed off** yet.
   the tile edges, global route is clean (setup +0.49 ns, hold +0.12 ns),
   and the detailed route's first pass ends with no marker after 20 rounds
   (top_fp6, repeated round for round in the main build by top_route_7).
-  Its antenna round then found 388 nets over the ratio, and the repair's
-  624 diodes, beside the tile pins, restarted the router from 19,620
-  markers, 155 of which were left after 13 rounds when it was stopped
-  (`runs/top_floorplan.rst` section 6). No release 1.1 top has reached
-  its GDS, ECO round or sign-off.
+  Its antenna check then finds 388 nets over the ratio, most of them top
+  buffers behind long Metal3 that the router joins to the driver only
+  through a hop to a higher metal, and the flow's antenna round routes the
+  whole top again from thousands of markers. With diodes only at the tile
+  pins that the abstract leaves unprotected, and diodes only (no jumpers)
+  at global route, the first pass is clean again after 38 rounds (top_fp8,
+  setup +0.29 ns and hold +0.12 ns at global route) and 309 nets remain.
+  The antenna rounds now run before the fill in a session of their own and
+  route again only the nets they touch (`flow/xtc_top/antenna_eco.tcl`):
+  on top_fp8 they went from 309 nets to 38 and 22 with no router marker
+  left in either round, before the diodes were put on free sites next to
+  their gates; that version was still routing when this status was
+  written (`runs/top_floorplan.rst` section 7). No release 1.1 top has
+  reached its GDS, ECO round or sign-off.
 - The release 1.0 top (top_route_5 after three ECO rounds, against
   tile_route_15) is the last top with a whole sign-off run: `SIGNOFF OPEN`,
   routing (6 shorts, 5 cut shorts) and LVS (3 shorts) open, everything
@@ -53,9 +62,11 @@ and route setup; it is **not signed off** yet.
 not changed since. The table below sets the targets against the measured
 figures. Tile figures come from tile_route_16, built by the tile flow as
 committed at f48a6ee (unchanged since), its views by the hand-off scripts
-of bc7bd55; the release 1.1 top's figures from the flow as committed at
-437b832 (top_fp6 ran it with the tile edge diodes set off on the command
-line, before that commit made it the default; top_route_7 ran the commit);
+of b879a88 (whole run and `--release` on them: SIGNOFF PASS); the release
+1.1 top's figures from the flow as committed at 437b832 (top_fp6 ran it
+with the tile edge diodes set off on the command line, before that commit
+made it the default; top_route_7 ran the commit) and at 3bcb438 (top_fp8,
+whose antenna rounds were then changed);
 the other top figures from release 1.0's top_route_5 eco3, built by the
 flow of 9514a93, until the release 1.1 top is signed off. Function figures
 come from the whole runs, whose bench, coverage and mutant checks run on
@@ -76,8 +87,8 @@ the frozen RTL and bench.
 | Tile setup and hold, worst over modes and corners | not negative | setup +0.057 ns, hold +0.052 ns | tile_route_16 eco4 |
 | Tile scan shift | every chain flushes | 4 chains, 2,484 flops, pass | tile_route_15 eco4 |
 | Top cut lines round the SRAMs before placement (own check) | at most half the tracks | 49% at most | top_fp5 |
-| Top global route | no overflow, no Metal4 guide over an SRAM | none, none | top_fp5 |
-| Top detailed route | no violation | release 1.0: 23 router markers after the third ECO round, at the top edge and north-west corner of capture SRAM 0 and one at gain SRAM 2; release 1.1: none after the first pass, 155 after 13 rounds of the pass after the antenna repair, stopped | top_route_5 eco3; top_fp6 |
+| Top global route | no overflow, no Metal4 guide over an SRAM | none, none | top_fp5, top_fp8 |
+| Top detailed route | no violation | release 1.0: 23 router markers after the third ECO round, at the top edge and north-west corner of capture SRAM 0 and one at gain SRAM 2; release 1.1: none after the first pass; 309 antenna nets left by it, 38 and 22 after two antenna rounds before the fill, each ending with no marker (first version of the rounds) | top_route_5 eco3; top_fp6, top_fp8 |
 | Top setup and hold, worst over modes and corners | not negative | setup +0.005 ns, hold +0.052 ns | top_route_5 eco3 |
 | SRAM pin slew and capacitance | within the kit's limits | every pin within them | top_route_5 eco3 |
 | Flat timing across both levels (own check) | not negative | func slow setup +0.005 ns; hold +0.209 ns (slow), +0.023 ns (fast); shift passes | top_route_5 eco3 |
@@ -114,7 +125,7 @@ Closed:
 - Power at the workload and the combined static IR drop (`runs/analyses.rst`), and the project's own scripts (`runs/checks_layout.rst`, `runs/checks_sim.rst`), on release 1.0's databases.
 
 Open:
-- The release 1.1 top is not yet routed to the flow's gate of zero markers: the antenna repair after the first pass restarts the router from 19,620 markers in the strip along the tiles' north edges (155 left after 13 rounds when stopped), since 148 Metal2 inputs of each tile have no diffusion on their own layer. The tile's input diodes joined on the pin's layer, or the top's diodes for those pins put in before the detailed route away from the pin strip, are the next step. The ECO round, the hand-off views, the whole runs (`--release` too), the stricter antenna deck at the top, the register tree spread and the tile clock pins' arrivals (`scripts/clock_skew.tcl`), pictures of the capture SRAMs' corners, power and IR analyses and the release notes remain.
+- The release 1.1 top is not yet routed to the flow's gate of zero markers and zero antenna nets. The antenna rounds before the fill (`antenna_eco.tcl`) are the route setup's last change; 14 tile pins of top_fp8's first pass have no free site within 30 um, since the rows next to them lie beyond the strip closed to cells along the tiles' north edges, and the tile edge diodes are legalized out of that strip too. Diodes inside the tile joined on the pin's own layer, or rows in that strip open to diodes only, are the next step. The ECO round, the hand-off views, the whole runs (`--release` too), the stricter antenna deck at the top, the register tree spread and the tile clock pins' arrivals (`scripts/clock_skew.tcl`), pictures of the capture SRAMs' corners, power and IR analyses and the release notes remain.
 - The release 1.0 top's routing and LVS misses stand in `signoff/pending` until the release 1.1 top replaces them.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stage repairs on sign-off's extraction.
