@@ -377,4 +377,10 @@ diodes, 10 of them beyond 15 um, and left 18 gates without one: 14 tile
 pins, whose nearest rows lie beyond the strip that is closed to cells
 along the tiles' north edges, and 4 buffers. The tile edge diodes of
 ``antenna_cells.tcl`` are legalized out of that strip too, which is why
-12 to 17 tile pins still fail after the first pass.
+12 to 17 tile pins still fail after the first pass. The router then went
+from 4,289 markers to 399, 307, 104, 84 and 62 in six rounds, the sixth
+taking 18 minutes on mostly one thread, and stayed in one worker of the
+seventh for 40 minutes until it was stopped. The first version had
+reached no marker in about ten rounds; diodes set on free sites right
+beside other cells leave the router less room at those pins than the
+legalizer's spread did. Neither version has passed the gate yet.

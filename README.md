@@ -48,10 +48,12 @@ and route setup; it is **not signed off** yet.
   The antenna rounds now run before the fill in a session of their own and
   route again only the nets they touch (`flow/xtc_top/antenna_eco.tcl`):
   on top_fp8 they went from 309 nets to 38 and 22 with no router marker
-  left in either round, before the diodes were put on free sites next to
-  their gates; that version was still routing when this status was
-  written (`runs/top_floorplan.rst` section 7). No release 1.1 top has
-  reached its GDS, ECO round or sign-off.
+  left in either round, but 21 of the last 22 were nets whose diodes the
+  legalizer had set far from their gates. With each diode on the free
+  site nearest its gate, the first round's reroute stood at 62 markers
+  after six rounds and was stopped in its seventh (`runs/top_floorplan.rst`
+  section 7). No release 1.1 top has reached its GDS, ECO round or
+  sign-off.
 - The release 1.0 top (top_route_5 after three ECO rounds, against
   tile_route_15) is the last top with a whole sign-off run: `SIGNOFF OPEN`,
   routing (6 shorts, 5 cut shorts) and LVS (3 shorts) open, everything
