@@ -127,7 +127,7 @@ Closed:
 - Power at the workload and the combined static IR drop (`runs/analyses.rst`), and the project's own scripts (`runs/checks_layout.rst`, `runs/checks_sim.rst`), on release 1.0's databases.
 
 Open:
-- The release 1.1 top is not yet routed to the flow's gate of zero markers and zero antenna nets. The antenna rounds before the fill (`antenna_eco.tcl`) are the route setup's last change; 14 tile pins of top_fp8's first pass have no free site within 30 um, since the rows next to them lie beyond the strip closed to cells along the tiles' north edges, and the tile edge diodes are legalized out of that strip too. Diodes inside the tile joined on the pin's own layer, or rows in that strip open to diodes only, are the next step. The ECO round, the hand-off views, the whole runs (`--release` too), the stricter antenna deck at the top, the register tree spread and the tile clock pins' arrivals (`scripts/clock_skew.tcl`), pictures of the capture SRAMs' corners, power and IR analyses and the release notes remain.
+- The release 1.1 top is not yet routed to the flow's gate of zero markers and zero antenna nets. The antenna rounds before the fill (`antenna_eco.tcl`) are the route setup's last change; 14 tile pins of top_fp8's first pass got no diode, finding no free site within 30 um (the 12 um strip along the tiles' north edges is closed to cells), and the tile edge diodes are legalized out of that strip too; with each diode on the free site nearest its gate, the reroute slowed to 62 markers after six rounds and was stopped. Diodes inside the tile joined on the pin's own layer, or rows in that strip open to diodes only, are the next step. The ECO round, the hand-off views, the whole runs (`--release` too), the stricter antenna deck at the top, the register tree spread and the tile clock pins' arrivals (`scripts/clock_skew.tcl`), pictures of the capture SRAMs' corners, power and IR analyses and the release notes remain.
 - The release 1.0 top's routing and LVS misses stand in `signoff/pending` until the release 1.1 top replaces them.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stage repairs on sign-off's extraction.
