@@ -330,7 +330,7 @@ followed, each carried through a first pass from the same placement:
   markers, 1,469 after nine rounds when stopped.
 - **top_fp8**: as top_fp7, with the flow's own antenna repair at global
   route (536 jumpers and 181 diodes on top_fp6) replaced by diodes only,
-  with a margin of 30%: 915 diodes, 11 nets left within the margin. The
+  with a margin of 30%: 915 diodes, 11 nets left over the ratio on their guides. The
   first pass reached no marker after 38 rounds; the antenna check found
   309 nets (316 gates: 291 buffer inputs and flops, 17 tile pins, 14
   gain SRAM inputs). The flow's antenna round restarted the router from

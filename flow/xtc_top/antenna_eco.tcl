@@ -14,12 +14,10 @@
 #
 # Here the routed database is read afresh by the fill step, so the router
 # keeps every wire that it is not asked to route again. Each round puts one
-# diode beside each gate over the ratio, with every other cell locked,
-# destroys the wires of those nets and of the nets of any marker left, and
+# diode on the free site nearest each gate over the ratio, destroys the wires of those nets and of the nets of any marker left, and
 # routes them again on their own guides. Incremental global routing is not
-# called: on top_fp8 it gave new guides to nets beyond these, and the
-# router then started from 22,204 markers, where without it it started
-# from 4,665. The stage fails unless the last round leaves no marker and no
+# called: with it, on top_fp8's first pass, the router started from 22,204
+# markers, without it from 4,665 (why was not traced). The stage fails unless the last round leaves no marker and no
 # net over the ratio.
 set block      [ord::get_db_block]
 set diode      [[ord::get_db] findMaster sg13g2_antennanp]
@@ -95,7 +93,7 @@ proc ::antenna_rows {block} {
         lassign $entry kind box
         foreach y $ys {
             if {$y >= [$box yMax]} break
-            if {$y + 1 > [$box yMin]} {
+            if {$y >= [$box yMin]} {
                 if {$kind eq "used"} {
                     dict lappend ::antenna_used $y [list [$box xMin] [$box xMax]]
                 } else {

@@ -42,9 +42,11 @@ export XTC_TILE_EDGE_DIODES   ?= 1
 # jumpers, short hops to the next metal in the guides: on top_fp6 536
 # jumpers and 181 diodes left no net over the ratio on the guides, yet its
 # detailed route had 388 (408 gates, 361 of them top cells, most at
-# Metal3). A guide's hop binds the detailed router less than a diode does,
-# so the flow's repair is off, and post_global_route.tcl puts diodes only,
-# with a margin (top_fp8 tries it).
+# Metal3). So the flow's repair is off, and post_global_route.tcl puts
+# diodes only, with a margin. On top_fp8 that left 309 nets after the
+# first pass, against 329 on top_fp7 with the jumpers, so the jumpers were
+# not the main cause either: most faults come from the detailed router's
+# own hops (antenna_eco.tcl).
 export SKIP_ANTENNA_REPAIR    = 1
 export XTC_GRT_ANTENNA_MARGIN = 30
 
