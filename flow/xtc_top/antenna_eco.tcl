@@ -14,20 +14,42 @@
 #
 # Here the routed database is read afresh by the fill step, so the router
 # keeps every wire that it is not asked to route again. Each round puts one
-# diode on the free site nearest each gate over the ratio, destroys the wires of those nets and of the nets of any marker left, and
-# routes them again on their own guides. Incremental global routing is not
-# called: with it, on top_fp8's first pass, the router started from 22,204
-# markers, without it from 4,665 (why was not traced). The stage fails unless the last round leaves no marker and no
-# net over the ratio.
+# diode on the free site nearest each gate over the ratio, destroys the
+# wires of those nets and of the nets of any marker left, and routes them
+# again on their own guides. A tile pin's diode may stand in the strip
+# closed to cells along the tile's pins, which is otherwise the only room
+# near it. A gate with no free site within twice XTC_ANTENNA_REACH gets
+# its diode at its own pin, and the legalizer moves the cells of that row
+# and the rows beside it, within XTC_ANTENNA_REACH, to make room; the nets
+# of every cell that moved are routed again too. Incremental global
+# routing is not called: with it, on top_fp8's first pass, the router
+# started from 22,204 markers, without it from 4,665 (why was not traced).
+# The stage fails unless the last round leaves no marker and no net over
+# the ratio.
 set block      [ord::get_db_block]
 set diode      [[ord::get_db] findMaster sg13g2_antennanp]
 set rounds     $::env(XTC_ANTENNA_ROUNDS)
 set iterations $::env(XTC_ANTENNA_ROUTE_ITERATIONS)
 set reports    $::env(REPORTS_DIR)
 set first_drc  $reports/5_route_drc.rpt
-set reach      [expr {round($::env(XTC_ANTENNA_REACH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set dbu        [$block getDbUnitsPerMicron]
+set reach      [expr {round($::env(XTC_ANTENNA_REACH) * $dbu)}]
+source $::env(XTC_TOP_FLOW)/plan.tcl
+set ::antenna_strip_y [list [expr {round($plan::tile_top * $dbu)}] \
+                            [expr {round(($plan::tile_top + $plan::pin_strip) * $dbu)}]]
 if {$diode eq "NULL"} {
     utl::error FLW 971 "sg13g2_antennanp not found"
+}
+
+# The tile pin strips were closed to cells for placement and global
+# routing. The legalizer counts no site under a hard blockage as a row, so
+# a diode there fails its check: the strips become soft now, and the
+# rounds below open them to tile pins' diodes only.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [lindex $::antenna_strip_y 0] && [$box yMax] == [lindex $::antenna_strip_y 1]} {
+        $blockage setSoft
+    }
 }
 
 # nets named in a router report
@@ -63,24 +85,33 @@ proc ::antenna_rows {block} {
     set ::antenna_spans  [dict create]
     set ::antenna_used   [dict create]
     set ::antenna_fences [dict create]
+    set ::antenna_strip  [dict create]
+    set height 0
     foreach row [$block getRows] {
         set box [$row getBBox]
+        set height [expr {max($height, [$box yMax] - [$box yMin])}]
         dict lappend ::antenna_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] \
                                                    [[$row getSite] getWidth]]
         dict set ::antenna_used [$box yMin] {}
         dict set ::antenna_fences [$box yMin] {}
+        dict set ::antenna_strip [$box yMin] {}
     }
     set ys [lsort -integer [dict keys $::antenna_spans]]
-    # cells and hard placement blockages take their rows; fences are kept
-    # apart, since a gate's own fence is open to its diode
+    # cells and hard placement blockages take their rows; fences and the
+    # tile pin strips are kept apart, since a gate's own fence is open to
+    # its diode, and a tile pin's strip to the pin's diode
     set boxes {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
         lappend boxes [list used [$inst getBBox]]
     }
+    lassign $::antenna_strip_y strip_low strip_high
     foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            lappend boxes [list used [$blockage getBBox]]
+        set box [$blockage getBBox]
+        if {[$box yMin] == $strip_low && [$box yMax] == $strip_high} {
+            lappend boxes [list strip $box]
+        } elseif {![$blockage isSoft]} {
+            lappend boxes [list used $box]
         }
     }
     foreach region [$block getRegions] {
@@ -93,9 +124,11 @@ proc ::antenna_rows {block} {
         lassign $entry kind box
         foreach y $ys {
             if {$y >= [$box yMax]} break
-            if {$y >= [$box yMin]} {
+            if {$y + $height > [$box yMin]} {
                 if {$kind eq "used"} {
                     dict lappend ::antenna_used $y [list [$box xMin] [$box xMax]]
+                } elseif {$kind eq "strip"} {
+                    dict lappend ::antenna_strip $y [list [$box xMin] [$box xMax]]
                 } else {
                     dict lappend ::antenna_fences $y [list [$box xMin] [$box xMax] $kind]
                 }
@@ -105,15 +138,20 @@ proc ::antenna_rows {block} {
     return $ys
 }
 
-# {x y orient} of the free place nearest (px, py) for a cell of width w, or
-# {} when none lies within reach. A place inside a fence is taken only for
-# a gate of that fence, and a gate in a fence gets its diode inside it.
-proc ::antenna_place {ys px py w reach fence} {
+# {x y orient inside} of the free place nearest (px, py) for a cell of
+# width w, or {} when none lies within reach. A place inside a fence is
+# taken only for a gate of that fence (inside is then 1, and the diode
+# joins the fence), a place outside every fence for any gate. A tile pin
+# strip is open only when open_strip is set.
+proc ::antenna_place {ys px py w reach fence open_strip} {
     set best {}
     set best_cost $reach
     foreach y $ys {
         if {abs($y - $py) > $reach} continue
         set used   [dict get $::antenna_used $y]
+        if {!$open_strip} {
+            set used [concat $used [dict get $::antenna_strip $y]]
+        }
         set fences [dict get $::antenna_fences $y]
         foreach span [dict get $::antenna_spans $y] {
             lassign $span x0 x1 orient site
@@ -141,9 +179,8 @@ proc ::antenna_place {ys px py w reach fence} {
                         set inside 1
                     }
                 }
-                if {$fence ne "" && !$inside} { set free 0 }
                 if {$free} {
-                    set best [list $x $y $orient]
+                    set best [list $x $y $orient $inside]
                     set best_cost $cost
                 }
             }
@@ -151,6 +188,149 @@ proc ::antenna_place {ys px py w reach fence} {
     }
     if {[llength $best]} {
         dict lappend ::antenna_used [lindex $best 1] [list [lindex $best 0] [expr {[lindex $best 0] + $w}]]
+    }
+    return $best
+}
+
+# A diode on (x, y), joined to net, in the gate's fence if it has one.
+proc ::antenna_diode {block master name net x y orient group fence} {
+    set cell [odb::dbInst_create $block $master $name]
+    [$cell findITerm A] connect $net
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    if {$fence ne ""} {
+        $group addInst $cell
+    }
+    return $cell
+}
+
+# {x orient pushes} that open room for a cell of width w at px in the row
+# at y, or {} when there is none: pushes lists {cell new_x} for the row's
+# cells within reach that move, keeping their order. Only single-row cells
+# and diodes of earlier rounds, wholly within reach and placed (not locked,
+# firm or fixed), move; any
+# other cell, a hard blockage, a tile pin strip, a row end or a fence's
+# edge bounds the stretch, and the stretch must lie in the gate's fence, or
+# in no fence for a gate outside one.
+proc ::antenna_open_room {block y px w reach fence round} {
+    set row ""
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] == $y && $px >= [$box xMin] && $px < [$box xMax]} {
+            set row $candidate
+            break
+        }
+    }
+    if {$row eq ""} {
+        return {}
+    }
+    set row_box [$row getBBox]
+    set y_top   [$row_box yMax]
+    set site    [[$row getSite] getWidth]
+    set origin  [$row_box xMin]
+    set low     [expr {max([$row_box xMin], $px - $reach)}]
+    set high    [expr {min([$row_box xMax], $px + $reach)}]
+    # bounds: anything that does not move
+    set cells {}
+    set bounds {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box yMax] <= $y || [$box yMin] >= $y_top || [$box xMax] <= $low || [$box xMin] >= $high} continue
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] in {CORE CORE_ANTENNACELL}
+            && ![string match "antenna_eco_${round}_*" [$inst getName]] && [$box yMin] == $y && [$box yMax] == $y_top && [$box xMin] >= $low && [$box xMax] <= $high} {
+            lappend cells [list [$box xMin] [$box xMax] $inst]
+        } else {
+            lappend bounds [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        if {[$box yMax] > $y && [$box yMin] < $y_top} {
+            lappend bounds [list [$box xMin] [$box xMax]]
+        }
+    }
+    set inside ""
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] ne "EXCLUSIVE"} continue
+        foreach box [$region getBoundaries] {
+            if {[$box yMax] <= $y || [$box yMin] >= $y_top} continue
+            lappend bounds [list [$box xMin] [$box xMin]] [list [$box xMax] [$box xMax]]
+            if {$px >= [$box xMin] && $px < [$box xMax]} {
+                set inside [$region getName]
+            }
+        }
+    }
+    if {$inside ne $fence} {
+        return {}
+    }
+    # the stretch around px between the nearest bounds
+    set a $low
+    set b $high
+    foreach bound $bounds {
+        lassign $bound u0 u1
+        if {$u1 <= $px && $u1 > $a} { set a $u1 }
+        if {$u0 >= $px && $u0 < $b} { set b $u0 }
+        if {$u0 < $px && $u1 > $px} {
+            return {}
+        }
+    }
+    set a [expr {$origin + (($a - $origin + $site - 1) / $site) * $site}]
+    set b [expr {$origin + (($b - $origin) / $site) * $site}]
+    set stretch {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell x0 x1
+        if {$x0 >= $a && $x1 <= $b} {
+            lappend stretch $cell
+        }
+    }
+    set used 0
+    foreach cell $stretch {
+        incr used [expr {[lindex $cell 1] - [lindex $cell 0]}]
+    }
+    if {$b - $a - $used < $w} {
+        return {}
+    }
+    # each place between two cells in turn; the cheapest in moved length,
+    # with the diode's distance from the pin counted twice
+    set best {}
+    set best_cost ""
+    set want [expr {$origin + (($px - $w / 2 - $origin) / $site) * $site}]
+    for {set k 0} {$k <= [llength $stretch]} {incr k} {
+        set left  [lrange $stretch 0 [expr {$k - 1}]]
+        set right [lrange $stretch $k end]
+        set left_width 0
+        foreach cell $left { incr left_width [expr {[lindex $cell 1] - [lindex $cell 0]}] }
+        set right_width 0
+        foreach cell $right { incr right_width [expr {[lindex $cell 1] - [lindex $cell 0]}] }
+        set x [expr {min(max($want, $a + $left_width), $b - $w - $right_width)}]
+        set cost [expr {2 * abs($x - $want)}]
+        set pushes {}
+        set edge [expr {$x + $w}]
+        foreach cell $right {
+            lassign $cell x0 x1 inst
+            set new_x [expr {max($x0, $edge)}]
+            if {$new_x != $x0} {
+                lappend pushes [list $inst $new_x]
+                incr cost [expr {$new_x - $x0}]
+            }
+            set edge [expr {$new_x + $x1 - $x0}]
+        }
+        set edge $x
+        foreach cell [lreverse $left] {
+            lassign $cell x0 x1 inst
+            set new_x [expr {min($x0, $edge - ($x1 - $x0))}]
+            if {$new_x != $x0} {
+                lappend pushes [list $inst $new_x]
+                incr cost [expr {$x0 - $new_x}]
+            }
+            set edge $new_x
+        }
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best [list $x [$row getOrient] $pushes]
+        }
     }
     return $best
 }
@@ -197,6 +377,8 @@ for {set round 1} {1} {incr round} {
     set width [$diode getWidth]
     set unplaced 0
     set far 0
+    set crowded {}
+    set in_strip 0
     foreach gate [antenna_gates $antenna_report] {
         lassign $gate name inst_name pin_name
         set net  [$block findNet $name]
@@ -213,42 +395,97 @@ for {set round 1} {1} {incr round} {
             set fence [[$group getRegion] getName]
         }
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
-        set place [antenna_place $ys $px [$box yMin] $width $reach $fence]
+        set tile_pin [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+        set place [antenna_place $ys $px [$box yMin] $width $reach $fence $tile_pin]
         if {![llength $place]} {
-            set place [antenna_place $ys $px [$box yMin] $width [expr {2 * $reach}] $fence]
+            set place [antenna_place $ys $px [$box yMin] $width [expr {2 * $reach}] $fence $tile_pin]
             if {[llength $place]} {
                 incr far
             }
         }
         if {![llength $place]} {
-            utl::warn FLW 974 "No room for a diode within [expr {2 * $::env(XTC_ANTENNA_REACH)}] um of $inst_name/$pin_name."
-            incr unplaced
+            lappend crowded [list $name $net $inst $pin_name $px $fence $group $tile_pin]
             continue
         }
-        lassign $place x y orient
-        set cell [odb::dbInst_create $block $diode "antenna_eco_${round}_[incr added]"]
-        [$cell findITerm A] connect $net
-        $cell setOrient $orient
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        if {$fence ne ""} {
-            $group addInst $cell
+        lassign $place x y orient inside
+        set cell [antenna_diode $block $diode "antenna_eco_${round}_[incr added]" $net $x $y $orient $group \
+                      [expr {$inside ? $fence : ""}]]
+        if {$tile_pin && $y >= [lindex $::antenna_strip_y 0] && $y < [lindex $::antenna_strip_y 1]} {
+            incr in_strip
         }
         dict set nets $name $net
     }
 
-    # The diodes stand on free sites already; the legalizer, with every
-    # other cell locked, only moves one that a fence or blockage forbids.
+    # Gates with no free site nearby: the cells of the gate's row within
+    # reach are pushed apart, in order, to open the diode's width at the
+    # pin. Those placed after the free-site search, so no diode takes a gap
+    # that a push has filled.
+    set moved_cells [dict create]
+    set row_height [$diode getHeight]
+    foreach entry $crowded {
+        lassign $entry name net inst pin_name px fence group tile_pin
+        incr unplaced
+        set y [expr {$tile_pin ? [lindex $::antenna_strip_y 0] : [lindex [$inst getLocation] 1]}]
+        set room {}
+        foreach step {0 1 -1 2 -2 3 -3} {
+            set row_y [expr {$y + $step * $row_height}]
+            set room [antenna_open_room $block $row_y $px $width [expr {2 * $reach}] $fence $round]
+            if {[llength $room]} {
+                set y $row_y
+                break
+            }
+        }
+        if {![llength $room]} {
+            utl::warn FLW 974 "No room for a diode within [expr {2 * $::env(XTC_ANTENNA_REACH)}] um of [$inst getName]/$pin_name, even with the cells of its row or the three rows either side pushed apart."
+            continue
+        }
+        lassign $room x orient pushes
+        foreach push $pushes {
+            lassign $push cell new_x
+            $cell setLocation $new_x $y
+            dict set moved_cells [$cell getName] $cell
+        }
+        antenna_diode $block $diode "antenna_eco_${round}_[incr added]" $net $x $y $orient $group $fence
+        utl::info FLW 975 "Diode for [$inst getName]/$pin_name placed [expr {abs($x + $width / 2 - $px) / double($dbu)}] um along the row from its pin, $step rows off its own, [llength $pushes] cells of that row pushed aside."
+        dict set nets $name $net
+    }
+    set moved [dict size $moved_cells]
+    dict for {cell_name cell} $moved_cells {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+
+    # The diodes and pushed cells stand on free sites already; the
+    # legalizer, with every other cell locked, only moves one that a fence
+    # or blockage forbids.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match "antenna_eco_${round}_*" [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match "antenna_eco_${round}_*" [$inst getName]]
+            && ![dict exists $moved_cells [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        }
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set before [$inst getName] [$inst getLocation]
         }
     }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    set legalized 0
+    dict for {inst_name location} $before {
+        if {[[$block findInst $inst_name] getLocation] ne $location} {
+            incr legalized
+            utl::warn FLW 976 "The legalizer moved $inst_name from $location to [[$block findInst $inst_name] getLocation]."
+        }
     }
     global_connect
 
@@ -257,16 +494,21 @@ for {set round 1} {1} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 973 "Antenna round $round: $added diodes in all, $far of this round's placed beyond $::env(XTC_ANTENNA_REACH) um, $unplaced gates without room, [dict size $nets] nets routed again."
+    utl::info FLW 973 "Antenna round $round: $added diodes in all, $in_strip of this round's in a tile pin strip, $far beyond $::env(XTC_ANTENNA_REACH) um, $unplaced gates without a free site ($moved cells pushed aside for them), $legalized cells moved by the legalizer, [dict size $nets] nets routed again."
 
     set drc_report $reports/5_route_drc_antenna$round.rpt
     detailed_route -droute_end_iter $iterations -drc_report_iter_step 8 \
         -output_drc $drc_report -verbose 1
 }
 
-# gate
+# gate. A round's router report covers only the region that it routed
+# again, so the router's own checker reads the whole top once more.
 check_placement -verbose
-utl::info FLW 969 "Detailed route ends with $markers router markers and $faults antenna nets, $added diodes added after it."
+set whole_report $reports/5_route_drc_whole.rpt
+drt::check_drc -output_file $whole_report
+lassign [antenna_marker_nets $whole_report] whole_markers
+utl::info FLW 969 "Detailed route ends with $markers router markers in its last report, $whole_markers in a check of the whole top, and $faults antenna nets, $added diodes added after it."
+set markers [expr {max($markers, $whole_markers)}]
 if {$markers || $faults} {
     orfs_write_db $::env(RESULTS_DIR)/5_2_route-failed.odb
     utl::error FLW 970 "Detailed route left $markers markers and $faults antenna nets; see $drc_report and $antenna_report."
