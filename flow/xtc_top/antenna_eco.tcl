@@ -18,10 +18,11 @@
 # wires of those nets and of the nets of any marker left, and routes them
 # again on their own guides. A tile pin's diode may stand in the strip
 # closed to cells along the tile's pins, which is otherwise the only room
-# near it. A gate with no free site within twice XTC_ANTENNA_REACH gets
-# its diode at its own pin, and the legalizer moves the cells of that row
-# and the rows beside it, within XTC_ANTENNA_REACH, to make room; the nets
-# of every cell that moved are routed again too. Incremental global
+# near it. A gate with no free site within twice XTC_ANTENNA_REACH, and a
+# gate that fails again after an earlier round's diode, gets its diode at
+# its own pin: the cells of its row, or of a row beside it, are pushed
+# apart in order to make room, and the nets of every cell that moved are
+# routed again too. Incremental global
 # routing is not called: with it, on top_fp8's first pass, the router
 # started from 22,204 markers, without it from 4,665 (why was not traced).
 # The stage fails unless the last round leaves no marker and no net over
@@ -358,6 +359,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set drc_report $first_drc
 set added 0
+set ::antenna_seen [dict create]
 for {set round 1} {1} {incr round} {
     set antenna_report $reports/5_route_antenna_round$round.rpt
     set faults [check_antennas -report_file $antenna_report]
@@ -379,6 +381,7 @@ for {set round 1} {1} {incr round} {
     set far 0
     set crowded {}
     set in_strip 0
+    set repeated 0
     foreach gate [antenna_gates $antenna_report] {
         lassign $gate name inst_name pin_name
         set net  [$block findNet $name]
@@ -395,7 +398,19 @@ for {set round 1} {1} {incr round} {
             set fence [[$group getRegion] getName]
         }
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
         set tile_pin [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+        # A gate that fails again after an earlier round's diode gets its
+        # next diode right beside it, in its own row where the cells can be
+        # pushed apart: the router had joined the first one to another
+        # part of the net.
+        set again [dict exists $::antenna_seen $inst_name/$pin_name]
+        dict set ::antenna_seen $inst_name/$pin_name $round
+        if {$again && !$tile_pin} {
+            incr repeated
+            lappend crowded [list $name $net $inst $pin_name $px $py $fence $group $tile_pin 1]
+            continue
+        }
         set place [antenna_place $ys $px [$box yMin] $width $reach $fence $tile_pin]
         if {![llength $place]} {
             set place [antenna_place $ys $px [$box yMin] $width [expr {2 * $reach}] $fence $tile_pin]
@@ -404,7 +419,7 @@ for {set round 1} {1} {incr round} {
             }
         }
         if {![llength $place]} {
-            lappend crowded [list $name $net $inst $pin_name $px $fence $group $tile_pin]
+            lappend crowded [list $name $net $inst $pin_name $px $py $fence $group $tile_pin 0]
             continue
         }
         lassign $place x y orient inside
@@ -416,27 +431,46 @@ for {set round 1} {1} {incr round} {
         dict set nets $name $net
     }
 
-    # Gates with no free site nearby: the cells of the gate's row within
-    # reach are pushed apart, in order, to open the diode's width at the
+    # Gates with no free site nearby, and gates failing again: the cells of
+    # the gate's row (or a row beside it) within twice the reach, else four
+    # times, are pushed apart, in order, to open the diode's width at the
     # pin. Those placed after the free-site search, so no diode takes a gap
     # that a push has filled.
     set moved_cells [dict create]
     set row_height [$diode getHeight]
     foreach entry $crowded {
-        lassign $entry name net inst pin_name px fence group tile_pin
-        incr unplaced
-        set y [expr {$tile_pin ? [lindex $::antenna_strip_y 0] : [lindex [$inst getLocation] 1]}]
-        set room {}
-        foreach step {0 1 -1 2 -2 3 -3} {
-            set row_y [expr {$y + $step * $row_height}]
-            set room [antenna_open_room $block $row_y $px $width [expr {2 * $reach}] $fence $round]
-            if {[llength $room]} {
-                set y $row_y
-                break
+        lassign $entry name net inst pin_name px py fence group tile_pin again
+        if {!$again} {
+            incr unplaced
+        }
+        # the gate's own row, or for a macro's pin the row nearest the pin
+        if {$tile_pin} {
+            set y [lindex $::antenna_strip_y 0]
+        } elseif {[[$inst getMaster] getType] eq "CORE"} {
+            set y [lindex [$inst getLocation] 1]
+        } else {
+            set y [lindex $ys 0]
+            foreach row_y $ys {
+                if {abs($row_y + $row_height / 2 - $py) < abs($y + $row_height / 2 - $py)} {
+                    set y $row_y
+                }
             }
         }
+        set steps [expr {$again ? {0 1 -1} : {0 1 -1 2 -2 3 -3}}]
+        set room {}
+        foreach span [list [expr {2 * $reach}] [expr {4 * $reach}]] {
+            foreach step $steps {
+                set row_y [expr {$y + $step * $row_height}]
+                set room [antenna_open_room $block $row_y $px $width $span $fence $round]
+                if {[llength $room]} {
+                    set y $row_y
+                    break
+                }
+            }
+            if {[llength $room]} break
+        }
         if {![llength $room]} {
-            utl::warn FLW 974 "No room for a diode within [expr {2 * $::env(XTC_ANTENNA_REACH)}] um of [$inst getName]/$pin_name, even with the cells of its row or the three rows either side pushed apart."
+            utl::warn FLW 974 "No room for a diode within [expr {4 * $::env(XTC_ANTENNA_REACH)}] um of [$inst getName]/$pin_name, even with the cells of its row or the rows beside it pushed apart."
             continue
         }
         lassign $room x orient pushes
@@ -494,7 +528,7 @@ for {set round 1} {1} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 973 "Antenna round $round: $added diodes in all, $in_strip of this round's in a tile pin strip, $far beyond $::env(XTC_ANTENNA_REACH) um, $unplaced gates without a free site ($moved cells pushed aside for them), $legalized cells moved by the legalizer, [dict size $nets] nets routed again."
+    utl::info FLW 973 "Antenna round $round: $added diodes in all, $in_strip of this round's in a tile pin strip, $far beyond $::env(XTC_ANTENNA_REACH) um, $unplaced gates without a free site and $repeated failing again ($moved cells pushed aside for them), $legalized cells moved by the legalizer, [dict size $nets] nets routed again."
 
     set drc_report $reports/5_route_drc_antenna$round.rpt
     detailed_route -droute_end_iter $iterations -drc_report_iter_step 8 \

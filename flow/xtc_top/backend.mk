@@ -67,7 +67,7 @@ export DETAILED_ROUTE_END_ITERATION = 40
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL        = $(XTC_FLOW)/post_detail_route.tcl
 export PRE_FILLCELL_TCL             = $(XTC_FLOW)/antenna_eco.tcl
-export XTC_ANTENNA_ROUNDS           = 4
+export XTC_ANTENNA_ROUNDS           = 5
 export XTC_ANTENNA_ROUTE_ITERATIONS = 24
 export XTC_ANTENNA_REACH            = 15
 
