@@ -152,6 +152,7 @@ TOP_VARIANTS    = $(TOP_WORK)/results/ihp-sg13g2/xtc_top
 TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/xtc_top
 TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
 TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
+                  $(TOP_FLOW)/antenna_eco.tcl \
                   $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/plan.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_TILE_SIGNOFF ?= $(XTC_ROOT)/build/signoff/xtc_tile

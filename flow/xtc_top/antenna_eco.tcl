@@ -32,7 +32,15 @@ set diode      [[ord::get_db] findMaster sg13g2_antennanp]
 set rounds     $::env(XTC_ANTENNA_ROUNDS)
 set iterations $::env(XTC_ANTENNA_ROUTE_ITERATIONS)
 set reports    $::env(REPORTS_DIR)
-set first_drc  $reports/5_route_drc.rpt
+# The ECO round (eco.tcl) runs these rounds after its own route, with its
+# router report, report names, diode names and failed database set before
+# it sources this file; the fill step takes the defaults.
+if {![info exists ::antenna_stage]} {
+    set ::antenna_stage     5_route
+    set ::antenna_tag       eco
+    set ::antenna_failed_db $::env(RESULTS_DIR)/5_2_route-failed.odb
+}
+set first_drc  $reports/$::antenna_stage\_drc.rpt
 set dbu        [$block getDbUnitsPerMicron]
 set reach      [expr {round($::env(XTC_ANTENNA_REACH) * $dbu)}]
 source $::env(XTC_TOP_FLOW)/plan.tcl
@@ -239,7 +247,7 @@ proc ::antenna_open_room {block y px w reach fence round} {
         set box [$inst getBBox]
         if {[$box yMax] <= $y || [$box yMin] >= $y_top || [$box xMax] <= $low || [$box xMin] >= $high} continue
         if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] in {CORE CORE_ANTENNACELL}
-            && ![string match "antenna_eco_${round}_*" [$inst getName]] && [$box yMin] == $y && [$box yMax] == $y_top && [$box xMin] >= $low && [$box xMax] <= $high} {
+            && ![string match "antenna_${::antenna_tag}_${round}_*" [$inst getName]] && [$box yMin] == $y && [$box yMax] == $y_top && [$box xMin] >= $low && [$box xMax] <= $high} {
             lappend cells [list [$box xMin] [$box xMax] $inst]
         } else {
             lappend bounds [list [$box xMin] [$box xMax]]
@@ -361,7 +369,7 @@ set drc_report $first_drc
 set added 0
 set ::antenna_seen [dict create]
 for {set round 1} {1} {incr round} {
-    set antenna_report $reports/5_route_antenna_round$round.rpt
+    set antenna_report $reports/$::antenna_stage\_antenna_round$round.rpt
     set faults [check_antennas -report_file $antenna_report]
     lassign [antenna_marker_nets $drc_report] markers marker_nets
     utl::info FLW 968 "Antenna round $round: $faults nets over the ratio, $markers router markers."
@@ -423,7 +431,7 @@ for {set round 1} {1} {incr round} {
             continue
         }
         lassign $place x y orient inside
-        set cell [antenna_diode $block $diode "antenna_eco_${round}_[incr added]" $net $x $y $orient $group \
+        set cell [antenna_diode $block $diode "antenna_${::antenna_tag}_${round}_[incr added]" $net $x $y $orient $group \
                       [expr {$inside ? $fence : ""}]]
         if {$tile_pin && $y >= [lindex $::antenna_strip_y 0] && $y < [lindex $::antenna_strip_y 1]} {
             incr in_strip
@@ -479,7 +487,7 @@ for {set round 1} {1} {incr round} {
             $cell setLocation $new_x $y
             dict set moved_cells [$cell getName] $cell
         }
-        antenna_diode $block $diode "antenna_eco_${round}_[incr added]" $net $x $y $orient $group $fence
+        antenna_diode $block $diode "antenna_${::antenna_tag}_${round}_[incr added]" $net $x $y $orient $group $fence
         utl::info FLW 975 "Diode for [$inst getName]/$pin_name placed [expr {abs($x + $width / 2 - $px) / double($dbu)}] um along the row from its pin, $step rows off its own, [llength $pushes] cells of that row pushed aside."
         dict set nets $name $net
     }
@@ -498,7 +506,7 @@ for {set round 1} {1} {incr round} {
     # or blockage forbids.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match "antenna_eco_${round}_*" [$inst getName]]
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match "antenna_${::antenna_tag}_${round}_*" [$inst getName]]
             && ![dict exists $moved_cells [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -530,7 +538,7 @@ for {set round 1} {1} {incr round} {
     }
     utl::info FLW 973 "Antenna round $round: $added diodes in all, $in_strip of this round's in a tile pin strip, $far beyond $::env(XTC_ANTENNA_REACH) um, $unplaced gates without a free site and $repeated failing again ($moved cells pushed aside for them), $legalized cells moved by the legalizer, [dict size $nets] nets routed again."
 
-    set drc_report $reports/5_route_drc_antenna$round.rpt
+    set drc_report $reports/$::antenna_stage\_drc_antenna$round.rpt
     detailed_route -droute_end_iter $iterations -drc_report_iter_step 8 \
         -output_drc $drc_report -verbose 1
 }
@@ -538,12 +546,12 @@ for {set round 1} {1} {incr round} {
 # gate. A round's router report covers only the region that it routed
 # again, so the router's own checker reads the whole top once more.
 check_placement -verbose
-set whole_report $reports/5_route_drc_whole.rpt
+set whole_report $reports/$::antenna_stage\_drc_whole.rpt
 drt::check_drc -output_file $whole_report
 lassign [antenna_marker_nets $whole_report] whole_markers
 utl::info FLW 969 "Detailed route ends with $markers router markers in its last report, $whole_markers in a check of the whole top, and $faults antenna nets, $added diodes added after it."
 set markers [expr {max($markers, $whole_markers)}]
 if {$markers || $faults} {
-    orfs_write_db $::env(RESULTS_DIR)/5_2_route-failed.odb
+    write_db $::antenna_failed_db
     utl::error FLW 970 "Detailed route left $markers markers and $faults antenna nets; see $drc_report and $antenna_report."
 }

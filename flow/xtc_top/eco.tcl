@@ -517,9 +517,17 @@ set route_arguments [list -droute_end_iter 24 -drc_report_iter_step 4 \
 detailed_route {*}$route_arguments
 eco_elapsed "detailed route"
 
-# A second router call on this top spent over five minutes on a fifth of
-# its first round, so antennas are not repaired again after the ECO's own
-# routes. What is left is reported.
+# The route's antenna rounds (antenna_eco.tcl) follow on the ECO's own
+# router report: the rerouted nets draw antenna faults of their own, and
+# the router's last markers are routed again there. The flow's antenna
+# repair above places its diodes with the legalizer, which set some of
+# them far from their gates on top_fp8. The stage fails on any marker or
+# antenna net left.
+set ::antenna_stage     6_eco
+set ::antenna_tag       eco6
+set ::antenna_failed_db $results/6_eco-failed.odb
+source $::env(XTC_TOP_FLOW)/antenna_eco.tcl
+eco_elapsed "antenna rounds"
 check_antennas -report_file $reports/6_eco_antenna.rpt
 
 # ============================================================================
