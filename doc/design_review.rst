@@ -252,12 +252,17 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        leaves unprotected, and diodes only (no jumpers) with a 30% margin
        after it; the antenna rounds run before the fill in a session of
        their own, routing again only the nets that get a diode or hold a
-       marker, and the stage fails on any marker or antenna net left.
-     - ``antenna_eco.tcl`` gate in ``make top-route``. The flow's own
-       antenna round, in the route's session, routed the whole top again
-       (top_fp6: 155 markers after 13 rounds, top_fp8: 1,280 after five);
-       the rounds before the fill on top_fp8's first pass: see
-       ``runs/top_floorplan.rst`` section 7.
+       marker, each diode on the free site nearest its gate or, for a
+       gate failing again, pushed in beside it; the stage fails on any
+       marker (in the router's last report or a check of the whole top)
+       or antenna net left. The ECO round runs the same rounds and gate
+       after its own route.
+     - ``antenna_eco.tcl`` gate in ``make top-route`` and ``make
+       top-eco``. The flow's own antenna round, in the route's session,
+       routed the whole top again (top_fp6: 155 markers after 13 rounds,
+       top_fp8: 1,280 after five); the rounds before the fill on
+       top_fp8's first pass: top_fp8_r4 passed the gate after four rounds
+       (``runs/top_floorplan.rst`` sections 7 and 8).
    * - R4
      - high
      - Signal Via4 from Metal5 landed on the SRAMs' Metal4 supply pins.

@@ -419,6 +419,33 @@ not reach.
      - 0 after the first pass (round 38), 309 antenna nets; see section 7
      - 454,919
      - `top_floorplan`_
+   * - top_fp8_r3
+     - top_fp8's first pass, antenna rounds (third version, four rounds) before the fill
+     - -
+     - -
+     - -
+     - 0
+     - 0 markers after each round; 309, 18, 6, 5 and 2 antenna nets; gate failed
+     - -
+     - `top_floorplan`_ section 8
+   * - top_fp8_r4
+     - top_fp8's first pass, antenna rounds (fourth version, five rounds) before the fill
+     - -
+     - -
+     - -
+     - 0
+     - 0 markers after each round (and in a check of the whole top); 309, 18, 5, 2 and 0 antenna nets; gate passed
+     - -
+     - `top_floorplan`_ section 8
+   * - top_fp8_r4 eco
+     - ECO round on top_fp8_r4 (sign-off extraction, antenna rounds after its route); whole sign-off run
+     - +0.063
+     - 0
+     - +0.016
+     - 0
+     - routing, drc, lvs and antenna pass; electrical fails on one pin (312.5 fF, at most 300)
+     - 464,044
+     - `top_floorplan`_ section 9
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst

@@ -384,3 +384,130 @@ seventh for 40 minutes until it was stopped. The first version had
 reached no marker in about ten rounds; diodes set on free sites right
 beside other cells leave the router less room at those pins than the
 legalizer's spread did. Neither version has passed the gate yet.
+
+8 Antenna Rounds that Pass the Route's Gate
+===========================================
+
+Two more versions of the rounds ran on top_fp8's first pass
+(``5_2_route.odb`` of top_fp8, copied into a build folder of each run),
+on eight and seven threads. Both start alike: each diode on the free
+site nearest its gate within 15 um, else 30 um; a tile pin's diode in the
+strip along the tile's north edge, which the rounds make a soft blockage
+(the legalizer counts no site under a hard one as a row); and, where no
+site is free within 30 um, the cells of the gate's row or of a row up to
+three away pushed apart in order, within 30 um, to open the diode's width
+at the pin. A dry run of the first round's placement (the router call
+replaced by a stub) placed all 309 gates' diodes and passed the
+legalizer's checks. The free-site search now also counts a blockage that
+starts inside a row; the second version had put 13 diodes under the gain
+SRAMs' pin strips, which the legalizer then moved. The gate also runs the
+router's own checker over the whole top (``drt::check_drc``, about 30 s),
+since a round's router report covers only what it routed again; on
+release 1.0's final top that checker finds 2 shorts.
+
+- **top_fp8_r3** (third version, four rounds): the rounds went from 309
+  nets to 18, 6, 5 and 2, each round's router ending with no marker. The
+  last two, ``hold36802/A`` (Metal2, ratio 254.8) and ``hold36821/A``
+  (Metal4, 298.8), kept failing: the first had four diodes, each on the
+  nearest free site 18.6 um away in one row, which the router joined to
+  the net elsewhere; the second found no room at all after its first
+  round. The gate failed.
+- **top_fp8_r4** (fourth version, five rounds): a gate that fails again
+  after an earlier round's diode gets its next diode at its own pin, its
+  own row's cells (or the rows beside it) pushed apart within 30 um, else
+  60 um. The first round repeated top_fp8_r3's exactly, on seven threads
+  instead of eight (the same marker counts, round for round).
+
+.. code-block:: text
+
+   top_fp8_r4, antenna_eco.tcl (FLW-0968, FLW-0973, router rounds)
+   round 1: 309 nets, 316 diodes in all (14 in tile pin strips, 21 beyond
+            15 um, 4 gates by pushing 20 cells), 349 nets routed again;
+            router 4669 476 373 166 128 94 87 87 29 29 21 16 16 2 2 2 0 (56 min)
+   round 2:  18 nets, 334 diodes (7 gates failing again, 55 cells pushed),
+            126 nets routed again; router 862 153 152 43 31 31 0 (11 min)
+   round 3:   5 nets, 339 diodes (2 gates failing again, 19 cells pushed),
+            36 nets routed again; router 311 78 47 10 10 0 (25 min)
+   round 4:   2 nets, 341 diodes, 2 nets routed again; router 46 4 1 0 (1 min)
+   round 5:   0 nets, 0 markers
+   FLW-0969 Detailed route ends with 0 router markers in its last report,
+            0 in a check of the whole top, and 0 antenna nets, 341 diodes
+            added after it.
+
+Of the 14 gates whose diodes were pushed in, only ``hold36821/A`` failed
+again, whose first diode stood three rows away; the others passed in the
+next round. The other eight gates that failed a second time (six after
+the first round, two after the second) had had their first diode on a
+free site. top_fp8_r4 is the top's route.
+
+The stages after the route were tried first on top_fp8_r3's database, its
+gate set to a warning in that trial's folder only: the ECO round
+(sign-off's extraction of every corner) started from setup -0.196 ns and
+hold -0.189 ns at the slow corner, ended its repairs at setup +0.021 ns,
+and rerouted 268 nets from 1,105 markers to none in 27 minutes, but left 5
+nets over the antenna ratio (three of them at gain SRAM inputs, one at a
+new buffer). That trial's whole sign-off run passed drc, lvs, routing,
+slack (setup +0.032 ns, hold +0.013 ns), electrical and the rest but for
+the pending rows of release 1.0 that no longer fail, antenna (those 5
+nets), the hand-off check and the record. The ECO round now runs the same
+antenna rounds and gate after its own route (``eco.tcl``).
+
+9 The Routed Top: ECO Round and Sign-off
+========================================
+
+.. figure:: img/top_fp8_r4_route.png
+
+   top_fp8_r4 after its ECO round (``flow/scripts/top_picture.tcl``):
+   Metal2 to Metal5 of the top; tiles and SRAMs drawn from their
+   abstracts.
+
+.. figure:: img/top_fp8_r4_floorplan.png
+
+   Floorplan of top_fp8_r4 (``scripts/top_pictures.tcl``): macros
+   outlined and named, fences drawn.
+
+Each capture SRAM's four corners on the final database are in
+``runs/img/top_fp8_r4_corners_u_cap0_*.png`` and ``..._u_cap1_*.png``
+(Metal4 wires and SRAM pins, the SRAM's Metal4 obstruction, Via4 cuts,
+Metal5, and the SRAM's supply pins outlined). Metal4 is closed over
+every SRAM by obstructions written after the power grid
+(``route_layers.tcl``), and sign-off's drc, lvs and grid checks pass on
+this top (below).
+
+The ECO round (``make top-eco``, eight threads) timed top_fp8_r4's routed
+database on its own extraction of every corner, with the tile's sign-off
+netlist and extraction linked flat:
+
+.. code-block:: text
+
+   eco: func   slow  setup   -0.194 ns  hold   -0.189 ns   (before)
+   eco: func   typ   setup    1.431 ns  hold   -0.082 ns
+   eco: func   fast  setup    1.758 ns  hold   -0.043 ns
+   eco: 2 clock leaves split; setup repair to +0.023 ns; 0 skew buffers
+   eco: 147 new or resized cells; 266 nets to reroute
+   router 1104 158 114 36 32 32 2 2 0 (38 min)
+   antenna round 1: 4 nets, 4 diodes; round 2: 0 nets, 0 markers (gate passed)
+
+No clock pin was moved (no skew buffer), where release 1.0 needed three
+rounds and moved clock pins. The whole sign-off run of that ECO top (run
+top_fp8_r4 eco, recorded in ``runs/signoff.csv``) ended:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1    PASS  routing   6 of 6
+   PASS  lvs         12 of 12   PASS  drc       3 of 3
+   PASS  slack       36 of 36   PASS  rebuilt  11 of 11
+   FAIL  electrical  17 of 19
+         capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         fanout36959/X 312.5 fF (at most 300), and the same in shift
+   SIGNOFF FAIL xtc_top: 30 passed; failed: electrical
+   setup_slack_ns=0.062911 hold_slack_ns=0.015589 cell_area_um2=4.6404e+05
+   wire_length_um=5.1388e+06 power_mw=228.66
+
+The one miss is a sg13g2_buf_1 that the ECO's repair_design put on a net
+of about 960 um (x 2,258 to 3,222 um), whose capacitance it estimated from
+placement. A last stage of the ECO, ``eco_electrical.tcl``, reads the ECO
+top with its own extraction, gives each driver of a pin over a slew or
+capacitance limit the next buffer size, routes the changed nets again and
+runs the antenna rounds and gate; the release 1.0 rows of
+``signoff/pending`` (routing, lvs) were removed, since both checks pass.

@@ -5,6 +5,7 @@
 # Runs in a session of its own: extraction drops the router's patches, so
 # the database read here is never written back.
 set source_results $::env(XTC_ECO_SOURCE)
+set stem [expr {[info exists ::env(XTC_ECO_SPEF_STEM)] ? $::env(XTC_ECO_SPEF_STEM) : "6_eco"}]
 read_db $source_results/6_final.odb
 
 # Via resistance comes from the technology LEF, since the flow's RC settings
@@ -31,8 +32,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 # capacitance and the fast corner 12% less, the spread of the kit's
 # maximum and minimum RC. Each adjust_rc scales the extracted values, not
 # the last adjusted ones.
-write_spef $::env(RESULTS_DIR)/6_eco_typ.spef
+write_spef $::env(RESULTS_DIR)/${stem}_typ.spef
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/6_eco_slow.spef
+write_spef $::env(RESULTS_DIR)/${stem}_slow.spef
 adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(RESULTS_DIR)/6_eco_fast.spef
+write_spef $::env(RESULTS_DIR)/${stem}_fast.spef

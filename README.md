@@ -32,33 +32,24 @@ and route setup; it is **not signed off** yet.
   and scan pins over no SRAM, the set loader and core access fenced at the
   centre, Metal4 and Via4 kept off the SRAMs by construction, timing-driven
   placement. Five tries were judged at global route (`runs/top_floorplan.rst`);
-  the last routes globally with no overflow and no Metal4 guide over an
-  SRAM, at setup +0.27 ns and hold +0.12 ns.
-  Against tile_route_16 and without the diodes that release 1.0 put at
-  the tile edges, global route is clean (setup +0.49 ns, hold +0.12 ns),
-  and the detailed route's first pass ends with no marker after 20 rounds
-  (top_fp6, repeated round for round in the main build by top_route_7).
-  Its antenna check then finds 388 nets over the ratio, most of them top
-  buffers behind long Metal3 that the router joins to the driver only
-  through a hop to a higher metal, and the flow's antenna round routes the
-  whole top again from thousands of markers. With diodes only at the tile
-  pins that the abstract leaves unprotected, and diodes only (no jumpers)
-  at global route, the first pass is clean again after 38 rounds (top_fp8,
-  setup +0.29 ns and hold +0.12 ns at global route) and 309 nets remain.
-  The antenna rounds now run before the fill in a session of their own and
-  route again only the nets they touch (`flow/xtc_top/antenna_eco.tcl`):
-  on top_fp8 they went from 309 nets to 38 and 22 with no router marker
-  left in either round, but 21 of the last 22 were nets whose diodes the
-  legalizer had set far from their gates. With each diode on the free
-  site nearest its gate, the first round's reroute stood at 62 markers
-  after six rounds and was stopped in its seventh (`runs/top_floorplan.rst`
-  section 7). No release 1.1 top has reached its GDS, ECO round or
-  sign-off.
-- The release 1.0 top (top_route_5 after three ECO rounds, against
-  tile_route_15) is the last top with a whole sign-off run: `SIGNOFF OPEN`,
-  routing (6 shorts, 5 cut shorts) and LVS (3 shorts) open, everything
-  else passing. Those two rows stand in `signoff/pending`, the only list of
-  open items.
+  the last (top_fp8) routes globally with no overflow and no Metal4 guide
+  over an SRAM, and its detailed route's first pass ends with no marker
+  and 309 nets over the antenna ratio. The antenna rounds before the fill
+  (`flow/xtc_top/antenna_eco.tcl`: each diode on the free site nearest its
+  gate, a tile pin's diode in the pin strip, a gate that fails again given
+  a diode pushed in beside it) took it to no marker and no antenna net in
+  four rounds (top_fp8_r4, `runs/top_floorplan.rst` section 8). Its ECO
+  round, with the same rounds after its own route, moved no clock pin.
+  The whole sign-off run of that top (top_fp8_r4 eco, recorded) passes
+  routing, drc, lvs, antenna, slack (setup +0.063 ns, hold +0.016 ns) and
+  26 other checks, and **fails electrical** on one pin: a sg13g2_buf_1
+  of the ECO drives 312.5 fF against its 300 (section 9). The top is not
+  signed off; the last ECO stage that grows such drivers
+  (`flow/xtc_top/eco_electrical.tcl`) is written but has not yet been
+  signed off.
+- Release 1.0's top (top_route_5 after three ECO rounds) ended `SIGNOFF
+  OPEN` on routing (6 shorts, 5 cut shorts) and LVS (3 shorts); both pass
+  on the release 1.1 top, and their rows are gone from `signoff/pending`.
 
 **RTL freeze is declared** at commit 4585f44, and the RTL and bench have
 not changed since. The table below sets the targets against the measured
