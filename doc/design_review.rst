@@ -268,8 +268,9 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
      - Signal Via4 from Metal5 landed on the SRAMs' Metal4 supply pins.
      - Metal4 and Via4 obstructions over every SRAM, written after the
        power grid so that the grid's vias stay.
-     - Routing and LVS of the final top; the grid and IR checks. Not yet
-       run: no release 1.1 top has reached its GDS.
+     - Routing and LVS of the final top; the grid and IR checks: all
+       pass in the whole run of top_fp8_r4 eco (``runs/top_floorplan.rst``
+       section 9).
    * - R5
      - medium
      - Release 1.0 met setup at the top only after three ECO rounds, the
@@ -278,8 +279,9 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
      - Set loader and core access fenced at the centre, timing-driven
        global placement, one ECO round on sign-off's extraction.
      - Placement and global route of top_fp5 and top_fp6 (setup +0.49 ns
-       at global route). The routed top's whole run and
-       ``scripts/clock_skew.tcl`` are not yet run.
+       at global route). top_fp8_r4's ECO round moved no clock pin (no
+       skew buffer), and its whole run passes slack (setup +0.063 ns,
+       hold +0.016 ns). ``scripts/clock_skew.tcl`` is not yet run on it.
    * - R6
      - medium
      - The tile abstract had no antenna data, so the top could not see the
@@ -311,8 +313,9 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
      - The top's layout pictures showed the logic band in one colour.
      - ``scripts/top_pictures.tcl``: floorplan with macros and fences,
        congestion map, capture SRAM corners.
-     - ``runs/img/top_fp5_*.png``; the corner views wait for a routed
-       top.
+     - ``runs/img/top_fp5_*.png``; ``runs/img/top_fp8_r4_*.png``
+       (floorplan, routed top, each capture SRAM's four corners on the
+       final database).
    * - R10
      - medium
      - ``make signoff`` in another folder did not repeat the top: its

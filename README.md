@@ -58,10 +58,14 @@ committed at f48a6ee (unchanged since), its views by the hand-off scripts
 of b879a88 (whole run and `--release` on them: SIGNOFF PASS); the release
 1.1 top's figures from the flow as committed at 437b832 (top_fp6 ran it
 with the tile edge diodes set off on the command line, before that commit
-made it the default; top_route_7 ran the commit) and at 3bcb438 (top_fp8,
-whose antenna rounds were then changed);
-the other top figures from release 1.0's top_route_5 eco3, built by the
-flow of 9514a93, until the release 1.1 top is signed off. Function figures
+made it the default; top_route_7 ran the commit), at 3bcb438 (top_fp8's
+global route and first pass), at 568fa07 (top_fp8_r4's antenna rounds;
+c2a7dfb only lets the ECO round name its own reports and diodes) and at
+c2a7dfb (top_fp8_r4's ECO round, hand-off and whole run, whose views
+bc21535 commits); the top figures that the release 1.1 top has not yet
+reached (the project's layout and simulation scripts: flat timing,
+latency, scan, reset, tone fanout) from release 1.0's top_route_5 eco3,
+built by the flow of 9514a93. Function figures
 come from the whole runs, whose bench, coverage and mutant checks run on
 the frozen RTL and bench.
 
@@ -71,7 +75,7 @@ the frozen RTL and bench.
 | Tone port to DAC port latency | at most 11 cycles, identical | 6, identical for every line, slot and own tone | bench `test=latency`; `check_latency` on top_route_5 eco3 |
 | Coverage, lines and branches | 90% each | tile 100% and 100%; top 99.6% and 99.4% | coverage |
 | Mutants caught, all and control | 85%, 70% | tile 30 of 30 and 13 of 13; top 30 of 30 and 19 of 20 | mutants |
-| Gate-level bench on the final netlists | every run passes | tile 20 of 20; top 20 of 20 | gatesim, tile_route_16 eco4, top_route_5 eco3 |
+| Gate-level bench on the final netlists | every run passes | tile 20 of 20; top 20 of 20 | gatesim, tile_route_16 eco4, top_fp8_r4 eco |
 | Placed cells without fill and diodes | about 17,000 a tile, 13,000 at the top (corrected in the specification) | tile 22,656; top 22,137 before its ECO; about 158,000 in all | tile_route_15 eco3, top_route_5 |
 | Tile utilization (placed cells over the outline) | 52% | 52.2% of 888.00 x 721.98 um at placement; 56.6% at the end, diodes included | tile_route_15, tile_route_15 eco4 |
 | Tile detailed route | no violation | none after every round | tile_route_16 and its four ECO rounds |
@@ -81,9 +85,9 @@ the frozen RTL and bench.
 | Tile scan shift | every chain flushes | 4 chains, 2,484 flops, pass | tile_route_15 eco4 |
 | Top cut lines round the SRAMs before placement (own check) | at most half the tracks | 49% at most | top_fp5 |
 | Top global route | no overflow, no Metal4 guide over an SRAM | none, none | top_fp5, top_fp8 |
-| Top detailed route | no violation | release 1.0: 23 router markers after the third ECO round, at the top edge and north-west corner of capture SRAM 0 and one at gain SRAM 2; release 1.1: none after the first pass; 309 antenna nets left by it, 38 and 22 after two antenna rounds before the fill, each ending with no marker (first version of the rounds) | top_route_5 eco3; top_fp6, top_fp8 |
-| Top setup and hold, worst over modes and corners | not negative | setup +0.005 ns, hold +0.052 ns | top_route_5 eco3 |
-| SRAM pin slew and capacitance | within the kit's limits | every pin within them | top_route_5 eco3 |
+| Top detailed route | no violation | release 1.1: none after the first pass (round 38), after each of four antenna rounds (309, 18, 5, 2 and 0 antenna nets) and after the ECO round, in the router's reports, its check of the whole top and sign-off's routing check; release 1.0: 23 router markers after its third ECO round | top_fp8, top_fp8_r4, top_fp8_r4 eco; top_route_5 eco3 |
+| Top setup and hold, worst over modes and corners | not negative | setup +0.063 ns, hold +0.016 ns | top_fp8_r4 eco |
+| SRAM pin slew and capacitance | within the kit's limits | every SRAM pin within them; one buffer of the ECO over its own capacitance limit (312.5 fF of 300) | top_fp8_r4 eco |
 | Flat timing across both levels (own check) | not negative | func slow setup +0.005 ns; hold +0.209 ns (slow), +0.023 ns (fast); shift passes | top_route_5 eco3 |
 | Tile OUT registers against the top's mean clock arrival (own check) | within 0.3 ns | +0.023 to +0.194 ns (slow), +0.062 to +0.216 ns (fast) | top_route_5 eco3 |
 | Tone-bus fanout | at most two tiles a register | 864 registers, two tiles each | top_route_5 eco3 |
@@ -92,7 +96,7 @@ the frozen RTL and bench.
 | Channels between tiles | at most 40 um | 30.24 um | top_route_5, top_fp5 |
 | TopMetal2 | none | none at either level | top_route_5 eco3 |
 | Liberty views against flat timing with derates (own check) | at most 20 ps optimistic | inputs within 0.1 ps, outputs within 7.2 ps | views rewritten from the rebuilt release 1.0 databases |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (tile_route_16 eco4); top SIGNOFF OPEN, routing and lvs open (release 1.0) | tile_route_16 eco4, top_route_5 eco3 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (tile_route_16 eco4); top SIGNOFF FAIL on electrical alone (one pin), routing, drc, lvs and antenna passing | tile_route_16 eco4, top_fp8_r4 eco |
 
 The tile outline is fixed at RTL freeze: 888.00 x 721.98 um (641,118.24
 um2), the tile row of 191 rows of 3.78 um and 333,244 um2 of placed cells
