@@ -511,3 +511,12 @@ top with its own extraction, gives each driver of a pin over a slew or
 capacitance limit the next buffer size, routes the changed nets again and
 runs the antenna rounds and gate; the release 1.0 rows of
 ``signoff/pending`` (routing, lvs) were removed, since both checks pass.
+
+That stage ran on top_fp8_r4 eco (``make top-eco``'s last step, ten
+threads): it found the one pin, grew ``fanout36959`` from sg13g2_buf_1 to
+sg13g2_buf_2 in place (the legalizer moved nothing), and routed its two
+nets again, the router going from 95 markers to 0 in 15 minutes (the 95
+lay along the rerouted net beside ``u_clone1.tone_q[112]``); the antenna
+rounds found no net over the ratio and the whole top's check no marker.
+Its first run crashed after the route in an estimate of the changed nets
+(``est::estimate_parasitic_net``), which the stage no longer makes.

@@ -114,7 +114,7 @@ Closed:
 - Constraints of both levels in modes `func` and `shift`; early sign-off passes on both placed databases.
 - The tile, signed off (tile_route_16), with netlist names that hold no folder (`scripts/check_synth_folder.sh`: the tile synthesized from two folders gives the same netlist byte for byte).
 - The abstracts carry the gate area of every input pin, and a diffusion area only where a diode joins the pin on its own layer or below, or, on an output, where the driver does (`scripts/handoff/lef_antenna.tcl`), so the top's antenna check and repair see the gates behind the tile's inputs and the outputs whose drivers do not protect the top's wires.
-- The Liberty views carry the specification's derates in their setup and hold constraints, and `scripts/check_liberty_model.tcl` holds them within 20 ps of flat timing with derates (integration notes section 10.3): views rewritten from the rebuilt release 1.0 databases pass it, release 1.0's own views fail it. It has not yet been run on tile_route_16's views, since `make handoff-check` needs a top.
+- The Liberty views carry the specification's derates in their setup and hold constraints, and `scripts/check_liberty_model.tcl` holds them within 20 ps of flat timing with derates (integration notes section 10.3): views rewritten from the rebuilt release 1.0 databases pass it, release 1.0's own views fail it. `make handoff-check` passed on tile_route_16's views and on the views of the release 1.1 top before its electrical stage (12 of 12 checks, optimistic by 3.0 ps at most).
 - The top's floorplan checks before placement (`scripts/check_cutlines.tcl`, nets across each SRAM corner's cut lines against the tracks) and at global route (`scripts/check_grt_srams.tcl`, guides over the SRAMs, overflow, the densest gcells beside each SRAM), each seen to fail on release 1.0.
 - The top's global route stage gives the same DEF, netlist, guides and metrics at seven threads, under load and at three threads; only the `.odb` files' bytes differ (`runs/top_floorplan.rst` section 5).
 - `make tile-eco`: three rounds of repair on sign-off's extraction of every corner and a fourth that puts a diode beside each gate behind the tile's inputs (`runs/tile_eco.rst`).
@@ -122,8 +122,8 @@ Closed:
 - Power at the workload and the combined static IR drop (`runs/analyses.rst`), and the project's own scripts (`runs/checks_layout.rst`, `runs/checks_sim.rst`), on release 1.0's databases.
 
 Open:
-- The release 1.1 top is not yet routed to the flow's gate of zero markers and zero antenna nets. The antenna rounds before the fill (`antenna_eco.tcl`) are the route setup's last change; 14 tile pins of top_fp8's first pass got no diode, finding no free site within 30 um (the 12 um strip along the tiles' north edges is closed to cells), and the tile edge diodes are legalized out of that strip too; with each diode on the free site nearest its gate, the reroute slowed to 62 markers after six rounds and was stopped. Diodes inside the tile joined on the pin's own layer, or rows in that strip open to diodes only, are the next step. The ECO round, the hand-off views, the whole runs (`--release` too), the stricter antenna deck at the top, the register tree spread and the tile clock pins' arrivals (`scripts/clock_skew.tcl`), pictures of the capture SRAMs' corners, power and IR analyses and the release notes remain.
-- The release 1.0 top's routing and LVS misses stand in `signoff/pending` until the release 1.1 top replaces them.
+- Release 1.1 is not yet released. Not yet run on the release 1.1 top: `signoff run --release`; the project's own layout and simulation scripts (`make layout-scripts sim-scripts`: flat timing, `scripts/clock_skew.tcl` with the register tree spread beside release 1.0's 1.430 ns and each tile clock pin's arrival, latency, scan, reset, tone fanout, and the stricter antenna deck at both levels); `make handoff-manifest`; the power and IR records of `runs/analyses.rst`; release notes 1.1; `make signoff` from an empty build folder on a clean clone. `make handoff-check` (Liberty views against flat timing with derates) passed on both levels' views of top_fp8_r4 eco before its electrical stage.
+- The antenna rounds' free-site diodes often fail again (eight of the gates that failed a second time on top_fp8_r4 had one), and each round costs a router call of 1 to 56 minutes; the ECO's repair_design sizes new buffers on placement estimates (one sg13g2_buf_1 on a 960 um net), which only the electrical stage after the route catches.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stage repairs on sign-off's extraction.
 - The flow's stage stamps hash the tools' version strings only, so two builds of OpenROAD that print the same version (26Q2) keep each other's stages.
