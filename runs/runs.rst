@@ -438,13 +438,13 @@ not reach.
      - -
      - `top_floorplan`_ section 8
    * - top_fp8_r4 eco
-     - ECO round on top_fp8_r4 (sign-off extraction, antenna rounds after its route); whole sign-off run
+     - ECO round on top_fp8_r4 (sign-off extraction, antenna rounds after its route), then the electrical stage (one buffer grown); whole sign-off run SIGNOFF PASS
      - +0.063
      - 0
      - +0.016
      - 0
-     - routing, drc, lvs and antenna pass; electrical fails on one pin (312.5 fF, at most 300)
-     - 464,044
+     - none (routing, drc, lvs, antenna pass); before the electrical stage, electrical failed on one pin (312.5 fF, at most 300)
+     - 464,050
      - `top_floorplan`_ section 9
 
 .. _tile_place: tile_place.rst

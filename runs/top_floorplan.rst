@@ -520,3 +520,12 @@ lay along the rerouted net beside ``u_clone1.tone_q[112]``); the antenna
 rounds found no net over the ratio and the whole top's check no marker.
 Its first run crashed after the route in an estimate of the changed nets
 (``est::estimate_parasitic_net``), which the stage no longer makes.
+
+The whole sign-off run of the result (top_fp8_r4 eco, recorded in
+``runs/signoff.csv``, views rewritten by ``make handoff-top``) ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS xtc_top
+   setup_slack_ns=+0.063 hold_slack_ns=+0.016 cell_area_um2=464,050
+   wire_length_um=5.1387e+06 power_mw=228.66

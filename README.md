@@ -19,7 +19,8 @@ and placed six times, and the top level `xtc_top`.
 Release 1.0 (commit 76d14c8, `doc/release_notes.rst`) left the top at
 `SIGNOFF OPEN` on routing and LVS, and must not be taped out. Main holds
 the work towards release 1.1, which takes the top through a new floorplan
-and route setup; it is **not signed off** yet.
+and route setup; both levels now pass their whole sign-off runs, but
+release 1.1 is not yet released (below).
 
 - The tile `xtc_tile` is **signed off** again as tile_route_16: its names
   no longer hold the checkout's folder, which gave a new global route and
@@ -40,13 +41,14 @@ and route setup; it is **not signed off** yet.
   a diode pushed in beside it) took it to no marker and no antenna net in
   four rounds (top_fp8_r4, `runs/top_floorplan.rst` section 8). Its ECO
   round, with the same rounds after its own route, moved no clock pin.
-  The whole sign-off run of that top (top_fp8_r4 eco, recorded) passes
-  routing, drc, lvs, antenna, slack (setup +0.063 ns, hold +0.016 ns) and
-  26 other checks, and **fails electrical** on one pin: a sg13g2_buf_1
-  of the ECO drives 312.5 fF against its 300 (section 9). The top is not
-  signed off; the last ECO stage that grows such drivers
-  (`flow/xtc_top/eco_electrical.tcl`) is written but has not yet been
-  signed off.
+  A last ECO stage (`flow/xtc_top/eco_electrical.tcl`) grew the one
+  buffer that the ECO had left over its capacitance limit. The whole
+  sign-off run of that top (top_fp8_r4 eco, recorded) ends **`SIGNOFF
+  PASS`** (setup +0.063 ns, hold +0.016 ns; `runs/top_floorplan.rst`
+  section 9). Its `signoff run --release`, the project's own layout and
+  simulation scripts, the stricter antenna deck and `make signoff` on a
+  clean clone have not yet been run on it, so release 1.1 is not yet
+  released.
 - Release 1.0's top (top_route_5 after three ECO rounds) ended `SIGNOFF
   OPEN` on routing (6 shorts, 5 cut shorts) and LVS (3 shorts); both pass
   on the release 1.1 top, and their rows are gone from `signoff/pending`.
@@ -61,8 +63,8 @@ with the tile edge diodes set off on the command line, before that commit
 made it the default; top_route_7 ran the commit), at 3bcb438 (top_fp8's
 global route and first pass), at 568fa07 (top_fp8_r4's antenna rounds;
 c2a7dfb only lets the ECO round name its own reports and diodes) and at
-c2a7dfb (top_fp8_r4's ECO round, hand-off and whole run, whose views
-bc21535 commits); the top figures that the release 1.1 top has not yet
+c2a7dfb (top_fp8_r4's ECO round) and e9829e5 (its electrical stage,
+hand-off and whole run, whose views the commit after 199d255 holds); the top figures that the release 1.1 top has not yet
 reached (the project's layout and simulation scripts: flat timing,
 latency, scan, reset, tone fanout) from release 1.0's top_route_5 eco3,
 built by the flow of 9514a93. Function figures
@@ -87,7 +89,7 @@ the frozen RTL and bench.
 | Top global route | no overflow, no Metal4 guide over an SRAM | none, none | top_fp5, top_fp8 |
 | Top detailed route | no violation | release 1.1: none after the first pass (round 38), after each of four antenna rounds (309, 18, 5, 2 and 0 antenna nets) and after the ECO round, in the router's reports, its check of the whole top and sign-off's routing check; release 1.0: 23 router markers after its third ECO round | top_fp8, top_fp8_r4, top_fp8_r4 eco; top_route_5 eco3 |
 | Top setup and hold, worst over modes and corners | not negative | setup +0.063 ns, hold +0.016 ns | top_fp8_r4 eco |
-| SRAM pin slew and capacitance | within the kit's limits | every SRAM pin within them; one buffer of the ECO over its own capacitance limit (312.5 fF of 300) | top_fp8_r4 eco |
+| SRAM pin slew and capacitance | within the kit's limits | every pin within them (one ECO buffer over its own limit was grown by the electrical stage) | top_fp8_r4 eco |
 | Flat timing across both levels (own check) | not negative | func slow setup +0.005 ns; hold +0.209 ns (slow), +0.023 ns (fast); shift passes | top_route_5 eco3 |
 | Tile OUT registers against the top's mean clock arrival (own check) | within 0.3 ns | +0.023 to +0.194 ns (slow), +0.062 to +0.216 ns (fast) | top_route_5 eco3 |
 | Tone-bus fanout | at most two tiles a register | 864 registers, two tiles each | top_route_5 eco3 |
@@ -96,7 +98,7 @@ the frozen RTL and bench.
 | Channels between tiles | at most 40 um | 30.24 um | top_route_5, top_fp5 |
 | TopMetal2 | none | none at either level | top_route_5 eco3 |
 | Liberty views against flat timing with derates (own check) | at most 20 ps optimistic | inputs within 0.1 ps, outputs within 7.2 ps | views rewritten from the rebuilt release 1.0 databases |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (tile_route_16 eco4); top SIGNOFF FAIL on electrical alone (one pin), routing, drc, lvs and antenna passing | tile_route_16 eco4, top_fp8_r4 eco |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (tile_route_16 eco4, also `--release`); top SIGNOFF PASS (top_fp8_r4 eco; `--release` not yet run) | tile_route_16 eco4, top_fp8_r4 eco |
 
 The tile outline is fixed at RTL freeze: 888.00 x 721.98 um (641,118.24
 um2), the tile row of 191 rows of 3.78 um and 333,244 um2 of placed cells
