@@ -402,8 +402,12 @@ legalizer's checks. The free-site search now also counts a blockage that
 starts inside a row; the second version had put 13 diodes under the gain
 SRAMs' pin strips, which the legalizer then moved. The gate also runs the
 router's own checker over the whole top (``drt::check_drc``, about 30 s),
-since a round's router report covers only what it routed again; on
-release 1.0's final top that checker finds 2 shorts.
+since a round's router report covers only what it routed again; on an
+earlier routed top kept in a saved build folder (its base variant of 25
+December, not release 1.0's final top) that checker finds 2 shorts near
+(2,444, 780) um, so it does fail on a faulty database. It skips some
+LEF58_ENCLOSURE rules, as sign-off notes, so sign-off's routing and drc
+checks stay the judges.
 
 - **top_fp8_r3** (third version, four rounds): the rounds went from 309
   nets to 18, 6, 5 and 2, each round's router ending with no marker. The
@@ -515,8 +519,9 @@ runs the antenna rounds and gate; the release 1.0 rows of
 That stage ran on top_fp8_r4 eco (``make top-eco``'s last step, ten
 threads): it found the one pin, grew ``fanout36959`` from sg13g2_buf_1 to
 sg13g2_buf_2 in place (the legalizer moved nothing), and routed its two
-nets again, the router going from 95 markers to 0 in 15 minutes (the 95
-lay along the rerouted net beside ``u_clone1.tone_q[112]``); the antenna
+nets again, the router going from 95 markers to 0 in 15 minutes (in its
+first run, the 10 markers left after four router rounds lay on the
+rerouted net near ``u_clone1.tone_q[112]``); the antenna
 rounds found no net over the ratio and the whole top's check no marker.
 Its first run crashed after the route in an estimate of the changed nets
 (``est::estimate_parasitic_net``), which the stage no longer makes.

@@ -130,7 +130,7 @@ Open:
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stage repairs on sign-off's extraction.
 - The flow's stage stamps hash the tools' version strings only, so two builds of OpenROAD that print the same version (26Q2) keep each other's stages.
 - `make signoff` has not yet been run from an empty build folder on a clean clone of a release 1.1 commit; release 1.0's rebuild in another folder repeated the tile but not the top (`doc/design_review.rst` case R10).
-- Repeated code: `flow/xtc_tile/eco.tcl` and `flow/xtc_top/eco.tcl` share their mode, parasitics, net-snapshot and reroute blocks, `flow/xtc_tile/eco_diodes.tcl` repeats the tile ECO's route, fill and write tail, the two `eco_parasitics.tcl` share their extraction of three corners, and `flow/xtc_top/antenna_eco.tcl` repeats the router-report reading of `flow/xtc_top/eco.tcl` and `post_detail_route.tcl` and the diode creation of `antenna_cells.tcl`.
+- Repeated code: `flow/xtc_tile/eco.tcl` and `flow/xtc_top/eco.tcl` share their mode, parasitics, net-snapshot and reroute blocks, `flow/xtc_tile/eco_diodes.tcl` repeats the tile ECO's route, fill and write tail, the two `eco_parasitics.tcl` share their extraction of three corners, `flow/xtc_top/antenna_eco.tcl` repeats the router-report reading of `flow/xtc_top/eco.tcl` and `post_detail_route.tcl` and the diode creation of `antenna_cells.tcl`, and `flow/xtc_top/eco_electrical.tcl` repeats the three-corner Liberty loading of both `eco.tcl` files, the buffer-size list of `flow/xtc_top/eco.tcl` and the lock, legalize and unlock block of `flow/xtc_tile/eco_diodes.tcl` and `antenna_eco.tcl`.
 
 ## Layout of the repository
 
