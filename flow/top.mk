@@ -153,6 +153,7 @@ TOP_REPORTS     = $(TOP_WORK)/reports/ihp-sg13g2/xtc_top
 TOP_ECO_RESULTS = $(TOP_VARIANTS)/eco
 TOP_ECO_INPUTS  = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_parasitics.tcl $(TOP_FLOW)/route_layers.tcl \
                   $(TOP_FLOW)/antenna_eco.tcl $(TOP_FLOW)/eco_electrical.tcl \
+                  $(TOP_FLOW)/eco_sram_antenna.tcl $(TOP_FLOW)/sram_antenna.tcl \
                   $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/plan.tcl $(XTC_ROOT)/scripts/clock_skew.tcl \
                   $(wildcard $(XTC_ROOT)/constraints/xtc_top_*.sdc)
 TOP_TILE_SIGNOFF ?= $(XTC_ROOT)/build/signoff/xtc_tile
@@ -173,6 +174,8 @@ top-eco: top-final
 	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco XTC_ECO_SOURCE=$(TOP_ECO_RESULTS) XTC_ECO_SPEF_STEM=6_eco_electrical \
 	        run RUN_SCRIPT=$(TOP_FLOW)/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_eco_electrical_parasitics && \
 	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_electrical.tcl RUN_LOG_NAME_STEM=6_eco_electrical && \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_FLOW)/eco_sram_antenna.tcl RUN_LOG_NAME_STEM=6_eco_sram && \
 	    $(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds)
 
 # ============================================================================

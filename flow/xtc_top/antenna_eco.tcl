@@ -61,6 +61,30 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# an input pin of an SRAM in the table of sram_antenna.tcl
+proc ::antenna_sram_pin {inst} {
+    return [expr {[info exists ::antenna_sram] && [dict exists $::antenna_sram [[$inst getMaster] getName]]}]
+}
+
+# With the SRAMs' own metal counted, the strips closed to cells along the
+# gain SRAMs' pins open to those pins' diodes in the same way: a diode
+# beyond the strip, 20 um from u_gain0's A_ADDR[0], drew a reroute that
+# raised its ratio from 243 to 351.
+set ::antenna_sram_strips {}
+if {[info exists ::antenna_sram]} {
+    foreach inst [$block getInsts] {
+        if {![antenna_sram_pin $inst]} continue
+        set edge [$inst getBBox]
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$box yMax] == [$edge yMin] && [$box xMin] < [$edge xMax] && [$box xMax] > [$edge xMin]} {
+                $blockage setSoft
+                lappend ::antenna_sram_strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
 # nets named in a router report
 proc ::antenna_marker_nets {report} {
     if {![file readable $report]} {
@@ -118,6 +142,8 @@ proc ::antenna_rows {block} {
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         if {[$box yMin] == $strip_low && [$box yMax] == $strip_high} {
+            lappend boxes [list strip $box]
+        } elseif {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $::antenna_sram_strips} {
             lappend boxes [list strip $box]
         } elseif {![$blockage isSoft]} {
             lappend boxes [list used $box]
@@ -363,6 +389,52 @@ proc ::antenna_gates {report} {
     return [dict keys $gates]
 }
 
+# SRAM gates over the ratio once the SRAM's own metal counts. The SRAM
+# abstracts give each input pin its gate area but none of the 1 to 15 um2
+# of Metal1 and Metal2 that join it to its gate inside the SRAM, so the
+# check sees a ratio up to 74 below the layout's. With the table of
+# sram_antenna.tcl loaded (::antenna_sram), each SRAM input pin's
+# cumulative ratio on every layer is raised by its own metal over its gate
+# and held to the layer's required ratio, which already counts any diode
+# or driver joined at or below that layer.
+proc ::antenna_sram_gates {report} {
+    check_antennas -verbose -report_file $report
+    set gates [dict create]
+    set gate ""
+    set ratio ""
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set gate ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s+\((\S+)\)} $line -> inst pin master]} {
+            set gate ""
+            set ratio ""
+            if {[dict exists $::antenna_sram $master $pin]} {
+                lassign [dict get $::antenna_sram $master $pin] gate_area metal_area
+                set own [expr {$metal_area / $gate_area}]
+                set gate [list $net $inst $pin]
+            }
+        } elseif {$gate eq ""} {
+            continue
+        } elseif {[regexp {^\s+Cumulative area ratio:\s+([-0-9.]+)} $line -> ratio]} {
+        } elseif {[regexp {^\s+Required ratio:\s+([-0-9.]+) \(Cumulative area\)} $line -> required]
+                  && $ratio ne ""} {
+            if {$required > 0 && $ratio + $own > $required} {
+                set worst [expr {$ratio + $own}]
+                if {![dict exists $gates $gate] || [dict get $gates $gate] < $worst} {
+                    dict set gates $gate $worst
+                }
+            }
+            set ratio ""
+        }
+    }
+    close $handle
+    dict for {gate worst} $gates {
+        utl::info FLW 977 "SRAM gate [lindex $gate 1]/[lindex $gate 2] on [lindex $gate 0]: ratio [format %.1f $worst] with the SRAM's own metal."
+    }
+    return [dict keys $gates]
+}
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set drc_report $first_drc
@@ -371,6 +443,11 @@ set ::antenna_seen [dict create]
 for {set round 1} {1} {incr round} {
     set antenna_report $reports/$::antenna_stage\_antenna_round$round.rpt
     set faults [check_antennas -report_file $antenna_report]
+    set sram_gates {}
+    if {[info exists ::antenna_sram]} {
+        set sram_gates [antenna_sram_gates $reports/$::antenna_stage\_antenna_sram$round.rpt]
+        incr faults [llength $sram_gates]
+    }
     lassign [antenna_marker_nets $drc_report] markers marker_nets
     utl::info FLW 968 "Antenna round $round: $faults nets over the ratio, $markers router markers."
     if {(!$faults && !$markers) || $round > $rounds} break
@@ -390,7 +467,7 @@ for {set round 1} {1} {incr round} {
     set crowded {}
     set in_strip 0
     set repeated 0
-    foreach gate [antenna_gates $antenna_report] {
+    foreach gate [concat [antenna_gates $antenna_report] $sram_gates] {
         lassign $gate name inst_name pin_name
         set net  [$block findNet $name]
         set inst [$block findInst $inst_name]
@@ -408,6 +485,7 @@ for {set round 1} {1} {incr round} {
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
         set py [expr {([$box yMin] + [$box yMax]) / 2}]
         set tile_pin [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+        set sram_pin [antenna_sram_pin $inst]
         # A gate that fails again after an earlier round's diode gets its
         # next diode right beside it, in its own row where the cells can be
         # pushed apart: the router had joined the first one to another
@@ -416,7 +494,7 @@ for {set round 1} {1} {incr round} {
         dict set ::antenna_seen $inst_name/$pin_name $round
         if {$again && !$tile_pin} {
             incr repeated
-            lappend crowded [list $name $net $inst $pin_name $px $py $fence $group $tile_pin 1]
+            lappend crowded [list $name $net $inst $pin_name $px $py $fence $group $tile_pin 1 $sram_pin]
             continue
         }
         set place [antenna_place $ys $px [$box yMin] $width $reach $fence $tile_pin]
@@ -427,7 +505,7 @@ for {set round 1} {1} {incr round} {
             }
         }
         if {![llength $place]} {
-            lappend crowded [list $name $net $inst $pin_name $px $py $fence $group $tile_pin 0]
+            lappend crowded [list $name $net $inst $pin_name $px $py $fence $group $tile_pin 0 $sram_pin]
             continue
         }
         lassign $place x y orient inside
@@ -447,12 +525,12 @@ for {set round 1} {1} {incr round} {
     set moved_cells [dict create]
     set row_height [$diode getHeight]
     foreach entry $crowded {
-        lassign $entry name net inst pin_name px py fence group tile_pin again
+        lassign $entry name net inst pin_name px py fence group tile_pin again sram_pin
         if {!$again} {
             incr unplaced
         }
         # the gate's own row, or for a macro's pin the row nearest the pin
-        if {$tile_pin} {
+        if {$tile_pin && !$sram_pin} {
             set y [lindex $::antenna_strip_y 0]
         } elseif {[[$inst getMaster] getType] eq "CORE"} {
             set y [lindex [$inst getLocation] 1]
