@@ -6,7 +6,7 @@ Amiens-XTC Integration Notes
 =======
 
 ``xtc_top`` is the drive crosstalk cancellation network of the chip, a hard
-block of 5,499.36 x 1,202.04 um on IHP SG13G2. It takes the twelve tone
+block of 5,499.36 x 1,243.62 um on IHP SG13G2. It takes the twelve tone
 streams of the pulse sequencer on its north edge and drives the six line
 DACs from its south edge, one 28-bit complex word per line and core cycle.
 Its six line tiles ``xtc_tile`` (888.00 x 721.98 um each) are hard macros
@@ -15,23 +15,18 @@ SRAMs along the north edge above them.
 
 The block routes on Metal1 to Metal5 and carries its power grid on Metal5
 and TopMetal1. TopMetal2 is left to the chip. Pin positions and layout
-figures in this document come from top_route_5 after its third ECO round
-(eco3) and from the recorded whole sign-off run on it, which holds the tile
-of tile_route_15 after its fourth ECO round (eco4). Tile figures come from
-tile_route_15 eco4 and its recorded whole sign-off run. Both runs are
-recorded in the run records. The few figures that still rest on an earlier
-run name that run where they appear.
+figures in this document are those of release 1.1. They come from
+top_fp8_r4 after its ECO round and electrical stage (top_fp8_r4 eco) and
+from the recorded whole sign-off run on it, which holds the tile of
+tile_route_16 after its fourth ECO round (eco4). Tile figures come from
+tile_route_16 eco4 and its recorded whole sign-off run. Both runs end
+``SIGNOFF PASS`` and are recorded in the run records. The few figures that
+still rest on another run name that run where they appear.
 
-Release 1.1, not yet signed off, changes the top's floorplan: the die
-grows to 5,499.36 x 1,243.62 um, the AXI pins move to the gap between gain
-SRAMs 0 and 1 and the scan pins to the gap between gain SRAMs 4 and 5
-(specification section 9). Its views are written as sections 10.1 and 10.3
-describe: the abstracts carry antenna areas on their input pins, and the
-Liberty views carry the specification's derates in their setup and hold
-constraints. The tile's views in the repository are those of release 1.1
-(tile_route_16 eco4); the top's are still release 1.0's, written without
-either. The pin map and the figures of sections 3 to 9 will follow the
-release 1.1 top.
+Against release 1.0, the die is 41.58 um taller, and the AXI and scan pins
+stand in other gaps of the gain SRAM row (section 2, specification section
+9). The views of both levels carry antenna areas on their pins and the
+specification's derates in their Liberty constraints (section 10).
 
 2 Pin Map
 =========
@@ -49,7 +44,7 @@ drives it, on the same layer.
    * - Ports
      - Edge
      - Pins
-     - x um (top_route_5)
+     - x um (top_fp8_r4 eco)
      - Place
    * - ``seq_tone_i[143:0]``
      - north
@@ -79,13 +74,13 @@ drives it, on the same layer.
    * - ``s_axi_*`` (AW, W, B, AR, R, no PROT)
      - north
      - 114
-     - 1,778.30 to 1,832.74
-     - gap between gain SRAMs 1 and 2
+     - 885.98 to 940.42
+     - gap between gain SRAMs 0 and 1
    * - ``scan_en``, ``scan_mode``, ``scan_in[28:0]``, ``scan_out[28:0]``
      - north
      - 60
-     - 3,679.58 to 3,708.10
-     - gap between gain SRAMs 3 and 4
+     - 4,571.90 to 4,600.42
+     - gap between gain SRAMs 4 and 5
    * - ``dac_data0[27:0]`` to ``dac_data5[27:0]``
      - south
      - 168
@@ -170,17 +165,19 @@ until the mean clock arrival, and its capturing registers may need an
 output held no longer than that arrival.
 
 The worst slack at each interface in the recorded sign-off run of
-top_route_5 eco3 is listed below, setup over hold, in ns. The tiles are
-timed there by their Liberty views.
+top_fp8_r4 eco is listed below, setup over hold, in ns, for mode ``func``.
+Each figure is the least of the endpoint slacks that the run's timer lists
+for paths starting at an input of the interface or ending at an output of
+it. The tiles are timed there by their Liberty views.
 
 ==========================  =================  =================  =================
 Interface                   slow 1.08 V 125 C  typ 1.20 V 25 C    fast 1.32 V -40 C
 ==========================  =================  =================  =================
-Tone bus and set select in  +1.535 / +0.504    +2.461 / +0.285    +2.970 / +0.166
-AXI4-Lite in                +1.070 / +0.362    +3.752 / +0.202    +5.451 / +0.107
-AXI4-Lite out               +6.189 / +0.720    +6.828 / +0.429    +7.187 / +0.260
-``dac_align`` in            +0.094 / +0.825    +0.988 / +0.493    +1.482 / +0.298
-``dac_data`` out            +0.644 / +0.568    +1.257 / +0.362    +1.606 / +0.253
+Tone bus and set select in  +1.459 / +0.373    +2.430 / +0.200    +2.961 / +0.098
+AXI4-Lite in                +0.969 / +0.428    +3.712 / +0.227    +5.227 / +0.116
+AXI4-Lite out               +6.822 / +0.577    +7.209 / +0.336    +7.422 / +0.196
+``dac_align`` in            +0.838 / +0.394    +1.429 / +0.234    +1.754 / +0.135
+``dac_data`` out            +0.834 / +0.582    +1.393 / +0.391    +1.702 / +0.276
 ==========================  =================  =================  =================
 
 4 Clocks
@@ -203,15 +200,16 @@ Clock           func      shift     Setup uncertainty    Hold uncertainty
 The budgets of section 3 count from the mean clock arrival at the block's
 registers. The chip's registers on the other side of each port must
 therefore see their clock at that arrival, which is listed below from the
-pin of each clock (top_route_5 eco3). The top's tree allows for the tile's
-own insertion delay at the tile clock pins, 1.75 ns at slow in
-tile_route_15 eco4.
+pin of each clock (top_fp8_r4 eco, its whole sign-off run). The project's
+clock skew check finds the same means at slow and fast. The top's tree
+allows for the tile's own insertion delay at the tile clock pins, 1.73 ns at
+slow in tile_route_16 eco4.
 
 ==============  =======  =======  =======
 Mean arrival    slow ns  typ ns   fast ns
 ==============  =======  =======  =======
-``core_clk``    4.242    2.632    1.739
-``fabric_clk``  4.482    2.889    2.022
+``core_clk``    4.139    2.568    1.694
+``fabric_clk``  3.838    2.412    1.650
 ==============  =======  =======  =======
 
 5 Resets
@@ -251,15 +249,15 @@ line outputs only its own two tones.
 The block's supply pins are its TopMetal1 straps, which run north to south
 across the whole block. The chip feeds them from TopMetal2 straps of its
 own that run east to west across the block, with TopVia2 at every crossing
-of a strap of the same net. The straps are listed below (top_route_5).
+of a strap of the same net. The straps are listed below (top_fp8_r4 eco).
 
 ========  ======  =====  ============================================  ==================
 Net       Straps  Width  x of the centres, um                          y, um
 ========  ======  =====  ============================================  ==================
-VDD       71      2.20   74.58 + 76.52 k, k = 0 to 70                  0 to 1,202.04
-VSS       71      2.20   68.38 + 76.52 k, k = 0 to 70                  0 to 1,202.04
-VDD       2       2.20   35.66 and 5,471.18                            1,005.68 to 1,198.48
-VSS       2       2.20   28.82 and 5,464.34                            1,005.68 to 1,198.48
+VDD       71      2.20   74.58 + 76.52 k, k = 0 to 70                  0 to 1,243.62
+VSS       71      2.20   68.38 + 76.52 k, k = 0 to 70                  0 to 1,243.62
+VDD       2       2.20   35.66 and 5,471.18                            1,043.48 to 1,240.06
+VSS       2       2.20   28.82 and 5,464.34                            1,043.48 to 1,240.06
 ========  ======  =====  ============================================  ==================
 
 The chip's TopMetal2 straps of each net must cross the block at most
@@ -283,13 +281,13 @@ supply at the workload power of section 6.3.
 =============================================  ==========  ==========  ======
 Part                                           VDD         VSS         Limit
 =============================================  ==========  ==========  ======
-Tile, pins to worst cell (tile_route_15)       1.13        1.09        12
-Top, pins to worst cell (top_route_5)          6.21        4.75        12
+Tile, pins to worst cell (tile_route_16 eco4)  1.13        1.10        12
+Top, pins to worst cell (top_fp8_r4 eco)       5.17        4.28        12
 Top, pins to tile supply terminal              0.45        0.45        --
 Along TopMetal1 over the tiles (estimate)      1.71        1.99        --
-Along TopMetal1 anywhere (estimate)            2.36        2.37        --
-Crossings to the worst tile cell               3.29        3.53        24
-Crossings to the worst top cell                8.57        7.12        24
+Along TopMetal1 anywhere (estimate)            2.27        2.26        --
+Crossings to the worst tile cell               3.29        3.54        24
+Crossings to the worst top cell                7.44        6.54        24
 =============================================  ==========  ==========  ======
 
 The drop along the straps is estimated by ``scripts/ir_combined.py`` from
@@ -299,31 +297,36 @@ and IR Drop Analyses, section 3.
 6.3 Current
 -----------
 
-The block draws 234.8 mW at the typical corner on the bench's sustained
-workload, 196 mA from each rail, with each tile counted at 26.8 mW. Peak
-and corner-dependent currents were not computed.
+The block draws 228.7 mW at the typical corner on the bench's sustained
+workload, 191 mA from each rail, with each tile counted at 26.8 mW
+(top_fp8_r4 eco and tile_route_16 eco4). Peak and corner-dependent
+currents were not computed.
 
 7 DAC Boundary
 ==============
 
 The DAC latches sit south of the block, behind the analog guard ring. Each
-``dac_dataL`` word comes straight from the output registers of tile L
-through the port buffers in the block's south strip, and carries I in bits 27 to
-14 and Q in bits 13 to 0, both signed Q2.12. The sample presented on the
-tone bus at core edge ``p`` is latched by the DAC at edge ``p + 6``.
+``dac_dataL`` word comes from the output registers of tile L through a port
+buffer in the block's south strip, with no logic between them. In
+top_fp8_r4 eco, 40 of the 168 bits also pass a hold delay cell in the
+strip. Each word carries I in bits 27 to 14 and Q in bits 13 to 0, both
+signed Q2.12. The sample presented on the tone bus at core edge ``p`` is
+latched by the DAC at edge ``p + 6`` (the project's latency check on
+top_fp8_r4 eco).
 
 The chip has 4.9 ns from the die pin to the DAC latch, covering the wire
 through the guard ring, the latch setup time and the latch clock's offset
-from the block's mean ``core_clk`` arrival. In top_route_5 eco3 each word
-is settled at the pin 1.73 ns after the mean arrival at slow. The budget's
-minimum output delay of 0 ns means that the DAC latch may need the data no
-longer than the mean arrival, and the block holds it 0.25 ns beyond that at
-fast.
+from the block's mean ``core_clk`` arrival. In top_fp8_r4 eco each word is
+settled at the pin 1.54 ns after the mean arrival at slow, which is the
+2.375 ns inside the budget less the worst setup slack of section 3. The
+budget's minimum output delay of 0 ns means that the DAC latch may need the
+data no longer than the mean arrival, and the block holds it 0.28 ns beyond
+that at fast.
 
-``dac_align`` is sampled by a register in the south strip of the block
-against the same 4.9 ns budget. It is used only as a capture trigger, and
-the capture starts with the DAC word latched at the edge at which
-``dac_align`` is presented high.
+``dac_align`` passes a buffer in the south strip and is sampled by a
+register of the capture logic in the logic band, against the same 4.9 ns
+budget. It is used only as a capture trigger, and the capture starts with
+the DAC word latched at the edge at which ``dac_align`` is presented high.
 
 8 Scan
 ======
@@ -331,7 +334,7 @@ the capture starts with the DAC word latched at the edge at which
 The block is full scan with 29 chains. Chains 0 to 23 run through the tiles
 (tile L's chain c is chain 4L + c), chains 24 to 27 are the top's
 ``core_clk`` chains and chain 28 is its ``fabric_clk`` chain. Their lengths
-in top_route_5 eco3 are listed below.
+in top_fp8_r4 eco, as its scan description gives them, are listed below.
 
 =============  ======  ============  ==============
 Chains         Count   Flops each    Clock
@@ -407,25 +410,28 @@ The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast
 The views of each level that are read in chip integration are committed
 under ``views/xtc_tile`` and ``views/xtc_top``. These are the LEF
 abstract, the Liberty view of each mode and corner, the SDC of each mode
-and the scan description. The sign-off configuration of each level lists
-them as rebuilt views, so its rebuilt check fails when a committed view
-differs from the one that ``make handoff`` builds. The recorded runs named
-in section 1 pass that check on all 11 views of each level. The GDS, the
-netlists and the SPEF are not committed. They are rebuilt by
-``make handoff`` and named by their SHA-256 checksums in the release notes
-(Amiens-XTC Release 1.0, section 3). A rebuild repeats those checksums only
-in part: the SPEF carry the date of their extraction, and the tile's
-netlists and SPEF and the GDS of both levels carry the checkout's folder
-in 54 wire names made by synthesis (Amiens-XTC Release 1.0, sections 5
-and 6). Compare a rebuilt GDS by geometry (KLayout's ``strmxor``) and a
-netlist with the folder replaced. Release 1.1's tile names no folder
-(tile_route_16).
+and the scan description. The committed views of both levels are release
+1.1's, written from tile_route_16 eco4 and top_fp8_r4 eco. The sign-off
+configuration of each level lists them as rebuilt views, so its rebuilt
+check fails when a committed view differs from the one that
+``make handoff`` builds. The recorded runs named in section 1 pass that
+check on all 11 views of each level. The GDS, the netlists and the SPEF
+are not committed. They are rebuilt by ``make handoff``, and those of
+release 1.1 are named by their SHA-256 checksums in its release notes
+(Amiens-XTC Release 1.1, section 3). A rebuild repeats those checksums
+only in part: the SPEF carry the date of their extraction, and in release 1.0 the tile's netlists
+and SPEF and the GDS of both levels carry the checkout's folder in 54 wire
+names made by synthesis (Amiens-XTC Release 1.0, sections 5 and 6).
+Compare such a GDS by geometry (KLayout's ``strmxor``) and such a netlist
+with the folder replaced. The netlists and GDS of release 1.1 name no
+folder at either level.
 
 10.1 Abstracts
 --------------
 
 The top's abstract blocks Metal1 to TopMetal1 over the whole outline and
-gives VDD and VSS as pins on their Metal5 and TopMetal1 straps. It has no
+gives VDD and VSS as pins on their TopMetal1 straps and on the Metal1 rails
+and Metal5 straps at the east and west edges (section 2). It has no
 TopMetal2. The tile's abstract blocks Metal1 to Metal4 and leaves Metal5
 open between its supply straps, over which the top routes. The target
 checks every abstract against its netlist and these layer rules, and checks
@@ -439,12 +445,23 @@ joins only above the pin's layer gives no credit. Every output pin carries
 ``ANTENNADIFFAREA`` where the block joins its driver's output to the pin on
 that layer or below, and none otherwise, so that the chip's check counts
 the wires from such an output to its own gates as unprotected, as they are
-until the higher metal is made. The tile of tile_route_16 has 367 inputs
-with gate area (up to 2.90 um2), 215 of them with diffusion area, and 40 of
-its 60 outputs with driver diffusion (the other 20 are Metal2 pins whose
-drivers join above Metal2); ``scripts/handoff/check_lef.py`` requires the
-gate area on every input and checks that every antenna area lies on one of
-the pin's own layers.
+until the higher metal is made. The abstracts of both levels are written
+this way, and their figures are listed below.
+
+=====================  ===============  ===================  ====================
+Abstract               Inputs with      Inputs with          Outputs with
+                       gate area        diffusion area       driver diffusion
+=====================  ===============  ===================  ====================
+tile_route_16 eco4     367 of 367       215                  40 of 60
+top_fp8_r4 eco         417 of 417       50                   170 of 238
+=====================  ===============  ===================  ====================
+
+The largest gate area is 2.90 um2 on a tile input and 11.61 um2 on the
+top's ``core_clk``. The outputs without diffusion area are pins whose
+drivers join above the pin's layer (all 20 of the tile's on Metal2, and 66
+of the top's 68 on Metal2 and 2 on Metal4). ``scripts/handoff/check_lef.py``
+requires the gate area on every input and checks that every antenna area
+lies on one of the pin's own layers.
 
 10.2 Constraints
 ----------------
@@ -488,31 +505,30 @@ view, used as above, and from the flat netlists with the sign-off
 parasitics, both with the mode's derates, with the budgets at the clock
 pin and without drivers. It fails where the view's setup or hold slack
 exceeds the flat slack by more than 20 ps at any port, and it reports the
-largest difference of each sign. The worst differences are listed below in
-ps, for mode ``func``, from the views of tile_route_15 eco4 and of
-top_route_5 eco3 (with the netlist of tile_route_15 eco4 in the flat read),
-each with its sign-off extraction, as rebuilt from an empty build folder. A
-positive figure is optimistic. Mode ``shift`` gave the same figures within
-0.1 ps.
+largest difference of each sign. The worst differences of release 1.1's
+views (tile_route_16 eco4 and top_fp8_r4 eco, each with its sign-off
+extraction, ``make handoff-check`` on the final databases) are listed
+below in ps, for mode ``func``. A positive figure is optimistic. Mode
+``shift`` gave the same figures within 0.1 ps, and all 12 checks passed.
 
 =====  ======  ===========  ==========  ============  ===========
 Level  Corner  Input setup  Input hold  Output setup  Output hold
 =====  ======  ===========  ==========  ============  ===========
-tile   slow    0.0          0.0         -0.1 to +0.9  -0.6 to +0.1
-tile   typ     0.0          0.0         0.0 to +0.7   -0.7 to 0.0
-tile   fast    0.0          0.0         0.0 to +0.7   -0.6 to 0.0
-top    slow    0.0          0.0         -0.1 to +5.6  -4.5 to +0.2
-top    typ     0.0          0.0         0.0 to +5.1   -5.9 to 0.0
-top    fast    0.0          0.0         0.0 to +7.1   -6.7 to 0.0
+tile   slow    0.0          0.0         0.0 to +0.8   -0.8 to +0.1
+tile   typ     0.0          0.0         0.0 to +1.1   -0.9 to 0.0
+tile   fast    0.0          0.0         0.0 to +1.0   -0.9 to 0.0
+top    slow    0.0          0.0         -0.1 to +3.0  -2.8 to +0.2
+top    typ     0.0          0.0         0.0 to +2.2   -2.1 to +0.1
+top    fast    0.0          0.0         0.0 to +2.8   -2.6 to 0.0
 =====  ======  ===========  ==========  ============  ===========
 
 The input figures are within 0.1 ps, since the constraints are found path
-by path as flat timing finds them. The output figures are those of the
-nominal views as well, so they come from the clock-to-output tables over
-the load and not from the derates. Note that every arc is characterized at
-a sharp edge on each input and clock pin, and a slow edge at a clock pin
-moves every arc. The block must therefore be signed off in the chip from
-its netlists and parasitics, and the views serve for planning.
+by path as flat timing finds them. The output figures come from the
+clock-to-output tables over the load and not from the derates. Note that every arc is
+characterized at a sharp edge on each input and clock pin, and a slow edge
+at a clock pin moves every arc. The block must therefore be signed off in
+the chip from its netlists and parasitics, and the views serve for
+planning.
 
 10.4 Scan description
 ---------------------

@@ -377,8 +377,13 @@ Port band          45          Gain SRAM port registers, each line's set registe
 Logic band         325         C0, C1, capture engine, R2 clones, tile fan-in, loader control,
                                core access, AXI slave and crossings
 Tile row           720         Tiles 0 to 5 in line order, about 900 um wide, R0
-South strip        22.68       DAC port buffers and the ``dac_align`` register
+South strip        22.68       DAC port buffers and their hold cells
 =================  ==========  ============================================================
+
+The ``dac_align`` register belongs to the capture engine and is placed
+with it in the logic band (at about 2,543, 953 um in release 1.1), since
+no region holds it in the south strip. Its input comes up channel 2/3 from
+the pin and meets setup by 0.838 ns at slow.
 
 The tile is 888.00 x 721.98 um (section 10). Six tiles with five channels
 of 30.24 um give a row of 5,479.2 um, and the die is 5,499.36 um wide and

@@ -268,7 +268,17 @@ With sign-off's extraction the tiles' OUT registers sit 0.44 to 0.67 ns
 ahead of the top's mean, as the flow's extraction showed (0.31 to 0.57 ns):
 the tree balanced the tile clock pins on placement parasitics.
 
-7 Not Covered
+7 Final Databases
+=================
+
+On the final databases, ``make layout-scripts`` (``build/checks_r4s``)
+passed every check, the stricter antenna deck among them. Its lines on
+release 1.1 (top_fp8_r4 eco and tile_route_16 eco4, with the whole runs'
+netlists and extraction) are in ``runs/top_floorplan.rst`` section 10,
+and those on release 1.0 (top_route_5 eco3) in ``runs/top_route.rst``
+section 13.
+
+8 Not Covered
 =============
 
 TM2.bR is measured

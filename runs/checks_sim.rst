@@ -220,13 +220,26 @@ listed below. The copies are not kept.
      - Exit 1: "bresp xx" from the release on, "46 unknown samples", known
        only from core edge 77, after the first write response
 
-5 Not Checked
+5 Final Netlists
+================
+
+``make sim-scripts`` ran on release 1.1's final netlists (tile_route_16
+eco4 and top_fp8_r4 eco, with the chain files of their flow runs) in 7
+minutes:
+
+.. code-block:: text
+
+   scan-shift tile: 4 chains, 2484 flops, 2552 shift cycles, 0 of 4 chains failed: PASS
+   scan-shift top: 29 chains, 18187 flops, 3269 shift cycles, 0 of 29 chains failed: PASS
+   reset-xstate rtl/core-first: PASS
+   reset-xstate rtl/fabric-first: PASS
+   reset-xstate gate/core-first: PASS
+   reset-xstate gate/fabric-first: PASS
+
+6 Not Checked
 =============
 
-The final netlists, with the tile's clock tree and the top's repair
-buffers, have not been simulated. The top's chains come from a flow run
-that had reached global placement, so its final chain file must be
-checked again. The simulations have zero delay, so shift timing is left
+The simulations have zero delay, so shift timing is left
 to sign-off's ``shift`` mode. The reset check covers the release from
 power-up only. A reset in mid-traffic, each reset alone and an access in
 the first cycle after a reset are covered by the self-checking testbench.

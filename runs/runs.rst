@@ -446,6 +446,15 @@ not reach.
      - none (routing, drc, lvs, antenna pass); before the electrical stage, electrical failed on one pin (312.5 fF, at most 300)
      - 464,050
      - `top_floorplan`_ section 9
+   * - top_fp8_r4 eco, SRAM antenna stage
+     - The same top after ``eco_sram_antenna.tcl``: two diodes at SRAM input pins that the stricter antenna deck had flagged (251.0, 243.3); final database of release 1.1
+     - +0.061
+     - 0
+     - +0.016
+     - 0
+     - none; router and whole-top check 0 markers, 0 antenna nets with the SRAMs' own metal counted
+     - 464,056
+     - `top_floorplan`_ section 10
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst

@@ -534,3 +534,129 @@ The whole sign-off run of the result (top_fp8_r4 eco, recorded in
    SIGNOFF PASS xtc_top
    setup_slack_ns=+0.063 hold_slack_ns=+0.016 cell_area_um2=464,050
    wire_length_um=5.1387e+06 power_mw=228.66
+
+10 Release Runs and the Project's Own Scripts
+=============================================
+
+10.1 Before the SRAM antenna stage
+----------------------------------
+
+On top_fp8_r4 eco as section 9 left it, ``signoff run --release`` (four
+threads, 25 minutes) ended ``SIGNOFF PASS`` with 32 checks passed, the
+record check among them (18 of 18). ``make layout-scripts`` and ``make
+sim-scripts`` ran on the same databases with the whole runs' netlists and
+extraction (``build/checks_r4e``, 42 and 7 minutes). Their lines, beside
+release 1.0's final top (top_route_5 eco3):
+
+=============================================  ==========================  ==========================
+Figure                                         top_fp8_r4 eco              top_route_5 eco3
+=============================================  ==========================  ==========================
+Flat timing, func slow, setup / hold           +0.063 / +0.089 ns          +0.005 / +0.209 ns
+Flat timing, func fast, setup / hold           +1.680 / +0.016 ns          +1.392 / +0.023 ns
+Flat timing, shift slow setup, fast hold       +1.668 / +0.016 ns          +0.210 / +0.023 ns
+Top register tree, slow (3,174 registers)      3.907 to 4.880 ns (0.973)   3.818 to 5.248 ns (1.430)
+``fabric_clk`` registers, slow (109)           3.814 to 4.218 ns           4.467 to 4.657 ns
+Tile clock pins, slow                          2.767 to 2.825 ns           not recorded
+Tile insertion inside the top, slow            1.407 to 1.408 ns           1.41 ns
+OUT registers from the top's mean, slow        +0.050 to +0.109 ns         +0.023 to +0.194 ns
+OUT registers from the top's mean, fast        +0.078 to +0.124 ns         +0.062 to +0.216 ns
+Tile stages 5 and 6 below stage 4              0.056 and 0.623 ns          0.013 and 0.692 ns
+Latency, tone port to DAC port                 6 cycles, every line        6 cycles, every line
+Tone-bus fanout                                864 registers, 2 tiles      864 registers, 2 tiles
+Channels between tiles                         30.24 um                    30.24 um
+TopMetal2 at either level                      none                        none
+Scan shift, tile / top                         4 / 29 chains pass          4 / 29 chains pass
+Four-state reset, RTL and gate level           pass                        pass
+Stricter antenna deck, tile                    no gate flagged             no gate flagged
+Stricter antenna deck, top                     26 flagged, 4 over 220      24 flagged, 6 over 220
+=============================================  ==========================  ==========================
+
+Every script passed except the stricter antenna deck at the top. It
+counts each gate's poly shapes, so its 4 over 220 are two gates, and both
+lie inside SRAMs, not behind tile pins as in release 1.0:
+
+.. code-block:: text
+
+   antenna_strict xtc_top: 26 gates flagged, 26 over 200, 4 over 220, worst 251.0
+        251.0  Ant.b_TopMetal2    polygon: (3673.435,894.77;3673.435,895.755;3673.565,895.755;3673.565,894.77)
+        243.3  Ant.b_TopMetal2    polygon: (447.895,1153.15;447.895,1154.135;448.025,1154.135;448.025,1153.15)
+   FAIL  4 gates over 220
+
+The first lies in capture
+SRAM 1 and the second in gain SRAM 0. Extracting each SRAM's own layout
+with KLayout ties them to the input pins ``A_ADDR[4]`` of ``u_cap1`` (net
+``cap_b_address[4]``) and ``A_ADDR[0]`` of ``u_gain0`` (``net28389``),
+both nets with long Metal3 runs along the SRAM edge, where the flow's
+check reads cumulative ratios of 189.0 and 197.7 on Metal3. Inside the
+SRAM each pin joins its gate (0.2009 um2) through 12.4 and 9.2 um2 of
+Metal1 and Metal2, which the abstracts leave out: 189.0 + 62.0 = 251.0
+and 197.7 + 45.5 = 243.3, the deck's figures. Across the two SRAM types
+that own metal ranges from 1.0 to 14.9 um2 per input pin (a ratio of up
+to 74).
+
+10.2 SRAM antenna stage
+-----------------------
+
+``scripts/sram_antenna_table.py`` writes the gate area and own metal of
+every SRAM input pin from the kit's GDS into
+``flow/xtc_top/sram_antenna.tcl`` (436 pins, 7 minutes). With that table
+loaded, ``antenna_eco.tcl`` raises each SRAM pin's cumulative ratio on
+every layer by its own metal over its gate, holds it to the layer's
+required ratio (which already counts any diode or driver joined at or
+below that layer) and puts a diode beside each pin over it. A last step
+of ``make top-eco``, ``eco_sram_antenna.tcl``, runs those rounds and the
+route's gate on the finished ECO top. With no round allowed it found the
+two gates at 251.0 and 243.3 and failed its gate, as it must.
+
+Its first run placed ``u_gain0``'s diode beyond the 12 um strip that is
+closed to cells under the gain SRAM pins, 20 um from the pin; the router
+joined it through a longer Metal3 run, the ratio rose to 350.6, and the
+next round found no room at the pin. The strips under the gain SRAMs now
+open to those pins' diodes, as the tile pin strips do. The second run
+placed the diodes at (449.28, 1111.32), 10 um below ``u_gain0``'s pin
+inside the strip, and at (3676.8, 839.16), 15 um below ``u_cap1``'s pin,
+routed the two nets again and ended in 6 minutes (four threads):
+
+.. code-block:: text
+
+   Antenna round 1: 2 nets over the ratio, 0 router markers.
+   Antenna round 1: 2 diodes in all, ... 1 beyond 15 um, ... 0 cells moved by the legalizer, 2 nets routed again.
+   Antenna round 2: 0 nets over the ratio, 0 router markers.
+   Detailed route ends with 0 router markers in its last report, 0 in a check of the whole top,
+   and 0 antenna nets, 2 diodes added after it.
+
+10.3 After the SRAM antenna stage
+---------------------------------
+
+The result is release 1.1's final top (top_fp8_r4 eco). Its views were
+written again by ``make handoff-top`` (the top's SDC names another
+register as the mean-arrival reference, and six to eight lines of each
+Liberty view moved), and its whole sign-off run, recorded in
+``runs/signoff.csv``, ended:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1     PASS  routing      6 of 6
+   PASS  lvs         12 of 12    PASS  drc          3 of 3
+   PASS  electrical  19 of 19    PASS  slack       36 of 36
+   PASS  rebuilt     11 of 11    PASS  gatesim     20 of 20
+   SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, faults, record
+   setup_slack_ns=0.061095 hold_slack_ns=0.015589 cell_area_um2=4.6406e+05
+   wire_length_um=5.1387e+06 power_mw=228.66
+
+``signoff run --release`` on it ended ``SIGNOFF PASS`` with 32 checks passed, the record check among them (18 of 18). The project's
+scripts gave the lines of section 10.1 again, but for flat timing's
+``func`` slow setup (+0.061 ns, as sign-off's) and the stricter deck at
+the top, which now passes:
+
+.. code-block:: text
+
+   antenna_strict xtc_top: 22 gates flagged, 22 over 200, 0 over 220, worst 204.6
+   antenna_strict: pass
+
+The 22 are 11 gates of two poly shapes each, all from 200.3 to 204.6. The
+log lists the worst ten: nine in the top's own logic (six in the centre
+gap) and one inside tile 0 (201.6, as on the tile alone). No listed gate
+lies in an SRAM or behind a tile pin. Scan shift (4 and 29 chains) and four-state reset (RTL
+and gate level, both orders) passed, and ``make handoff-check`` held the
+rewritten views of both levels within 3.0 ps of flat timing with derates (12 of 12 checks; integration notes section 10.3).
