@@ -281,7 +281,12 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
      - Placement and global route of top_fp5 and top_fp6 (setup +0.49 ns
        at global route). top_fp8_r4's ECO round moved no clock pin (no
        skew buffer), and its whole run passes slack (setup +0.063 ns,
-       hold +0.016 ns). ``scripts/clock_skew.tcl`` is not yet run on it.
+       hold +0.016 ns). ``scripts/clock_skew.tcl`` on it: the top's own
+       register tree spreads over 0.973 ns at slow (3,174 registers, 3.907
+       to 4.880 ns), the tile clock pins arrive at 2.767 to 2.825 ns with
+       the tile's 1.407 ns inside, and the tiles' OUT registers lie
+       +0.050 to +0.109 ns from the top's mean (``runs/top_floorplan.rst``
+       section 10).
    * - R6
      - medium
      - The tile abstract had no antenna data, so the top could not see the
@@ -292,7 +297,11 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        (``scripts/handoff/lef_antenna.tcl``).
      - ``check_lef.py`` (fails on release 1.0's abstracts);
        ``check_antennas`` on the rebuilt release 1.0 top (0 nets before,
-       23 after); the stricter deck on the final top.
+       23 after). The stricter deck on release 1.1 found no gate behind a
+       tile input over 220, but two SRAM input gates (251.0, 243.3) whose
+       metal inside the SRAM the SRAM abstracts leave out; the SRAM
+       antenna stage put diodes at both pins (the stricter deck then passes at both levels, worst 204.6 at the top;
+       ``runs/top_floorplan.rst`` section 10).
    * - R7
      - medium
      - The Liberty views were nominal and, with the specification's
@@ -300,7 +309,8 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        the inputs.
      - Setup and hold constraints found again with the derates in force.
      - ``scripts/check_liberty_model.tcl`` with derates on both sides
-       (fails on release 1.0's 12 views, passes on the rewritten ones).
+       (fails on release 1.0's 12 views, passes on the rewritten ones and
+       on release 1.1's final views, 3.0 ps optimistic at most).
    * - R8
      - low
      - 54 wire names of the tile's netlists, SPEF and GDS held the
@@ -327,5 +337,13 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        installation.
      - The global route stage run three ways (``runs/top_floorplan.rst``
        section 5); top_route_7 in the main build repeated top_fp6 in
-       another folder round for round. A rebuild from empty on a clean
-       clone of the release commit is not yet run.
+       another folder round for round. A rebuild by ``make signoff`` of commit 4439bf3 (the flow
+       before the SRAM antenna stage) from an empty build folder in
+       another folder, at ten and twelve threads, repeated the tile and
+       its four ECO rounds exactly (netlists, DEF, SPEF but for its
+       date, GDS equal under ``strmcmp``) and the top's stages through
+       global route (every metric and the guides); its detailed route, antenna rounds, ECO round and
+       electrical stage gave the recorded databases exactly (DEF and
+       netlists equal, GDS equal under ``strmcmp``), 4 h 56 min after the
+       start, where it was stopped. A
+       rebuild of the release commit is not yet run.
