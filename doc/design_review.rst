@@ -345,5 +345,5 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        global route (every metric and the guides); its detailed route, antenna rounds, ECO round and
        electrical stage gave the recorded databases exactly (DEF and
        netlists equal, GDS equal under ``strmcmp``), 4 h 56 min after the
-       start, where it was stopped. A
+       start, and the top's whole run passed with the recorded figures. A
        rebuild of the release commit is not yet run.

@@ -220,11 +220,15 @@ extraction (``make top-eco``,                                   no skew buffer, 
                                                                 buffer grown, 95 markers to 0) the DEF, netlist and SDC
                                                                 equal the recorded ones, the SPEF but for its date line,
                                                                 and the GDS under ``strmcmp``
+Top's views and whole run                  5 h 23 min           ``SIGNOFF PASS``, 31 checks, the record and rebuilt checks
+                                                                passed; setup +0.062911 ns, hold +0.015589 ns, cell area
+                                                                464,045.5 um2 and power 228.66 mW, the recorded figures of
+                                                                that commit's whole run
 =========================================  ===================  ==========================================================
 
 The top's detailed route and antenna rounds took 2 h 17 min at these
 thread counts, so a whole rebuild, with the top's ECO stages, hand-off,
 whole runs and the project's scripts, is estimated from these times at
-about seven hours. The rebuild was stopped in the top's hand-off, before
-its whole run; the SRAM antenna stage of the release is not in commit
-4439bf3.
+about seven hours. The rebuild was stopped after the top's whole run, in
+the project's layout scripts; the SRAM antenna stage of the release is
+not in commit 4439bf3.

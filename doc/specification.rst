@@ -177,12 +177,12 @@ moved without changing the latency.
 The memories are the kit's single-port macros behind wrappers that tie
 ``A_DLY`` to 1 and hold the BIST inputs inactive.
 
-===========  ================================  ========  =========================
-Instance     Macro                             Size um   Content
-===========  ================================  ========  =========================
-u_gain0..5   RM_IHPSG13_1P_256x64_c2_bm_bist   784 x 119 Line L, 128 gain sets
-u_cap0..1    RM_IHPSG13_1P_256x32_c2_bm_bist   417 x 119 256 samples of line A, B
-===========  ================================  ========  =========================
+===========  ================================  =========  =========================
+Instance     Macro                             Size um    Content
+===========  ================================  =========  =========================
+u_gain0..5   RM_IHPSG13_1P_256x64_c2_bm_bist   784 x 119  Line L, 128 gain sets
+u_cap0..1    RM_IHPSG13_1P_256x32_c2_bm_bist   417 x 119  256 samples of line A, B
+===========  ================================  =========  =========================
 
 The read data of every SRAM is registered next to the macro one cycle after
 the read, because its clock-to-output is about 5.2 ns at the slow corner.

@@ -215,15 +215,15 @@ tree database (release 1.0's flow, ``do-5_1_grt``) in three work folders:
 on seven threads, on seven threads with four busy processes added to the
 load, and on three threads. The figures are listed below.
 
-=========================  ================  ========  ==========  =========
-Figure                     Rebuild of 1.0    7 threads 7, loaded   3 threads
-=========================  ================  ========  ==========  =========
-Antenna rounds             252 106 9 6 0     same      same        same
-Setup, hold at the stage   +0.00337, +0.0528 same      same        same
-Wire length, um            5,639,234         same      same        same
-route.guide, DEF, Verilog  reference         equal     equal       equal
-Run time, s                262               256       287         360
-=========================  ================  ========  ==========  =========
+=========================  =================  =========  ==========  =========
+Figure                     Rebuild of 1.0     7 threads  7, loaded   3 threads
+=========================  =================  =========  ==========  =========
+Antenna rounds             252 106 9 6 0      same       same        same
+Setup, hold at the stage   +0.00337, +0.0528  same       same        same
+Wire length, um            5,639,234          same       same        same
+route.guide, DEF, Verilog  reference          equal      equal       equal
+Run time, s                262                256        287         360
+=========================  =================  =========  ==========  =========
 
 The stage repeats byte for byte in every output but the ``.odb`` files,
 whose bytes differ in lists of back-references of the pin access points

@@ -55,8 +55,10 @@ commit (below).
   stage through global route, the detailed route's first pass marker for
   marker, and the antenna rounds, ECO round and electrical stage to the
   recorded databases (DEF and netlists equal, GDS equal under `strmcmp`),
-  4 h 56 min after the start, and was stopped in the top's hand-off
-  (`doc/design_review.rst` case R10, release notes section 6).
+  4 h 56 min after the start, and its whole run ended `SIGNOFF PASS` with
+  that commit's recorded figures 5 h 23 min after the start; it was then
+  stopped in the project's layout scripts (`doc/design_review.rst` case
+  R10, release notes section 6).
 
 **RTL freeze is declared** at commit 4585f44, and the RTL and bench have
 not changed since. The table below sets the targets against the measured
@@ -128,7 +130,7 @@ Closed:
 - Power at the workload and the combined static IR drop (`runs/analyses.rst`), and the project's own scripts (`runs/top_floorplan.rst` section 10, `runs/checks_layout.rst`, `runs/checks_sim.rst`), on release 1.1's databases.
 
 Open:
-- `make signoff` from an empty build folder on a clean clone of the release commit (a rebuild of 4439bf3, the flow before the SRAM antenna stage, repeated the tile and the top's whole recorded layout of that commit exactly before it was stopped; `doc/design_review.rst` case R10). A full rebuild is estimated at about seven hours at ten and twelve threads, longer than a session's landing window.
+- `make signoff` from an empty build folder on a clean clone of the release commit (a rebuild of 4439bf3, the flow before the SRAM antenna stage, repeated the tile and the top's recorded layout and whole run of that commit exactly before it was stopped; `doc/design_review.rst` case R10). A full rebuild is estimated at about seven hours at ten and twelve threads, longer than a session's landing window.
 - The antenna rounds' free-site diodes often fail again (eight of the gates that failed a second time on top_fp8_r4 had one), and each round costs a router call of 1 to 56 minutes; the ECO's repair_design sizes new buffers on placement estimates (one sg13g2_buf_1 on a 960 um net), which only the electrical stage after the route catches, and that stage leaves the judgement of its swap to sign-off.
 - The SRAMs' own metal is counted only by the last ECO stage; the route's and the ECO round's antenna rounds still read the abstracts alone, so an SRAM gate over the ratio is mended only at the end.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
