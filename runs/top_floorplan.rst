@@ -589,10 +589,12 @@ with KLayout ties them to the input pins ``A_ADDR[4]`` of ``u_cap1`` (net
 both nets with long Metal3 runs along the SRAM edge, where the flow's
 check reads cumulative ratios of 189.0 and 197.7 on Metal3. Inside the
 SRAM each pin joins its gate (0.2009 um2) through 12.4 and 9.2 um2 of
-Metal1 and Metal2, which the abstracts leave out: 189.0 + 62.0 = 251.0
-and 197.7 + 45.5 = 243.3, the deck's figures. Across the two SRAM types
-that own metal ranges from 1.0 to 14.9 um2 per input pin (a ratio of up
-to 74).
+metal (Metal1 and Metal2 for the first), which the abstracts leave out:
+189.0 + 62.0 = 251.0 and 197.7 + 45.5 = 243.3, the deck's figures.
+Across the two SRAM types that own metal is 1.0 to 14.9 um2 per input pin,
+but for ``A_BIST_EN`` (369 and 693 um2 over 27 and 50 um2 of gate), which
+adds 4.8 to 74 to a pin's ratio. The table adds it on every layer from
+Metal2 up, which is on the safe side where part of it lies higher.
 
 10.2 SRAM antenna stage
 -----------------------

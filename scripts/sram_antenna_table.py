@@ -4,8 +4,9 @@
 """Writes flow/xtc_top/sram_antenna.tcl from the kit's SRAM layouts.
 
 The SRAM abstracts give each input pin a gate area but only the pin's own
-Metal2 as partial metal, while in the layout the pin joins its gate
-through 9 to 14 um2 of Metal2, which the top's antenna check cannot see.
+Metal2 as partial metal, while in the layout the pin joins its gates
+through 1 to 15 um2 of metal (A_BIST_EN through 369 and 693 um2 to 27 and
+50 um2 of gate), which the top's antenna check cannot see.
 For each input pin of each SRAM the table holds the gate area and the
 metal area of the pin's net inside the SRAM, both read from the GDS.
 

@@ -390,9 +390,9 @@ proc ::antenna_gates {report} {
 }
 
 # SRAM gates over the ratio once the SRAM's own metal counts. The SRAM
-# abstracts give each input pin its gate area but none of the 1 to 15 um2
-# of Metal1 and Metal2 that join it to its gate inside the SRAM, so the
-# check sees a ratio up to 74 below the layout's. With the table of
+# abstracts give each input pin its gate area but none of the metal that
+# joins it to its gate inside the SRAM, so the check sees a ratio 4.8 to
+# 74 below the layout's. With the table of
 # sram_antenna.tcl loaded (::antenna_sram), each SRAM input pin's
 # cumulative ratio on every layer is raised by its own metal over its gate
 # and held to the layer's required ratio, which already counts any diode

@@ -68,8 +68,7 @@ of b879a88. The top's figures come from top_fp8_r4 eco, built by the top
 flow as committed at 3bcb438 (global route and first pass), 568fa07
 (antenna rounds before the fill), c2a7dfb (ECO round), e9829e5
 (electrical stage) and 35df97f (SRAM antenna stage), with its hand-off,
-whole runs and the project's own scripts at the commit that adds section
-10.3 of `runs/top_floorplan.rst`. Function figures come from the whole
+whole runs and the project's own scripts recorded at 6877feb. Function figures come from the whole
 runs, whose bench, coverage and mutant checks run on the frozen RTL and
 bench.
 
@@ -101,7 +100,7 @@ bench.
 | Channels between tiles | at most 40 um | 30.24 um | top_fp8_r4 eco |
 | TopMetal2 | none | none at either level | top_fp8_r4 eco |
 | Liberty views against flat timing with derates (own check) | at most 20 ps optimistic | 3.0 ps at most, 12 of 12 checks | views of tile_route_16 eco4 and top_fp8_r4 eco |
-| Static IR drop, chip straps at 300 um to the worst cell | at most 2% | tile cells 0.295%, top cells 0.620% | tile_route_16 eco4, top_fp8_r4 eco before its SRAM antenna stage |
+| Static IR drop, chip straps at 300 um to the worst cell | at most 2% | tile cells 0.295%, top cells 0.620% | tile_route_16 eco4, top_fp8_r4 eco |
 | Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, whole runs and `--release` | tile_route_16 eco4, top_fp8_r4 eco |
 
 The tile outline is fixed at RTL freeze: 888.00 x 721.98 um (641,118.24
