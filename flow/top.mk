@@ -185,6 +185,8 @@ top-eco: top-final
 # each capture SRAM's corners on the final database, named after the run.
 TOP_PICTURE_RUN ?= top
 TOP_PICTURES    ?= $(TOP_WORK)/pictures
+# The SRAM input pins whose diodes the SRAM antenna stage placed
+TOP_DIODE_PINS ?= u_cap1.u_macro/A_ADDR[4] u_gain0.u_macro/A_ADDR[0]
 top_picture = QT_QPA_PLATFORM=offscreen XTC_VIEW=$(1) XTC_ODB=$(2) XTC_RUN="$(TOP_PICTURE_RUN)" \
 	XTC_PICTURE=$(TOP_PICTURES)/$(subst $(space),_,$(TOP_PICTURE_RUN))_$(1).png \
 	openroad -no_init -exit -threads 2 $(XTC_ROOT)/scripts/top_pictures.tcl >> $(TOP_PICTURES)/pictures.log 2>&1
@@ -196,4 +198,5 @@ top-pictures:
 	$(call top_picture,floorplan,$(TOP_RESULTS)/2_floorplan.odb)
 	$(call top_picture,congestion,$(TOP_RESULTS)/5_1_grt.odb)
 	$(call top_picture,corners,$(TOP_ECO_RESULTS)/6_final.odb)
+	XTC_PINS='$(TOP_DIODE_PINS)' $(call top_picture,diodes,$(TOP_ECO_RESULTS)/6_final.odb)
 	@ls $(TOP_PICTURES)/*.png

@@ -470,7 +470,8 @@ antenna rounds and gate after its own route (``eco.tcl``).
    Floorplan of top_fp8_r4 (``scripts/top_pictures.tcl``): macros
    outlined and named, fences drawn.
 
-Each capture SRAM's four corners on the final database are in
+Each capture SRAM's four corners on the final database (drawn again
+after the SRAM antenna stage of section 10) are in
 ``runs/img/top_fp8_r4_corners_u_cap0_*.png`` and ``..._u_cap1_*.png``
 (Metal4 wires and SRAM pins, the SRAM's Metal4 obstruction, Via4 cuts,
 Metal5, and the SRAM's supply pins outlined). Metal4 is closed over
@@ -626,6 +627,22 @@ routed the two nets again and ended in 6 minutes (four threads):
    Antenna round 2: 0 nets over the ratio, 0 router markers.
    Detailed route ends with 0 router markers in its last report, 0 in a check of the whole top,
    and 0 antenna nets, 2 diodes added after it.
+
+The two diodes on the final database (``make top-pictures``, view
+``diodes`` of ``scripts/top_pictures.tcl``, which fails on a pin whose
+net carries no diode): each window shows Metal1 to Metal4 with the SRAM
+pin's net and its nearest ``sg13g2_antennanp`` highlighted. The SRAM
+lies above in both (its pins on its bottom edge).
+
+.. figure:: img/top_fp8_r4_diodes_u_cap1_A_ADDR4.png
+
+   ``u_cap1`` pin ``A_ADDR[4]`` and its diode ``antenna_eco8_1_1``,
+   top_fp8_r4 eco (``eco/6_final.odb``).
+
+.. figure:: img/top_fp8_r4_diodes_u_gain0_A_ADDR0.png
+
+   ``u_gain0`` pin ``A_ADDR[0]`` and its diode ``antenna_eco8_1_2``,
+   top_fp8_r4 eco (``eco/6_final.odb``).
 
 10.3 After the SRAM antenna stage
 ---------------------------------

@@ -4,8 +4,10 @@
 
 # QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/top_pictures.tcl,
 # with XTC_ODB, XTC_PICTURE (a .png), XTC_RUN and XTC_VIEW (floorplan,
-# congestion or corners) set. The corners view writes one picture per
-# corner, named after XTC_PICTURE. XTC_WIDTH overrides the width in pixels.
+# congestion, corners or diodes) set. The corners view writes one picture
+# per corner, the diodes view one per SRAM pin in XTC_PINS (a list of
+# INSTANCE/PIN), each named after XTC_PICTURE. XTC_WIDTH overrides the
+# width in pixels.
 
 if {![gui::enabled]} {
     foreach name {XTC_ODB XTC_PICTURE XTC_RUN XTC_VIEW} {
@@ -13,8 +15,11 @@ if {![gui::enabled]} {
             utl::error FLW 860 "$name is not set"
         }
     }
-    if {$::env(XTC_VIEW) ni {floorplan congestion corners}} {
-        utl::error FLW 861 "XTC_VIEW is $::env(XTC_VIEW), expected floorplan, congestion or corners"
+    if {$::env(XTC_VIEW) ni {floorplan congestion corners diodes}} {
+        utl::error FLW 861 "XTC_VIEW is $::env(XTC_VIEW), expected floorplan, congestion, corners or diodes"
+    }
+    if {$::env(XTC_VIEW) eq "diodes" && (![info exists ::env(XTC_PINS)] || [llength $::env(XTC_PINS)] == 0)} {
+        utl::error FLW 872 "XTC_PINS is not set"
     }
     read_db $::env(XTC_ODB)
     gui::show "source [info script]" false
@@ -364,5 +369,93 @@ if {$view eq "corners"} {
             set picture [file rootname $::env(XTC_PICTURE)]_[lindex [split $name .] 0]_[string map {- ""} $corner].png
             save_checked [list $west $south $east $north] $width $picture
         }
+    }
+}
+
+# ============================================================================
+# Diodes at SRAM input pins
+# ============================================================================
+# One window for each SRAM pin of XTC_PINS: the pin's net on Metal1 to
+# Metal4 and the sg13g2_antennanp on that net nearest the pin, both
+# highlighted. A pin whose net carries no such diode fails the view.
+if {$view eq "diodes"} {
+    set width [picture_width 800]
+    set half  15.0
+    set um_per_pixel [expr {2 * $half / $width}]
+
+    display "Layers/*"             false
+    # Other nets' wires in dim translucent colours, so that the highlighted
+    # net and diode stand out.
+    foreach {layer color} {Metal1 "#5060a060" Via1 "#80808060" Metal2 "#a0404060" Via2 "#80808060"
+                           Metal3 "#40a04060" Via3 "#80808060" Metal4 "#a0a04060"} {
+        display "Layers/$layer" true
+        gui::set_display_controls "Layers/$layer" color $color
+    }
+    display "Instances/StdCells/*" true
+    display "Instances/Physical/*" true
+    display "Misc/Instances/Names" false
+    display "Misc/Detailed view"   true
+    display "Blockages/Routing"    false
+
+    foreach pin_name $::env(XTC_PINS) {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 873 "No pin $pin_name"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            utl::error FLW 874 "$pin_name has no routed net"
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            utl::error FLW 875 "$pin_name has no pin shape"
+        }
+        set best {}
+        set best_distance {}
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} { set best $inst; set best_distance $distance }
+        }
+        if {$best eq ""} {
+            utl::error FLW 876 "No sg13g2_antennanp on [$net getName], the net of $pin_name"
+        }
+        set diode_box [$best getBBox]
+        set diode_x [expr {([$diode_box xMin] + [$diode_box xMax]) / 2}]
+        set diode_y [expr {([$diode_box yMin] + [$diode_box yMax]) / 2}]
+        set x [um [expr {($pin_x + $diode_x) / 2}]]
+        set y [um [expr {($pin_y + $diode_y) / 2}]]
+        set west  [expr {$x - $half}]
+        set south [expr {$y - $half}]
+        set east  [expr {$x + $half}]
+        set north [expr {$y + $half}]
+        if {abs([um $pin_x] - [um $diode_x]) > 2 * $half - 2 || abs([um $pin_y] - [um $diode_y]) > 2 * $half - 2} {
+            utl::error FLW 877 "[$best getName] lies more than [expr {2 * $half - 2}] um from $pin_name"
+        }
+
+        gui::clear_highlights -1
+        gui::clear_labels
+        gui::highlight_net [$net getName] 0
+        gui::highlight_inst [$best getName] 1
+
+        outlined_label [um $pin_x] [um $pin_y] "bottom center" "#ffff40" 10 "[lindex [split $pin_name /] end]"
+        outlined_label [um $diode_x] [um [$diode_box yMax]] "bottom center" "#ff8080" 10 "[$best getName]"
+        set text_y [expr {$south + 0.6}]
+        set lines [list \
+            [list white "$pin_name on [$net getName], diode [$best getName]"] \
+            [list white "pin ([format %.2f [um $pin_x]], [format %.2f [um $pin_y]]) um, diode ([format %.2f [um $diode_x]], [format %.2f [um $diode_y]]) um"] \
+            [list white "run $run ($stage), Metal1 to Metal4"]]
+        foreach line [lreverse $lines] {
+            lassign $line color text
+            outlined_label [expr {$west + 0.6}] $text_y "bottom left" $color 11 $text
+            set text_y [expr {$text_y + 22 * $um_per_pixel}]
+        }
+
+        set inst_name [lindex [split [lindex [split $pin_name /] 0] .] 0]
+        set pin_tag [string map {[ "" ] ""} [lindex [split $pin_name /] end]]
+        set picture [file rootname $::env(XTC_PICTURE)]_${inst_name}_${pin_tag}.png
+        save_checked [list $west $south $east $north] $width $picture
     }
 }

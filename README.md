@@ -136,7 +136,6 @@ Open:
 - The `dac_align` register is placed with the capture engine in the logic band; the comment of `flow/xtc_top/plan.tcl` that puts it in the south strip is wrong (the specification, section 9.1, now says where it stands).
 - The top's synthesis netlist (`1_2_yosys.v`) carries the checkout's folder in its `src` attributes; its final netlists and GDS do not, and a rebuild in another folder gave the same layout.
 - Commit 35df97f also carries the rename of release 1.0's notes to `doc/release_notes_1_0.rst`, so at that commit the README names a release-notes file that the next commit adds.
-- No layout picture was made of the two diodes of the SRAM antenna stage; its record gives their positions and the stage's log lines (`runs/top_floorplan.rst` section 10.2).
 - The flow's own final report still reads one nominal extraction at both corners; only the ECO stages repair on sign-off's extraction.
 - The flow's stage stamps hash the tools' version strings only, so two builds of OpenROAD that print the same version (26Q2) keep each other's stages.
 - Repeated code: `flow/xtc_tile/eco.tcl` and `flow/xtc_top/eco.tcl` share their mode, parasitics, net-snapshot and reroute blocks, `flow/xtc_tile/eco_diodes.tcl` repeats the tile ECO's route, fill and write tail, the two `eco_parasitics.tcl` share their extraction of three corners, `flow/xtc_top/antenna_eco.tcl` repeats the router-report reading of `flow/xtc_top/eco.tcl` and `post_detail_route.tcl` and the diode creation of `antenna_cells.tcl`, and `flow/xtc_top/eco_electrical.tcl` repeats the three-corner Liberty loading of both `eco.tcl` files, the buffer-size list of `flow/xtc_top/eco.tcl` and the lock, legalize and unlock block of `flow/xtc_tile/eco_diodes.tcl` and `antenna_eco.tcl`; `eco_sram_antenna.tcl` repeats the fill and write tail of `eco_electrical.tcl`.
@@ -189,7 +188,7 @@ the detailed route and fails on any router marker or antenna net left),
 extraction, grows any driver over its slew or capacitance limit and puts
 a diode at each SRAM input pin over the antenna ratio once the metal
 inside the SRAM is counted (variant `eco`), `make top-pictures` draws the floorplan, the
-congestion map and the capture SRAMs' corners, `make handoff` writes the
+congestion map, the capture SRAMs' corners and the SRAM antenna stage's diodes, `make handoff` writes the
 views of both levels with a manifest, and `make cases` regenerates
 `tests/cases`. `make signoff` builds the tile with its four ECO rounds and
 the sign-off extraction of the final tile, then the tile's hand-off views
