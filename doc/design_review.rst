@@ -345,5 +345,10 @@ R10 below. Release 1.0 left the top at ``SIGNOFF OPEN`` on routing and LVS.
        global route (every metric and the guides); its detailed route, antenna rounds, ECO round and
        electrical stage gave the recorded databases exactly (DEF and
        netlists equal, GDS equal under ``strmcmp``), 4 h 56 min after the
-       start, and the top's whole run passed with the recorded figures. A
-       rebuild of the release commit is not yet run.
+       start, and the top's whole run passed with the recorded figures.
+       ``make signoff`` on a clean clone of the release commit 4395961,
+       from an empty build folder at fourteen and thirteen threads,
+       ended with status 0 in 5 h 2 min: both levels' databases equal the
+       release's (DEF, netlists, SDC; SPEF but for its date; GDS under
+       ``strmcmp``) and both whole runs passed with the recorded figures
+       (``runs/runs.rst`` section 3).

@@ -16,8 +16,8 @@ flow as committed at 3bcb438 (global route and first detailed route), at
 e9829e5 (electrical stage) and at 35df97f (SRAM antenna stage). The later
 commits leave the earlier steps' behaviour as it was (the SRAM table
 that 35df97f adds to the antenna rounds is loaded by its own stage only);
-this was read from the code, and a rebuild of the release commit has not
-yet shown it (section 6). The views and records below were made from
+this was read from the code, and a rebuild of the release commit from an
+empty build folder repeated both levels' databases (section 6). The views and records below were made from
 those layouts, and the views are committed.
 
 Both levels are signed off. Each ends ``SIGNOFF PASS`` in its recorded
@@ -183,52 +183,47 @@ README with their reasons.
 6 Rebuild from an Empty Build Folder
 ====================================
 
-``make signoff`` has not yet rebuilt the release commit from an empty
-build folder. A rebuild of commit 4439bf3, the flow before the SRAM
-antenna stage (35df97f), was started at the start of a session on a clean
-clone in another folder, with an empty build folder and
-``SIGNOFF_TILE_THREADS=10 SIGNOFF_TOP_THREADS=12``, at 14:16:49 UTC, and
-stopped before the session landed. What it reached is listed below
-against the recorded databases.
+``make signoff SIGNOFF_TILE_THREADS=14 SIGNOFF_TOP_THREADS=13`` rebuilt the
+release from a clean clone of commit 4395961 in another folder, with an
+empty build folder, started at the start of a session at 20:03:03 UTC on
+27 December 2026, and ended with status 0 at 01:05:32 UTC on 28 December, after 5 h 2 min
+(``runs/runs.rst`` section 3). The later commits change only documents,
+pictures and the picture script and target, none of which ``make
+signoff`` reads.
 
 =========================================  ===================  ==========================================================
 Part                                       Done after           Result
 =========================================  ===================  ==========================================================
-Tile to its fourth ECO round and its       1 h 46 min           every stage's metrics, the netlists and DEF of the base run
-sign-off extraction                                             and of all four ECO variants, and the extraction equal
-                                                                tile_route_16's (the SPEF but for its date line); the final
-                                                                GDS equals the recorded one under ``strmcmp`` (its bytes
-                                                                differ in date records)
-Tile's views and whole run (beside the     1 h 59 min           ``SIGNOFF PASS``, the record check passed; its 85 figures
-top's build)                                                    equal the recorded run's but for the RTL simulation's run
-                                                                time; the views equal the committed ones (the lock check
-                                                                had no lock to compare in that folder)
-Top, synthesis to global route             2 h 0 min            every stage's metrics and the route guides equal
+Tile to its fourth ECO round and its       1 h 20 min           every stage's metrics, the netlists, DEF and SDC of the
+sign-off extraction                                             base run and of all four ECO variants equal
+                                                                tile_route_16's, the SPEF but for its date line; the five
+                                                                GDS files equal the recorded ones under ``strmcmp``
+Tile's views and whole run (beside the     1 h 32 min           ``SIGNOFF PASS``, 29 checks, the record check passed (17 of
+top's build)                                                    17); every figure equals the recorded run's but for the RTL
+                                                                simulation's run time (the lock check had no locked files
+                                                                to compare in that folder)
+Top, synthesis to global route             1 h 32 min           every stage's metrics and the route guides equal
                                                                 top_fp8's; the synthesis netlist differs only in the
                                                                 checkout's folder in its ``src`` attributes, which the
                                                                 final netlist does not carry
-Top, detailed route, antenna rounds and    4 h 20 min           the first pass repeated top_fp8's marker for marker (33
-fill (``make top-route``)                                       rounds to 0 markers, 1 h 11 min), the antenna rounds
-                                                                top_fp8_r4's (309, 18, 5, 2 and 0 nets, 341 diodes); the
-                                                                final DEF, netlist and SDC equal the recorded base
-                                                                variant's, the SPEF but for its date line, and the GDS
-                                                                under ``strmcmp``
-Top, ECO round, electrical stage and       4 h 56 min           every line of the ECO round's log (timing before and after,
-extraction (``make top-eco``,                                   no skew buffer, 266 nets routed again, the router's markers
-``top-extraction``)                                             round by round from 1,104 to 0, the antenna round) equals
-                                                                the recorded round's; after the electrical stage (the same
-                                                                buffer grown, 95 markers to 0) the DEF, netlist and SDC
-                                                                equal the recorded ones, the SPEF but for its date line,
-                                                                and the GDS under ``strmcmp``
-Top's views and whole run                  5 h 23 min           ``SIGNOFF PASS``, 31 checks, the record and rebuilt checks
-                                                                passed; setup +0.062911 ns, hold +0.015589 ns, cell area
-                                                                464,045.5 um2 and power 228.66 mW, the recorded figures of
-                                                                that commit's whole run
+Top, first detailed route                  2 h 34 min           the router's markers round by round as recorded (33 rounds
+                                                                to 0 markers, 62 min)
+Top, antenna rounds and fill               3 h 36 min           309, 18, 5, 2 and 0 nets as recorded; DEF, netlist and SDC
+                                                                equal the recorded base variant's, the SPEF but for its
+                                                                date line, the GDS under ``strmcmp``
+Top, ECO round, electrical stage, SRAM     4 h 9 min            DEF, netlist and SDC of the final top equal release 1.1's,
+antenna stage and extraction                                    the SPEF of every corner but for its date line, the GDS
+                                                                under ``strmcmp``; the SRAM stage's own log lines as
+                                                                recorded (two diodes, 0 markers, 0 antenna nets)
+Top's views and whole run                  4 h 32 min           ``SIGNOFF PASS``, 31 checks, the record check passed (18 of
+                                                                18); setup +0.061095 ns, hold +0.015589 ns, cell area
+                                                                4.6406e+05 um2, power 228.66 mW, the recorded figures
+The project's layout and simulation        5 h 2 min            every script passed with the same log lines as on the main
+scripts                                                         build's final databases (the stricter antenna deck at the
+                                                                top: worst 204.6, none over 220; scan shift of 4 and 29
+                                                                chains; four-state reset)
 =========================================  ===================  ==========================================================
 
-The top's detailed route and antenna rounds took 2 h 17 min at these
-thread counts, so a whole rebuild, with the top's ECO stages, hand-off,
-whole runs and the project's scripts, is estimated from these times at
-about seven hours. The rebuild was stopped after the top's whole run, in
-the project's layout scripts; the SRAM antenna stage of the release is
-not in commit 4439bf3.
+An earlier rebuild, of commit 4439bf3 (the flow before the SRAM antenna
+stage) at ten and twelve threads, had repeated the same stages up to the
+top's whole run in 5 h 23 min before it was stopped.

@@ -517,3 +517,76 @@ had been built against the tile's global route; its top differed from
 the floorplan's power estimate on and ended detailed routing at 11
 markers, not 16. ``make signoff`` since builds the top as top_route_5 was
 built (``TOP_TILE_MAKE`` in the Makefile).
+
+3 Rebuild of Release 1.1 from an Empty Build Folder
+===================================================
+
+``make signoff SIGNOFF_TILE_THREADS=14 SIGNOFF_TOP_THREADS=13`` ran on a
+clean clone of commit 4395961 in another folder, with an empty build
+folder, from 20:03:03 UTC on 27 December 2026 (the start of a session) to
+01:05:32 UTC on 28 December, 5 h 2 min in all, and ended with status 0,
+on 15 cores. Beside it ran only the drawing of the top's pictures (about a minute)
+at the start and a CI run pinned to four cores during the project's
+scripts. The steps' ends, from
+``build/logs/signoff_steps.log``, and the stages' ends from their logs:
+
+.. code-block:: text
+
+   20:03:04  make signoff started
+   20:07:14  tile to global route
+   20:34:23  tile base variant to GDS and its extraction (detailed route 26 min)
+   21:23:11  tile-extraction   the tile's four ECO rounds and its sign-off extraction
+   21:35:04  top to global route (against the final tile)
+   21:35:31  signoff-tile      the tile's views and whole run, beside the top's build
+   22:36:51  top's first detailed route (33 rounds to 0 markers, 62 min)
+   23:38:56  top's antenna rounds, fill and GDS (base variant)
+   00:11:43  top-extraction    ECO round, electrical stage, SRAM antenna stage, extraction
+   00:35:27  signoff-top       the top's views and whole run
+   01:00:21  layout-scripts    the project's layout scripts on both levels
+   01:05:32  sim-scripts       scan shift and four-state reset; make signoff ended, status 0
+
+Compared with the main build's databases of release 1.1 (tile_route_16
+eco4 and top_fp8_r4 eco), which were made stage by stage in separate
+runs at other thread counts:
+
+- Tile: every stage's metrics (the flow's JSON files of the base run, 16,
+  and the reports of its ECO variants) are equal but for run times; the
+  netlists, DEF and SDC of the base run and of all four ECO variants are
+  equal byte for byte, the SPEF of every corner but for its date line, and
+  the five GDS files under ``strmcmp``.
+- Tile's whole run: ``SIGNOFF PASS``, 29 checks, the record check passed
+  (17 of 17); every figure and item of its report equals the main build's
+  but for run times, the RTL simulation's run time and the folder named in
+  the drc item. The lock check had no locked files to compare in the
+  clone's folder and stood not applicable (it passes in the main build).
+- Top through global route: every stage's metrics equal (the flow's JSON
+  files of the base run through its final report, 15, and the ECO
+  variant's report); the route guides equal byte for byte; the synthesis netlist equal once the checkout's
+  folder in its ``src`` attributes is replaced.
+- Top's detailed route: the router's marker count of every round equal to
+  the recorded one; the antenna rounds 309, 18, 5, 2 and 0 nets as
+  recorded; the base variant's DEF, netlist and SDC equal, its SPEF but
+  for the date line, its GDS under ``strmcmp``.
+- Top's ECO variant (the final top): after the ECO round, the electrical
+  stage and the SRAM antenna stage (whose log lines of the project's own
+  messages are equal to the recorded stage's: the same two SRAM gates at
+  251.0 and 243.3, two diodes, 0 markers, 0 antenna nets), the DEF,
+  netlist and SDC equal the release's byte for byte, the SPEF of every
+  corner but for its date line, and the GDS under ``strmcmp``.
+- Top's whole run: ``SIGNOFF PASS``, 31 checks, the record check passed
+  (18 of 18); every figure equals the recorded run's (setup +0.061095 ns,
+  hold +0.015589 ns, cell area 4.6406e+05 um2, wire length
+  5.1387e+06 um, power 228.66 mW) but for the RTL simulation's run time,
+  and every item's text but for the folder named in it. Its levels check
+  read the tile's whole run of the same rebuild.
+- Hand-off views of both levels: LEF, Liberty, SDC, netlists and scan
+  files equal the main build's byte for byte, so the committed views too
+  (both whole runs' rebuilt checks passed); the SPEF differ only in their
+  date line, and the GDS are equal under ``strmcmp``.
+- The project's scripts: every script passed, and every line of their logs equals that of the same scripts on the main build's final databases but for run times, thread counts and folders: flat timing, clock skew, utilization, TopMetal2, tone fanout, tile stages, latency and the synthesis folder check; the stricter antenna deck (tile no gate flagged; top 22 gates flagged, none over 220, worst 204.6); scan shift (4 and 29 chains) and four-state reset (RTL and gate level, both orders).
+
+So release 1.1 is repeated from its committed files by ``make signoff``,
+at these thread counts, in 5 h 2 min. An earlier rebuild of commit
+4439bf3 (the flow before the SRAM antenna stage; ten and twelve threads)
+had repeated the same stages up to the top's whole run before it was
+stopped.

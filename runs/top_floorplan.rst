@@ -236,9 +236,11 @@ section 7).
 
 The top is now built against the final tile only, after the tile is done,
 so no stage of the top reads a tile file that the tile's chain still
-writes, and the tile's names no longer depend on the folder. Whether a
-clean clone elsewhere repeats the release 1.1 top is shown only by such a
-rebuild, which has not been run yet.
+writes, and the tile's names no longer depend on the folder. A rebuild
+of the release 1.1 commit by ``make signoff`` in another folder, from an
+empty build folder on this machine, repeated the top's global route and
+every later stage to the release's databases (``runs/runs.rst`` section
+3); a rebuild on another machine has not been run.
 
 6 Detailed Route
 ================

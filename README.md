@@ -19,9 +19,9 @@ and placed six times, and the top level `xtc_top`.
 Release 1.1 (`doc/release_notes.rst`) replaces release 1.0 (commit
 76d14c8, `doc/release_notes_1_0.rst`), whose top ended `SIGNOFF OPEN` on
 routing and LVS and must not be taped out. Both levels of release 1.1 are
-signed off. One deliverable of the release is still open: a rebuild by
-`make signoff` from an empty build folder on a clean clone of the release
-commit (below).
+signed off, and `make signoff` rebuilt the release from an empty build
+folder on a clean clone of its commit, repeating both levels' databases
+and whole runs, in 5 h 2 min (below).
 
 - The tile `xtc_tile` is **signed off** as tile_route_16 after four ECO
   rounds: its whole run ends `SIGNOFF PASS` (recorded in
@@ -46,19 +46,16 @@ commit (below).
   handoff-check` holds the rewritten views within 3.0 ps of flat timing
   with derates. The views are committed, and the manifest and the power
   and IR records follow the final databases.
-- Open: `make signoff` from an empty build folder on a clean clone of the
-  release commit. A rebuild of commit 4439bf3 (the flow before the SRAM
-  antenna stage, `SIGNOFF_TILE_THREADS=10 SIGNOFF_TOP_THREADS=12`) was
-  started at the start of a session and stopped before landing. Its tile
-  repeated tile_route_16 and its four ECO rounds exactly, and the tile's
-  whole run passed with the recorded figures. Its top repeated every
-  stage through global route, the detailed route's first pass marker for
-  marker, and the antenna rounds, ECO round and electrical stage to the
-  recorded databases (DEF and netlists equal, GDS equal under `strmcmp`),
-  4 h 56 min after the start, and its whole run ended `SIGNOFF PASS` with
-  that commit's recorded figures 5 h 23 min after the start; it was then
-  stopped in the project's layout scripts (`doc/design_review.rst` case
-  R10, release notes section 6).
+- Rebuild: `make signoff SIGNOFF_TILE_THREADS=14 SIGNOFF_TOP_THREADS=13`
+  on a clean clone of commit 4395961 with an empty build folder, started
+  at the start of a session (20:03:03 UTC), ended with status 0 after
+  5 h 2 min. The tile's five variants and the final top's databases came out
+  equal to the release's (DEF, netlists and SDC byte for byte, SPEF but
+  for its date line, GDS under `strmcmp`), and both whole runs ended
+  `SIGNOFF PASS` with the recorded figures, the record check passed
+  (`runs/runs.rst` section 3, release notes section 6). The commits after
+  4395961 change only documents, pictures and the picture script and target, which
+  `make signoff` does not read.
 
 **RTL freeze is declared** at commit 4585f44, and the RTL and bench have
 not changed since. The table below sets the targets against the measured
@@ -126,10 +123,10 @@ Closed:
 - The top's global route stage gives the same DEF, netlist, guides and metrics at seven threads, under load and at three threads; only the `.odb` files' bytes differ (`runs/top_floorplan.rst` section 5).
 - `make tile-eco`: three rounds of repair on sign-off's extraction of every corner and a fourth that puts a diode beside each gate behind the tile's inputs (`runs/tile_eco.rst`).
 - `make handoff` writes the views of both levels with a manifest; they are committed under `views/` and held equal to a rebuild by sign-off's rebuilt check.
+- `make signoff` from an empty build folder on a clean clone of commit 4395961: status 0 in 5 h 2 min at 14 and 13 threads, both levels' databases and whole runs repeated (`runs/runs.rst` section 3).
 - Power at the workload and the combined static IR drop (`runs/analyses.rst`), and the project's own scripts (`runs/top_floorplan.rst` section 10, `runs/checks_layout.rst`, `runs/checks_sim.rst`), on release 1.1's databases.
 
 Open:
-- `make signoff` from an empty build folder on a clean clone of the release commit (a rebuild of 4439bf3, the flow before the SRAM antenna stage, repeated the tile and the top's recorded layout and whole run of that commit exactly before it was stopped; `doc/design_review.rst` case R10). A full rebuild is estimated at about seven hours at ten and twelve threads, longer than a session's landing window.
 - The antenna rounds' free-site diodes often fail again (eight of the gates that failed a second time on top_fp8_r4 had one), and each round costs a router call of 1 to 56 minutes; the ECO's repair_design sizes new buffers on placement estimates (one sg13g2_buf_1 on a 960 um net), which only the electrical stage after the route catches, and that stage leaves the judgement of its swap to sign-off.
 - The SRAMs' own metal is counted only by the last ECO stage; the route's and the ECO round's antenna rounds still read the abstracts alone, so an SRAM gate over the ratio is mended only at the end.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
@@ -199,8 +196,9 @@ that extraction. After both, it runs the top's hand-off views and whole
 run, and then the project's own scripts (`layout-scripts`, `sim-scripts`)
 on the ECO variants, and fails if any part failed. Each step's end is
 written to `build/logs/signoff_steps.log`. It runs outside CI. From an
-empty build folder, with `SIGNOFF_TILE_THREADS=10
-SIGNOFF_TOP_THREADS=12`, the tile's part took 1 h 46 min and the top was
-routed and filled 4 h 20 min after the start; the whole is estimated at
-about seven hours (release notes section 6). The top's run leaves out the kit's extra DRC rules, as a
+empty build folder, with `SIGNOFF_TILE_THREADS=14
+SIGNOFF_TOP_THREADS=13` on 15 cores, it took 5 h 2 min: the tile's part 1 h 20
+min, the top's build to its extraction 4 h 9 min, the top's whole run
+4 h 32 min after the start, then the project's scripts (`runs/runs.rst`
+section 3). The defaults (six and eight threads) were not timed. The top's run leaves out the kit's extra DRC rules, as a
 release over 10,000 cells does.
