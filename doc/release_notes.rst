@@ -218,10 +218,11 @@ antenna stage and extraction                                    the SPEF of ever
 Top's views and whole run                  4 h 32 min           ``SIGNOFF PASS``, 31 checks, the record check passed (18 of
                                                                 18); setup +0.061095 ns, hold +0.015589 ns, cell area
                                                                 4.6406e+05 um2, power 228.66 mW, the recorded figures
-The project's layout and simulation        5 h 2 min            every script passed with the same log lines as on the main
-scripts                                                         build's final databases (the stricter antenna deck at the
-                                                                top: worst 204.6, none over 220; scan shift of 4 and 29
-                                                                chains; four-state reset)
+The project's layout and simulation        5 h 2 min            every script passed, with the log lines of the main
+scripts                                                         build's final databases wherever it kept a log (all but
+                                                                the tile's antenna deck and the synthesis folder check);
+                                                                the stricter antenna deck at the top: worst 204.6, none
+                                                                over 220; scan shift of 4 and 29 chains; four-state reset
 =========================================  ===================  ==========================================================
 
 An earlier rebuild, of commit 4439bf3 (the flow before the SRAM antenna

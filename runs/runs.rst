@@ -557,14 +557,16 @@ runs at other thread counts:
 - Tile's whole run: ``SIGNOFF PASS``, 29 checks, the record check passed
   (17 of 17); every figure and item of its report equals the main build's
   but for run times, the RTL simulation's run time and the folder named in
-  the drc item. The lock check had no locked files to compare in the
+  the drc item (the main build's run was the recording one, where the
+  record check stands not applicable). The lock check had no locked files to compare in the
   clone's folder and stood not applicable (it passes in the main build).
 - Top through global route: every stage's metrics equal (the flow's JSON
   files of the base run through its final report, 15, and the ECO
-  variant's report); the route guides equal byte for byte; the synthesis netlist equal once the checkout's
-  folder in its ``src`` attributes is replaced.
-- Top's detailed route: the router's marker count of every round equal to
-  the recorded one; the antenna rounds 309, 18, 5, 2 and 0 nets as
+  variant's report); the route guides equal byte for byte; the synthesis
+  netlist equal once the checkout's folder in its ``src`` attributes is
+  replaced.
+- Top's detailed route: the router's marker count of every round of the
+  first pass equal to the recorded one; the antenna rounds 309, 18, 5, 2 and 0 nets as
   recorded; the base variant's DEF, netlist and SDC equal, its SPEF but
   for the date line, its GDS under ``strmcmp``.
 - Top's ECO variant (the final top): after the ECO round, the electrical
@@ -583,7 +585,15 @@ runs at other thread counts:
   files equal the main build's byte for byte, so the committed views too
   (both whole runs' rebuilt checks passed); the SPEF differ only in their
   date line, and the GDS are equal under ``strmcmp``.
-- The project's scripts: every script passed, and every line of their logs equals that of the same scripts on the main build's final databases but for run times, thread counts and folders: flat timing, clock skew, utilization, TopMetal2, tone fanout, tile stages, latency and the synthesis folder check; the stricter antenna deck (tile no gate flagged; top 22 gates flagged, none over 220, worst 204.6); scan shift (4 and 29 chains) and four-state reset (RTL and gate level, both orders).
+- The project's scripts: every script passed. The lines of their logs
+  equal those of the same scripts on the main build's final databases but
+  for run times, thread counts and folders, for flat timing, clock skew,
+  utilization, TopMetal2, tone fanout, tile stages, latency, the stricter
+  antenna deck at the top (22 gates flagged, none over 220, worst 204.6),
+  scan shift (4 and 29 chains) and four-state reset (RTL and gate level,
+  both orders). The tile's antenna deck (no gate flagged) and the
+  synthesis folder check passed too; the main build kept no log of theirs
+  on the final databases to compare.
 
 So release 1.1 is repeated from its committed files by ``make signoff``,
 at these thread counts, in 5 h 2 min. An earlier rebuild of commit
