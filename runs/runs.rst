@@ -455,6 +455,15 @@ not reach.
      - none; router and whole-top check 0 markers, 0 antenna nets with the SRAMs' own metal counted
      - 464,056
      - `top_floorplan`_ section 10
+   * - rebuild of 4395961
+     - ``make signoff`` from an empty build folder on a clean clone (14 and 13 threads, 5 h 2 min): both levels to their final databases, views, whole runs and the project's scripts; tile and top whole runs SIGNOFF PASS
+     - +0.061
+     - 0
+     - +0.016
+     - 0
+     - none; tile and top databases equal the release's
+     - 464,056
+     - section 3 below
 
 .. _tile_place: tile_place.rst
 .. _top_place: top_place.rst
@@ -579,8 +588,9 @@ runs at other thread counts:
   (18 of 18); every figure equals the recorded run's (setup +0.061095 ns,
   hold +0.015589 ns, cell area 4.6406e+05 um2, wire length
   5.1387e+06 um, power 228.66 mW) but for the RTL simulation's run time,
-  and every item's text but for the folder named in it. Its levels check
-  read the tile's whole run of the same rebuild.
+  and every item's text but for the folder named in it; its levels check
+  read the tile's whole run of the same rebuild, where the recorded run
+  had read the tile's ``--release`` run.
 - Hand-off views of both levels: LEF, Liberty, SDC, netlists and scan
   files equal the main build's byte for byte, so the committed views too
   (both whole runs' rebuilt checks passed); the SPEF differ only in their
@@ -594,6 +604,23 @@ runs at other thread counts:
   both orders). The tile's antenna deck (no gate flagged) and the
   synthesis folder check passed too; the main build kept no log of theirs
   on the final databases to compare.
+
+The last lines of the two whole runs in the rebuild's log:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS xtc_tile: 29 passed; not applicable: lock, frozen, macros, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=4.6406e+05 wire_length_um=5.1387e+06 power_mw=228.66 period_ns=7.5
+            setup_slack_ns=0.061095 hold_slack_ns=0.015589 timed_endpoints=19832 ...
+   SIGNOFF PASS xtc_top: 31 passed; not applicable: lock, frozen, faults
+
+The final top's GDS equals the release's, so no new picture was drawn:
+the routed top is pictured after its ECO round (``img/top_fp8_r4_route.png``,
+``top_floorplan.rst`` section 9; the electrical stage then grew one buffer),
+and the SRAM antenna stage's two diodes on the final database in section
+10.2.
 
 So release 1.1 is repeated from its committed files by ``make signoff``,
 at these thread counts, in 5 h 2 min. An earlier rebuild of commit

@@ -54,8 +54,8 @@ and whole runs, in 5 h 2 min (below).
   for its date line, GDS under `strmcmp`), and both whole runs ended
   `SIGNOFF PASS` with the recorded figures, the record check passed
   (`runs/runs.rst` section 3, release notes section 6). The commits after
-  4395961 change only documents, pictures and the picture script and target, which
-  `make signoff` does not read.
+  4395961 change only documents, pictures, the picture script and the
+  picture target in `flow/top.mk`, none of which `make signoff` runs.
 
 **RTL freeze is declared** at commit 4585f44, and the RTL and bench have
 not changed since. The table below sets the targets against the measured
