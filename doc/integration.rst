@@ -218,22 +218,22 @@ Mean arrival    slow ns  typ ns   fast ns
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at
 any time, without reference to a clock. Each clears a two-flop synchronizer
 and is released on its own clock, so both clocks must run while a reset is
-held and for the release. A glitch on either pin resets its domain. The
-minimum lengths below cover the synchronizers, the distribution stages and
-the longest access in flight across the crossing.
+held and for the release. A pulse shorter than the minimum is not
+allowed. The minimum lengths below cover the synchronizers, the
+distribution stages and the longest access in flight across the crossing.
 
 ==================  ========================  ===========================================
 Reset               Minimum (pin low)         Domain
 ==================  ========================  ===========================================
 ``core_rst_n``      8 ``core_clk`` cycles     datapath, gain-set loader, capture, tiles
-``fabric_rst_n``    16 ``fabric_clk`` cycles  AXI4-Lite slave and register file
+``fabric_rst_n``    16 ``fabric_clk`` cycles  AXI4-Lite slave
 ==================  ========================  ===========================================
 
 The two resets may be asserted and released in any order, alone or
 together. All core logic, in the top and in the six tiles, leaves reset at
 the same core edge. Counting the first core edge at which the synchronizer
 samples ``core_rst_n`` high as edge 1, a gain-set strobe is first accepted
-at edge 5. Counting the same way for ``fabric_rst_n`` on the fabric clock,
+at edge 6. Counting the same way for ``fabric_rst_n`` on the fabric clock,
 an AXI transfer is first accepted at fabric edge 5. While the core domain
 is in reset, the slave accepts no write and no read of the gain or capture
 stores, and STATUS shows the reset. The datapath keeps running through a

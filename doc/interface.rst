@@ -129,6 +129,10 @@ Gain store read                              4        5                      6
 Capture store read                           4        4                      4
 ==========================================  =======  =====================  ==================
 
+Idle means that no set load or other AXI access meets the access on its
+SRAM. A gain store read that meets an AXI write alone has the bound of the
+column Meeting a set load.
+
 4.2 Address map
 ---------------
 
@@ -186,14 +190,17 @@ ACTIVE_SET      6:0     index         0      Set made active by the last swap
 STATUS.core_reset is read from the fabric domain and is valid while the
 core domain is in reset. A capture that never triggers stays armed until
 the next core reset. Arming a capture clears ``done``. ACTIVE_SET changes
-at edge 9 after the accepted strobe.
+at edge 9 after the accepted strobe. A register read returns the value held
+before its handshake edge, so a field that changes at core edge X is read
+from the first handshake after X.
 
 4.4 Capture
 -----------
 
-A write of CAPTURE_CTRL with START set arms a capture with the fields of
-the same write. The first captured word depends on the trigger, as below.
-Words 0 to 255 are then consecutive outputs of the line.
+A write of CAPTURE_CTRL with START set and byte 3 strobed arms a capture
+with the register's fields after that write. Fields in bytes not strobed
+keep their values. The first captured word depends on the trigger, as
+below. Words 0 to 255 are then consecutive outputs of the line.
 
 Let ``f`` be the edge of the write handshake of CAPTURE_CTRL. The write
 is performed at core edge ``w = f + 2``, and STATUS.armed reads 1 from
@@ -211,14 +218,17 @@ Frame marker   The output that carries the first input sample presented with
                ``dac_align`` is presented high
 =============  ======================================================================
 
-After word 255 is written, ``running`` falls and ``done`` rises. Reads
-of either capture store while ``armed`` or ``running`` is set return
+STATUS.running rises at edge ``w + 3`` with the software trigger, and at
+the edge after a frame marker or ``dac_align`` trigger is presented.
+Running falls and done rises at the edge after the DAC latches word 255.
+Reads of either capture store while ``armed`` or ``running`` is set return
 SLVERR with zero data; at other times they return the stored words
 (undefined before the first capture). The state is judged when the read
-reaches the capture store, so a read that meets a start write performed at
-the same edge returns SLVERR. A capture that cannot trigger (trigger 3, or
-stream 12 to 15) stays armed, with CAPTURE_CTRL writes refused, until the
-next core reset.
+reaches the capture store. A capture store read with its handshake at
+fabric edge ``h`` reaches the store at core edge ``h + 2``. A read whose
+handshake is at or after that of a START write therefore returns SLVERR.
+A capture that cannot trigger (trigger 3, or stream 12 to 15) stays armed,
+with CAPTURE_CTRL writes refused, until the next core reset.
 
 4.5 Requests that meet
 ----------------------
@@ -231,8 +241,10 @@ Case                                           Outcome
 =============================================  =========================================================
 Set load and AXI access on one gain SRAM       The load goes first; the AXI access waits at most
                                                3 core cycles and then completes normally
-AXI read and write on one gain SRAM together   The write is performed first; the read returns the new
-                                               data if both address the same word and half
+AXI read and write on one gain SRAM            The write is performed first. A read whose handshake is
+                                               at or after the write's returns the new data if both
+                                               address the same word and half. A read handshaked
+                                               earlier returns the old or the new data
 AXI read and write to other resources          Performed independently; order free
 AXI write to a word being loaded by a strobe   Seen by the load if its response came before the strobe,
                                                else the order is free (section 3.2)
@@ -274,23 +286,34 @@ While the core domain is in reset:
   stores, so no such transfer is accepted. READY falls up to two core
   cycles before STATUS.core_reset reads 1;
 - reads of ID, STATUS, CAPTURE_CTRL, STROBE_OVERRUN and ACTIVE_SET are
-  served, with STATUS.core_reset = 1;
+  served, with STATUS.core_reset = 1, and reads of unmapped addresses,
+  answered DECERR with data 0;
 - an access accepted before the reset and not performed ends with SLVERR
   and zero read data. A write in flight may have been performed and still
-  end with SLVERR;
+  end with SLVERR. Such an access answers by the fourth fabric edge after
+  ``core_rst_n`` falls, or within its bound of section 4.1, whichever is
+  later;
 - the gain SRAMs keep their contents, except that a word whose write was in
   flight when the reset was asserted holds either its old or its new value.
 
-All core logic, in the top and in the six tiles, leaves reset at the same
-core edge. A strobe or an AXI access in the first cycle after that edge is
-served normally. Counting from the first core edge at which the
-synchronizer samples ``core_rst_n`` high as edge 1, a strobe is first
-accepted at edge 5 (one presented at edge 4 is ignored), and a store write
-that waits during the reset is first accepted at the first fabric edge at
-or after core edge 7. Core logic is in reset from the third core edge
-after the pin falls. The sample presented at the first core edge at which
-the pin is low therefore already carries the own tones alone, and the
-sample presented one edge earlier still uses the active set. With
+Counting from the first core edge at which the synchronizer samples
+``core_rst_n`` high as edge 1, all core logic, in the top and in the six
+tiles, leaves reset at edge 5. A strobe or an AXI access in the first cycle
+after that edge is served normally. A strobe is first accepted at edge 6,
+and one presented at edge 5 is ignored. A store access that waits during
+the reset is first accepted at the first fabric edge at or after core
+edge 8.
+
+The tiles clear their slots at core edge ``n + 2``, where ``n`` is the
+first core edge at which the pin is low. The top's logic takes its reset
+values at edge ``n + 3``. A strobe presented at edge ``n + 2`` or later is
+ignored and not counted. STATUS.core_reset reads 1 for reads whose
+handshake is from edge ``n + 3`` to edge 5 of the release. STROBE_OVERRUN,
+ACTIVE_SET, CAPTURE_CTRL and the STATUS fields armed, running and done
+hold their reset values from edge ``n + 3``. A swap due at edge ``n + 2``
+therefore shows in ACTIVE_SET until then, although no output uses it. The
+sample presented at edge ``n`` already carries the own tones alone, and
+the sample presented at edge ``n - 1`` still uses the active set. With
 ``scan_mode`` high and ``scan_en`` low, the reset trees take ``core_rst_n``
 directly, without the three registered stages: when the pin falls just
 after core edge n-1, the sample presented at edge n-3 already carries the
@@ -300,13 +323,16 @@ set. The timing of the datapath in mode ``shift`` is not specified.
 5.3 Fabric reset alone
 ----------------------
 
-While the fabric domain is in reset, all AXI READY and VALID outputs are
-low and an outstanding response is dropped. The core finishes an access in
-flight and starts no new one. The datapath, set loads and a running
-capture continue. The first AXI access after the release is served
-normally. Counting from the first fabric edge at which the synchronizer
-samples ``fabric_rst_n`` high as edge 1, a transfer is first accepted at
-fabric edge 5.
+All AXI READY and VALID outputs fall at the second fabric edge at which
+``fabric_rst_n`` is low and stay low until fabric edge 4 of the release,
+and an outstanding response is dropped. A transfer handshaked at the first
+or second fabric edge at which the pin is low is not performed and gets no
+response. The edges of the release are counted from the first fabric edge
+at which the synchronizer samples ``fabric_rst_n`` high, as edge 1, and a
+transfer is first accepted at fabric edge 5. While the fabric domain is in
+reset, the core finishes an access in flight and starts no new one. The
+datapath, set loads and a running capture continue. Every register keeps
+its value. The first AXI access after the release is served normally.
 
 5.4 Both resets
 ---------------

@@ -187,9 +187,10 @@ README with their reasons.
 release from a clean clone of commit 4395961 in another folder, with an
 empty build folder, started at the start of a session at 20:03:03 UTC on
 27 December 2026, and ended with status 0 at 01:05:32 UTC on 28 December, after 5 h 2 min
-(``runs/runs.rst`` section 3). The later commits change only documents,
-pictures, the picture script and the picture target in ``flow/top.mk``,
-none of which ``make signoff`` runs.
+(``runs/runs.rst`` section 3). The later commits change documents,
+pictures, the picture script, the picture target in ``flow/top.mk`` and
+two comments of the testbench. Of these, ``make signoff`` runs only the
+testbench, and comments do not change what it does.
 
 =========================================  ===================  ==========================================================
 Part                                       Done after           Result

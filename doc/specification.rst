@@ -44,7 +44,7 @@ xtc_gain_port          top    Port registers, arbitration and read registers of 
 xtc_gain_sram          top    Wrapper of the 256 x 64 gain SRAM
 xtc_capture            top    Triggers, capture SRAM ports, capture read registers
 xtc_cap_sram           top    Wrapper of the 256 x 32 capture SRAM
-xtc_axi_slave          top    AXI4-Lite slave and register file on ``fabric_clk``
+xtc_axi_slave          top    AXI4-Lite slave on ``fabric_clk``, reads the registers from the core domain
 xtc_crossing           top    Toggle handshake between ``fabric_clk`` and ``core_clk``
 xtc_core_access        top    Core side of register and memory accesses
 xtc_reset_sync         top    Two-flop reset synchronizer
@@ -271,8 +271,10 @@ aligned to every second rising edge of ``core_clk`` at the block's pins.
 Clock         Port          func      shift     Drives
 ============  ============  ========  ========  ==========================================
 core_clk      core_clk      7.5 ns    40 ns     Datapath, SRAMs, loader, capture, tiles
-fabric_clk    fabric_clk    15 ns     40 ns     AXI4-Lite slave and register file
+fabric_clk    fabric_clk    15 ns     40 ns     AXI4-Lite slave
 ============  ============  ========  ========  ==========================================
+
+The slave reads the registers from the core domain, where they are held.
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, met at
 the slow and the fast corner. Paths between the two clocks are timed as

@@ -31,10 +31,11 @@ module xtc_tb;
   localparam int FABRIC_ASSERT  = 4;
   localparam int POWER_EDGES    = 8;
 
-  // Release timing, counted from the first edge at which the pin is high:
-  // core logic accepts a strobe from the fifth core edge, the AXI slave a
-  // transfer from the fifth fabric edge after a fabric reset and from the
-  // first fabric edge at or after core edge 7 after a core reset.
+  // Release timing, with edge 1 the first edge at which the pin is high.
+  // A strobe is first accepted at core edge 6, and a waiting store access
+  // at the first fabric edge at or after core edge 8. The core constants
+  // count edges after edge 1, so each is one less. A transfer after a
+  // fabric reset is first accepted at fabric edge 5.
   localparam int CORE_FIRST_STROBE   = 5;
   localparam int FABRIC_FIRST_ACCEPT = 5;
   localparam int CORE_FIRST_ACCEPT   = 7;
@@ -2438,9 +2439,9 @@ module xtc_tb;
     end
     note("minimum-length resets alone and together from random states");
 
-    // Core logic is in reset from the third edge after core_rst_n falls,
-    // so the tile sets are off for the input sample presented at the first
-    // edge at which the pin is low, and in use for the one before it.
+    // The tiles clear their slots at edge n + 2, n being the first edge at
+    // which core_rst_n is low, so the sets are off for the input sample
+    // presented at n and in use for the one before it.
     clear_entry_told();
     for (int round = 0; round < 6; round++) begin
       int image;

@@ -54,12 +54,14 @@ and whole runs, in 5 h 2 min (below).
   for its date line, GDS under `strmcmp`), and both whole runs ended
   `SIGNOFF PASS` with the recorded figures, the record check passed
   (`runs/runs.rst` section 3, release notes section 6). The commits after
-  4395961 change only documents, pictures, the picture script and the
-  picture target in `flow/top.mk`, none of which `make signoff` runs.
+  4395961 change documents, pictures, the picture script, the picture
+  target in `flow/top.mk` and two comments of the testbench. Of these,
+  `make signoff` runs only the testbench, and comments do not change what
+  it does.
 
-**RTL freeze is declared** at commit 4585f44, and the RTL and bench have
-not changed since. The table below sets the targets against the measured
-figures. Tile figures come from tile_route_16, built by the tile flow as
+**RTL freeze is declared** at commit 4585f44, and the RTL has not changed
+since. The bench has changed since only in comments. The table below sets
+the targets against the measured figures. Tile figures come from tile_route_16, built by the tile flow as
 committed at f48a6ee (unchanged since), its views by the hand-off scripts
 of b879a88. The top's figures come from top_fp8_r4 eco, built by the top
 flow as committed at 3bcb438 (global route and first pass), 568fa07
@@ -130,6 +132,7 @@ Open:
 - The antenna rounds' free-site diodes often fail again (eight of the gates that failed a second time on top_fp8_r4 had one), and each round costs a router call of 1 to 56 minutes; the ECO's repair_design sizes new buffers on placement estimates (one sg13g2_buf_1 on a 960 um net), which only the electrical stage after the route catches, and that stage leaves the judgement of its swap to sign-off.
 - The SRAMs' own metal is counted only by the last ECO stage; the route's and the ECO round's antenna rounds still read the abstracts alone, so an SRAM gate over the ratio is mended only at the end.
 - The top's control mutant on the crossing's response clear (`rtl/xtc_crossing.v` line 56, numbered 97 or 98 by the draw) survives. It can be told apart: when a core reset arrives between a performed CAPTURE_CTRL write and the fabric's collection of its response, the mutant answers SLVERR where the RTL answers OKAY. The interface specification (section 5.2) allows SLVERR for a write in flight across a reset, so a testbench written from it cannot reject the mutant.
+- At a core reset, a swap due at edge n + 2 (n the first edge at which `core_rst_n` is low) loads the tiles' active slots at that edge, and the re-timed tile reset clears them asynchronously just after it. RTL simulation shows the clear in zero time, so no datapath register takes the swapped set; on the layout this rests on the clear reaching the slot registers within the cycle, a delay that the project has not read from its timing reports.
 - The `dac_align` register is placed with the capture engine in the logic band; the comment of `flow/xtc_top/plan.tcl` that puts it in the south strip is wrong (the specification, section 9.1, now says where it stands).
 - The top's synthesis netlist (`1_2_yosys.v`) carries the checkout's folder in its `src` attributes; its final netlists and GDS do not, and a rebuild in another folder gave the same layout.
 - Commit 35df97f also carries the rename of release 1.0's notes to `doc/release_notes_1_0.rst`, so at that commit the README names a release-notes file that the next commit adds.
