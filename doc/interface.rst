@@ -325,14 +325,14 @@ set. The timing of the datapath in mode ``shift`` is not specified.
 
 All AXI READY and VALID outputs fall at the second fabric edge at which
 ``fabric_rst_n`` is low and stay low until fabric edge 4 of the release,
-and an outstanding response is dropped. A transfer handshaked at the first
-or second fabric edge at which the pin is low is not performed and gets no
-response. The edges of the release are counted from the first fabric edge
-at which the synchronizer samples ``fabric_rst_n`` high, as edge 1, and a
-transfer is first accepted at fabric edge 5. While the fabric domain is in
-reset, the core finishes an access in flight and starts no new one. The
-datapath, set loads and a running capture continue. Every register keeps
-its value. The first AXI access after the release is served normally.
+and an outstanding response is dropped. AWVALID, WVALID and ARVALID must
+be low while ``fabric_rst_n`` is low. The edges of the release are counted
+from the first fabric edge at which the synchronizer samples
+``fabric_rst_n`` high, as edge 1, and a transfer is first accepted at
+fabric edge 5. While the fabric domain is in reset, the core finishes an
+access in flight and starts no new one. The datapath, set loads and a
+running capture continue. Every register keeps its value. The first AXI
+access after the release is served normally.
 
 5.4 Both resets
 ---------------
