@@ -63,13 +63,13 @@ and whole runs, in 5 h 2 min (below).
 since. The bench has changed since only in comments. The table below sets
 the targets against the measured figures. Tile figures come from
 tile_route_16, built by the tile flow as committed at f48a6ee (unchanged
-since), its views by the hand-off scripts of b879a88. The top's figures come from top_fp8_r4 eco, built by the top
-flow as committed at 3bcb438 (global route and first pass), 568fa07
-(antenna rounds before the fill), c2a7dfb (ECO round), e9829e5
-(electrical stage) and 35df97f (SRAM antenna stage), with its hand-off,
-whole runs and the project's own scripts recorded at 6877feb. Function figures come from the whole
-runs, whose bench, coverage and mutant checks run on the frozen RTL and
-bench.
+since), its views by the hand-off scripts of b879a88. The top's figures
+come from top_fp8_r4 eco, built by the top flow as committed at 3bcb438
+(global route and first pass), 568fa07 (antenna rounds before the fill),
+c2a7dfb (ECO round), e9829e5 (electrical stage) and 35df97f (SRAM antenna
+stage), with its hand-off, whole runs and the project's own scripts
+recorded at 6877feb. Function figures come from the whole runs, whose
+bench, coverage and mutant checks run on the frozen RTL and bench.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
